@@ -1,0 +1,444 @@
+Lacombe-TVA design specification
+================================
+
+Lacombe-TVA attends every node of a speculative-decoding draft tree over its
+own ancestors, for one 128-dim head at a time, merges the result with the
+prefix-cache partial and returns the longest accepted path. It is one hard
+macro in ASAP7, closed at 943 ps at SS, 0.63 V, 100 C. What a neighbour sees
+is in the interface specification. This page is the inside: units, pipeline,
+budgets, clocks, resets, scan, floorplan and power.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - note
+   * - QN
+     - 4
+     - query nodes a group, ``tva_pkg::QN``
+   * - nodes
+     - 64
+     - 16 groups of 4
+   * - tiles
+     - 16
+     - tile t holds dims 8t to 8t+7
+   * - hubs
+     - 4
+     - hub m serves tiles 4m to 4m+3 and dims 32m to 32m+31
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+   * - ``u_tile_0`` .. ``u_tile_15``
+     - ``tva_tile``
+     - hardened tile
+   * - ``u_hub_0`` .. ``u_hub_3``
+     - ``tva_hub``
+     - K and V macros (``u_kmem``, ``u_vmem``), lane registers, partial adder
+   * - ``u_center``
+     - ``tva_center``
+     - stream control, scheduler, score path, score store, softmax, merge
+       weights, status and counters
+   * - ``u_tree``
+     - ``tva_tree``
+     - descriptor store, bitmap store, acceptance
+   * - ``u_cfg``
+     - ``tva_cfg``
+     - AXI4-Lite slave and registers on clk_cfg
+   * - ``u_rst_core``, ``u_rst_cfg``
+     - ``tva_rst_sync``
+     - reset synchronizers
+   * - ``u_tgt_west``, ``u_tgt_east``, ``u_acc_west``, ``u_acc_east``
+     - ``tva_skid``
+     - registered links between the west sampler pins and the tree unit
+
+Wrappers: ``tva_sram_64x256``, ``tva_sram_256x32``, ``tva_sram_64x28`` and
+``tva_rf_64x64`` around the macros, ``tva_icg`` around the clock-gate cell
+and ``tva_rst_sync`` for the synchronizers. Only wrappers instantiate
+macros or kit cells. Behavioural models of the four macros are in
+``rtl/models``.
+
+Data flow of one head
+---------------------
+
+The tree packet fills the descriptor store and the ancestor bitmaps. Each head
+then streams in Q, K and V rows node by node. Hub m writes its 256-bit lane
+of every K and V row into its own macros at the node's address and sends the
+64-bit slices of every Q row to its four tiles, which keep two groups of Q
+slices. Group g (nodes 4g to 4g+3) can start once its last V row is in.
+
+For group g the key set is the union of its nodes' ancestor bitmaps, taken in
+index order. A QK slot reads one K row and every tile forms QN exact partials
+of 40 bits. The hubs and the center add them, the center masks pairs that are
+not ancestors, rounds each score once to FP32, updates the node's running
+maximum and stores the score. A PV slot reads the scores of one key back,
+forms p = 2^(s - m) as E4M3, and sends the QN probabilities with that key's
+V row. Every tile accumulates p x v exactly in one of two accumulator banks,
+chosen by group parity. When a group's PV slots are done, the center computes
+each node's tree LSE and, with the node's prefix LSE, the two merge weights
+and the output LSE. The tiles' merge lanes scale the accumulators and prefix
+slices, round to BF16 and hand the slices to the egress lanes.
+
+Score latency
+-------------
+
+The path from a tile partial to its score has five registers. The latency test
+counts from the cycle in which a partial is at the input of the tile's port
+register to the cycle in which its score leaves the score register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - name in the RTL
+     - work before it
+   * - 1
+     - ``tva_tile.part_data``
+     - 8 products summed
+   * - 2
+     - ``tva_hub.sum_data``
+     - up to 80 um of wire, 4-way add
+   * - 3
+     - ``tva_center`` input register
+     - up to 350 um of buffered wire
+   * - 4
+     - ``tva_center`` sum register
+     - 4-way add, mask, leading-zero count
+   * - 5
+     - ``tva_center_core.score_q``
+     - normalize, round to FP32
+
+Throughput
+----------
+
+The score store is the binding resource. It is two single-port 256x32 macros,
+split by the node's parity, and each score is written once and read once. The
+score of a node against itself is kept in a register instead, because it is
+produced by the group's own last key and read by its own PV slot. For the
+worst 64-node depth-8 tree (a chain of seven, then 57 leaves at depth 8) the
+store then carries 420 of the 484 scores, so each macro does about 420
+accesses a head. With about 17 cycles of lead-in and the bubbles between
+groups, a head takes about 480 to 520 cycles against the target of 600. The
+multipliers (at most 352 slots) and the K and V macro ports (at most 240
+accesses) are not binding. The row buffer holds one head, so the next head's
+beats wait until the last PV slot of the current head has read its V row.
+The merge and egress of the last groups overlap the next head's load.
+
+Score store addressing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The address of node n's score against key k is
+{group parity, bit 1 of the node's place in the group, rank}, where the rank
+is the number of n's ancestors below k (the depth of k minus one), and the
+macro is chosen by bit 0 of the place. The ranks of one node run from 0 to
+depth(n) - 2, so any tree of up to 64 nodes fits. A group's region is reused
+two groups later, after its PV slots have read it.
+
+Units
+-----
+
+Tile
+~~~~
+
+The tile keeps Q slices for two groups (bank = group parity, 2 x QN x 64
+bits), QN x 8 E4M3 multipliers, QN partial adders with the port register, two
+banks of QN x 8 accumulators of 34 bits, an eight-entry prefix FIFO of
+128-bit slices, the merge lane with two ``tva_merge_dim`` units, and a
+four-entry output FIFO.
+
+.. list-table:: Tile timing
+   :header-rows: 1
+
+   * - input
+     - effect
+   * - ``q_wr``
+     - writes ``q_data`` into Q slot (``q_bank``, ``q_node``) at the clock edge
+   * - ``op_valid``, ``op_pv`` = 0
+     - QK slot: multiplies ``op_data`` (K slice) by the QN Q slices of bank
+       ``op_bank`` and, a fixed number of cycles later, presents the QN
+       partials on ``part_data`` with ``part_valid``. Node i is at
+       ``[40i+39:40i]``.
+   * - ``op_valid``, ``op_pv`` = 1
+     - PV slot: accumulator (``op_bank``, i, d) becomes
+       p_i x v_d if ``op_first``, else adds it. p_i is ``op_prob[8i+7:8i]``.
+   * - ``pfx_wr``
+     - pushes ``pfx_data`` into the prefix FIFO
+   * - ``mrg_valid``
+     - merges node (``mrg_bank``, ``mrg_node``) with the prefix FIFO's head,
+       which it pops. ``out_valid`` for the slice rises ``MRG_LAT`` cycles
+       later. Dims 2j and 2j+1 of the accumulators are read in cycle j after
+       ``mrg_valid``, j = 0..3.
+   * - ``out_pop``
+     - pops the output FIFO
+
+The center keeps these rules: at most one ``mrg_valid`` every four cycles, at
+most four slices in the output FIFO, at most eight slices in the prefix FIFO,
+and no PV slot with ``op_first`` into a bank earlier than ``MRG_READ_LAT``
+cycles after the last ``mrg_valid`` of that bank. An output slice holds dims
+0 to 7 of the tile, dim j in ``[16j+15:16j]``.
+
+The tile's ports are registered where they enter and leave, so that the top's
+timing to a tile does not depend on logic inside it. Clock gates (``tva_icg``)
+gate the Q banks, each accumulator bank, the prefix FIFO, the merge lane and
+the output FIFO. The port register ``part_data`` is never gated.
+
+Hub
+~~~
+
+.. list-table:: Hub timing (cycle t is the cycle of the command)
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - ``ing_load``
+     - ``ing_lane`` takes ``ing_data`` at the end of t. The center drives
+       ``ing_load`` from its ``ing_tready`` register, so the lane holds the
+       last accepted beat while ``ing_tready`` is low.
+   * - ``ic_k``, ``ic_v``
+     - writes ``ing_lane`` into the K or V macro at ``ic_node`` at the end
+       of t
+   * - ``ic_q``
+     - registers the four Q slices of ``ing_lane`` toward the tiles at the
+       end of t (``t_q_wr`` in t+1)
+   * - ``sc_valid``
+     - reads the K macro (``sc_pv`` = 0) or V macro at ``sc_key`` at the end
+       of t, and in t+1 drives the tiles' operand inputs with the macro data
+       and the registered ``sc_pv``, ``sc_bank``, ``sc_first`` and
+       ``sc_prob``
+   * - tile ``part_valid``
+     - the sum of the four tiles' partials is registered in ``sum_data`` at
+       the end of the same cycle
+   * - ``pfx_load``
+     - the prefix lane register takes ``pfx_data`` at the end of t
+   * - ``pc_push``
+     - registers the lane register, or zeros with ``pc_zero``, toward tile
+       ``pc_beat`` (``t_pfx_wr`` in t+1)
+   * - ``mc_valid``
+     - registered and forwarded to all four tiles (``t_mrg_valid`` in t+1)
+   * - ``ec_push``
+     - pushes the output slice of tile ``ec_beat`` into the two-entry egress
+       FIFO and pops it from the tile. ``egr_data`` is the FIFO head, which
+       is popped in any cycle with ``egr_tready`` high and the FIFO not
+       empty.
+
+The center never reads a K or V macro in a cycle in which it writes it. The
+hub's egress FIFO and the center's sideband FIFO are pushed and popped
+together, so they hold the same beats. The center pushes only when its FIFO
+holds fewer than two beats, which keeps ``egr_tready`` off every path but the
+FIFO pop.
+
+Center
+~~~~~~
+
+The center holds the ingress parser, the head table, the scheduler, the score
+path, the score store, the softmax, the merge weights, prefix pairing, the
+egress control, the status register and the counters.
+
+Scheduler. Group g is ready when its four nodes are complete, and then reads
+its four ancestor bitmaps. Its key list is the union in index order. A group
+runs its QK slots, then waits for its last score, then runs its PV slots. The
+QK slots of group g+1 fill the time while group g waits. The QK slots of group
+g+2 wait for the PV slots of group g, because they reuse its score region and
+its Q bank. The store's two macros each do one access a cycle. Scores wait
+in a short write queue for each macro, and QK slots stop when a queue is
+nearly full. A read of group g's scores is issued only after the queue holds
+no write of group g, so no read can pass the write of its address.
+
+Score path. Registers 3 to 5 of the latency table. The mask of a (node, key)
+pair is bit k of the node's bitmap. A masked score is neither stored nor
+counted in the maximum.
+
+Softmax and weights. Two ``tva_prob`` units, one per store macro, turn scores
+into probabilities. The center adds each node's probabilities (units of
+2^-9) and, after the group's PV slots, feeds ``tva_lse`` one node at a time
+with the maximum, the probability sum and the prefix LSE.
+
+Merge and egress. A node is merged when its weights are known, its prefix
+slices are in the tiles' FIFOs (or zeros have been pushed for a missing or
+unused prefix), and the output FIFOs have room. Egress beat b of node n is
+pushed into the hubs' FIFOs once the tiles' slices are there.
+
+Center partition
+~~~~~~~~~~~~~~~~
+
+The center is two modules. ``tva_center_io`` holds the ingress parser and head
+table, tree packet control, prefix pairing, egress control, the commands, the
+status register and the counters. ``tva_center_core`` holds the scheduler,
+the score path, the score store, the softmax and the merge weights.
+``tva_center`` instantiates both and nothing else.
+
+.. list-table:: Signals from the stream control to the core
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``hd_start``
+     - one-cycle pulse: a head has started (its first beat was taken), with
+       ``hd_head``, ``hd_nodes`` (N) and ``hd_tree_ok`` valid in the same
+       cycle. Sent only while ``rb_free`` is high.
+   * - ``hd_complete``
+     - the number of complete nodes of the current head (nodes 0 to
+       ``hd_complete`` - 1 have their Q, K and V in the tiles and macros).
+       Rises as V rows are written. It counts a write one cycle after the
+       write's ``ic_v``, so a slot issued on it reads the new row.
+   * - ``hd_end``
+     - one-cycle pulse: the current head's ingress has ended. From then on
+       ``hd_complete`` is final. Nodes at or above it are error nodes.
+   * - ``kv_write_next``
+     - ``[0]`` K and ``[1]`` V: ``ic_k`` or ``ic_v`` is asserted in the next
+       cycle. The core never issues a slot on that macro in that cycle.
+   * - ``pf_valid`` with ``pf_lse``, ``pf_empty``, ``pf_missing``
+     - the prefix entry of the next node in order, sent once its four slices
+       (real or zero) have been pushed to the tiles. ``pf_missing`` marks a
+       missing partial (tree attention alone, node error). ``pf_empty`` marks
+       no prefix without error (also when ``use_prefix`` is 0 and for error
+       nodes).
+   * - ``mg_allow``
+     - the tiles' output FIFOs have room for one more slice
+
+.. list-table:: Signals from the core to the stream control
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``rb_free``
+     - the row buffer and both Q banks may take a new head: the current head
+       has ended and its last slot has been issued, or no head is open
+   * - ``qk_groups_done``
+     - groups of the current head whose QK slots have all been issued. The
+       Q rows of group g may be written once ``qk_groups_done`` >= g - 1
+       (that is, group g - 2 is done).
+   * - ``mg_valid`` with ``mg_node``, ``mg_lse``, ``mg_err``
+     - one-cycle pulse in the cycle in which ``mc_valid`` is driven for node
+       ``mg_node`` of the oldest head, with its output LSE and error flag.
+       Every node of every head is merged exactly once, in order, error nodes
+       with zero weights and an LSE of -inf (0xFF800000). The slices can be
+       pushed to the egress ``MRG_LAT`` + 1 cycles later.
+
+Every node gets exactly one prefix entry and one merge, so the tiles' prefix
+FIFOs stay aligned with the merges. The stream control pushes zero slices for
+a node without a partial and keeps at most eight entries ahead of the merges.
+
+Arithmetic units
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+     - latency
+   * - ``tva_prob``
+     - score and maximum (FP32, on the 2^-18 grid) to an E4M3 probability
+     - ``PROB_LAT``
+   * - ``tva_lse``
+     - maximum, probability sum and prefix LSE to both weights, the output
+       LSE and the bad-prefix flag
+     - ``LSE_LAT``
+   * - ``tva_merge_dim``
+     - one dim: accumulator, weight, prefix BF16, weight to BF16
+     - ``MERGE_DIM_LAT``
+
+Each takes one input a cycle. Weights are 23 bits: ``[15:0]`` M and
+``[22:16]`` E, for the value M x 2^-(15+E). The bit-exact definition of each
+is the function of the same name in the model's ``tva_arith`` module.
+
+Tree and acceptance
+~~~~~~~~~~~~~~~~~~~
+
+The tree unit checks each descriptor as it arrives, writes {draft token,
+parent, depth[3:0]} into the 64x28 macro and depth[6:4] into flip-flops, and
+builds bitmap(n) = bitmap(parent) | (1 << n) into the 64x64 two-port macro,
+one node a cycle. The write of one node and the read of the next node's parent
+can meet on one address, so the last written bitmap is bypassed. A tree beat
+takes eight cycles, so ``tb_ready`` is low meanwhile.
+
+The acceptance pass runs as the targets arrive. Because the tree is in depth-
+first order, the parent of node n is the last node before n at depth(n) - 1,
+so a stack indexed by depth holds the target and the accepted bit of the
+current path. Node n is accepted when the stack entry at depth(n) - 1 is
+accepted and its target equals n's draft token. The deepest accepted node,
+lowest index on a tie, is kept, and its bitmap is read at the end.
+
+Configuration
+~~~~~~~~~~~~~
+
+``u_cfg`` sits at the west end on clk_cfg. A command is a toggle of a clk_cfg
+register. The core keeps a copy of each toggle register and takes a command
+when the two differ. While either domain is in reset the copy follows the
+register without taking a command, so a reset never makes one. Command writes
+are held on the AXI4-Lite port while the core is in reset, so none is lost.
+The core copies ``CONFIG`` at the start of each head.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - registers
+   * - clk_core
+     - 943 ps
+     - tiles, hubs, center, tree, SRAMs, sampler links
+   * - clk_cfg
+     - 1,886 ps
+     - ``u_cfg``, AXI4-Lite port registers
+
+Paths between the clocks are timed, not synchronized, because clk_cfg is
+divided from clk_core outside the block and its edges fall on clk_core
+edges. The modes are func and shift (both clocks at 5 ns, ``scan_en`` = 1 and
+``scan_mode`` = 1 by case analysis). Uncertainty is 28 ps for setup and 8 ps
+for hold in both.
+
+Each reset pin is synchronized in its own domain by two flip-flops with
+asynchronous clear, then delayed by two flip-flops without, and the result is
+a synchronous reset. In ``scan_mode`` the synchronizers are bypassed. The core
+reset is registered once more in each hub and again toward each tile, so a
+tile enters reset at most 5 cycles after the pin falls. The minimum lengths
+in the interface specification cover these stages, the longest pipeline of a
+handshake (8 cycles) and, for clk_core, a margin for the hub and tile
+stages.
+
+Scan and clock gating
+---------------------
+
+After the floorplan every flip-flop but the synchronizers' is swapped for its
+scan twin, and chains are stitched by location after the first global
+placement, one clock domain a chain. The tile has four chains. At the top,
+each tile's four chains are joined into one top chain (chains 0 to 15), the
+clk_core flip-flops of the top form chains 16 to 21 and the clk_cfg ones
+chains 22 and 23, each of at most 4,000 flip-flops. Every top chain starts and
+ends at a flip-flop beside its ``scan_in`` and ``scan_out`` pins at the west
+end.
+
+Clock gates are ``tva_icg`` wrappers with SE on ``scan_en``. Port registers
+and the tile's partial register are never gated.
+
+Floorplan
+---------
+
+The outline is a 7:1 strip between the matrix engine (north) and the KV-cache
+array (south). Four groups lie west to east, each a tile column, the hub
+column and a tile column, with the center column between groups 1 and 2 and
+the configuration, sampler and scan ports at the west end. Tiles west of a
+hub are placed R0 and tiles east of it MY, so one tile layout serves all 16
+and every tile's pins face its hub. Each hub column stacks its K and V macros
+with their pin edges facing a logic strip beside them. The exact outline is
+derived from the first synthesized tile and frozen with the RTL.
+
+Tiles use M1 to M5 for signals and power. The top routes signals on M2 to M7
+and power on M8 and M9, joined to the tiles' M5 straps and the macros' M4
+power pins. The static IR drop of 3% a rail is shared 1.0% to the tile and
+2.0% to the top.
