@@ -1,0 +1,569 @@
+"""Writes the test vectors in tests/cases/ from the stream model."""
+
+import bisect
+import math
+import pathlib
+import random
+import struct
+import sys
+from fractions import Fraction
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import tva_arith as arith  # noqa: E402
+import tva_model as model  # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+QN = 4
+Q_SCALE = math.log2(math.e) / math.sqrt(128)
+Q_SIGMA = 1.5
+PFX_SIGMA = 0.5
+GENERATED = "Written by model/gen_cases.py.\n"
+
+
+# Value encoders for realistic inputs
+
+_E4M3_POSITIVE = sorted((arith.e4m3_mag9(c) / 512, c) for c in range(0x80))
+_E4M3_VALUES = [v for v, _ in _E4M3_POSITIVE]
+
+
+def e4m3_code(value):
+    mag = min(abs(value), 480.0)
+    index = bisect.bisect_left(_E4M3_VALUES, mag)
+    if index == len(_E4M3_VALUES) or (index > 0 and mag - _E4M3_VALUES[index - 1] <= _E4M3_VALUES[index] - mag):
+        index -= 1
+    code = _E4M3_POSITIVE[index][1]
+    return code | 0x80 if value < 0 and code else code
+
+
+def bf16_code(value):
+    return arith.bf16_from_fraction(Fraction(value))
+
+
+def fp32_bits(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def row(rng, sigma, scale=1.0):
+    return [e4m3_code(rng.gauss(0.0, sigma) * scale) for _ in range(model.DIMS)]
+
+
+# Trees in depth-first order
+
+
+def chain_and_leaves():
+    parents = [0] + list(range(0, 6)) + [6] * 57
+    return finish_tree(parents, list(range(1000, 1064)))
+
+
+def finish_tree(parents, tokens):
+    depths = [1]
+    for n in range(1, len(parents)):
+        depths.append(depths[parents[n]] + 1)
+    return {"parents": parents, "depths": depths, "tokens": tokens}
+
+
+def random_tree(rng, nodes, depth):
+    """A random tree of exactly this depth, numbered in depth-first order."""
+    children = {0: []}
+    level = {0: 1}
+    for n in range(1, depth):
+        children[n] = []
+        children[n - 1].append(n)
+        level[n] = n + 1
+    for n in range(depth, nodes):
+        parent = rng.choice([k for k in level if level[k] < depth])
+        children[n] = []
+        children[parent].append(n)
+        level[n] = level[parent] + 1
+
+    order = []
+    stack = [0]
+    while stack:
+        n = stack.pop()
+        order.append(n)
+        kids = children[n][:]
+        rng.shuffle(kids)
+        stack.extend(reversed(kids))
+    number = {old: new for new, old in enumerate(order)}
+    parents = [0] * nodes
+    for old, kids in children.items():
+        for kid in kids:
+            parents[number[kid]] = number[old]
+    tokens = rng.sample(range(1 << 18), nodes)
+    tree = finish_tree(parents, tokens)
+    assert max(tree["depths"]) == depth
+    return tree
+
+
+def check_depth_first(tree):
+    """The acceptance unit walks a depth stack, so every generated tree is in preorder."""
+    depths = tree["depths"]
+    for n in range(1, len(depths)):
+        last = max(k for k in range(n) if depths[k] == depths[n] - 1)
+        assert tree["parents"][n] == last, f"node {n} breaks depth-first order"
+
+
+def ancestors(tree, n):
+    path = [n]
+    while path[-1]:
+        path.append(tree["parents"][path[-1]])
+    return path
+
+
+def targets_for(rng, tree, accept_node):
+    """Targets that accept the path to accept_node and, by construction, nothing deeper."""
+    count = len(tree["depths"])
+    targets = [rng.randrange(1 << 18) for _ in range(count)]
+    path = ancestors(tree, accept_node)
+    for child in path[:-1]:
+        targets[tree["parents"][child]] = tree["tokens"][child]
+    used = set(tree["tokens"])
+    for n in range(count):
+        while n not in path[1:] and targets[n] in used:
+            targets[n] = rng.randrange(1 << 18)
+    return targets
+
+
+def target_words(targets):
+    count = len(targets)
+    return [model.target_word(n, t, n == count - 1) for n, t in enumerate(targets)]
+
+
+# Heads and prefix partials
+
+
+def make_head(rng, tree):
+    count = len(tree["depths"])
+    return {
+        "q": [row(rng, Q_SIGMA, Q_SCALE) for _ in range(count)],
+        "k": [row(rng, 1.0) for _ in range(count)],
+        "v": [row(rng, 1.0) for _ in range(count)],
+    }
+
+
+def tree_lse_estimate(tree, head, n):
+    q = [arith.e4m3_mag9(c) / 512 for c in head["q"][n]]
+    scores = []
+    for key in ancestors(tree, n):
+        k = [arith.e4m3_mag9(c) / 512 for c in head["k"][key]]
+        scores.append(sum(a * b for a, b in zip(q, k)))
+    top = max(scores)
+    return top + math.log2(sum(2.0 ** (s - top) for s in scores))
+
+
+def make_prefix(rng, tree, head, spread=3.0):
+    partials = []
+    for n in range(len(tree["depths"])):
+        lse = tree_lse_estimate(tree, head, n) + rng.uniform(-spread, spread)
+        values = [bf16_code(rng.gauss(0.0, PFX_SIGMA)) for _ in range(model.DIMS)]
+        partials.append({"node": n, "lse": fp32_bits(lse), "values": values, "empty": 0})
+    return partials
+
+
+def prefix_stream(number, partials, last=True):
+    beats = []
+    for index, p in enumerate(partials):
+        final = last and index == len(partials) - 1
+        beats += model.prefix_beats(number, p["node"], p["lse"], p["values"], p["empty"], final)
+    return beats
+
+
+class Case:
+    def __init__(self, name, seed, use_prefix=1):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.use_prefix = use_prefix
+        self.ingress = []
+        self.prefix = []
+        self.targets = []
+        self.close_steps = []
+        self.trees = []
+        self.text = ""
+
+    def add_tree(self, tree):
+        check_depth_first(tree)
+        self.trees.append(tree)
+        self.ingress += model.tree_beats(tree["parents"], tree["depths"], tree["tokens"])
+
+    def add_heads(self, numbers, with_prefix=True):
+        tree = self.trees[-1]
+        for number in numbers:
+            head = make_head(self.rng, tree)
+            self.ingress += model.head_beats(number, head["q"], head["k"], head["v"])
+            if with_prefix:
+                self.prefix += prefix_stream(number, make_prefix(self.rng, tree, head))
+
+    def add_targets(self, accept_node, tree=None):
+        tree = tree or self.trees[-1]
+        self.targets += target_words(targets_for(self.rng, tree, accept_node))
+
+    def run(self):
+        return model.run(self.ingress, self.prefix, self.targets, self.use_prefix, self.close_steps)
+
+
+# Cases
+
+
+def case_small():
+    case = Case("small", 101)
+    case.add_tree(finish_tree([0, 0, 1, 0, 3], [11, 12, 13, 14, 15]))
+    case.add_heads([0, 1, 2])
+    case.add_targets(4)
+    case.text = "5 nodes, depth 3, 3 heads, prefix for every node. Smoke test. The targets accept the path 0-3-4."
+    return case
+
+
+def case_worst_d8():
+    case = Case("worst_d8", 202)
+    tree = chain_and_leaves()
+    case.add_tree(tree)
+    case.add_heads(range(8))
+    case.add_targets(4)
+    case.text = ("64 nodes, depth 8: a chain of nodes 0 to 6 at depths 1 to 7 and 57 leaves at depth 8, "
+                 "all children of node 6. 8 heads back to back, prefix for every node. "
+                 "The targets accept the path 0-1-2-3-4 (length 5). This is the throughput workload.")
+    return case
+
+
+def case_random_d8():
+    case = Case("random_d8", 303)
+    tree = random_tree(case.rng, 64, 8)
+    case.add_tree(tree)
+    case.add_heads(range(8))
+    deepest = max(range(64), key=lambda n: (tree["depths"][n] == 6, n))
+    case.add_targets(deepest)
+    case.text = (f"64 nodes, random tree of depth 8, 8 heads, prefix for every node. "
+                 f"The targets accept the path to node {deepest} (depth {tree['depths'][deepest]}).")
+    return case
+
+
+def case_deep():
+    case = Case("deep", 404)
+    tree = random_tree(case.rng, 64, 20)
+    case.add_tree(tree)
+    case.add_heads([0, 1])
+    deepest = max(range(64), key=lambda n: (tree["depths"][n], -n))
+    case.add_targets(deepest)
+    case.text = (f"64 nodes, random tree of depth 20 (valid, there is no depth limit), 2 heads, prefix for "
+                 f"every node. The targets accept the path to node {deepest} (depth 20).")
+    return case
+
+
+def case_dup_siblings():
+    case = Case("dup_siblings", 505)
+    tree = finish_tree([0, 0, 0, 2, 0], [100, 7, 7, 9, 5])
+    case.add_tree(tree)
+    case.add_heads([0])
+    case.targets = target_words([7, 33, 9, 34, 35])
+    case.text = ("5 nodes: nodes 1 and 2 are children of the root with the same draft token 7, node 3 is a "
+                 "child of node 2 with token 9, node 4 a child of the root. Targets t0 = 7 and t2 = 9 give the "
+                 "path 0-2-3 (length 3). A greedy walk from the root would stop at node 1. 1 head.")
+    return case
+
+
+def case_malformed():
+    case = Case("malformed", 606)
+    tree = random_tree(case.rng, 16, 5)
+    case.add_tree(tree)
+    heads = [make_head(case.rng, tree) for _ in range(5)]
+    streams = [model.head_beats(n, h["q"], h["k"], h["v"]) for n, h in enumerate(heads)]
+
+    # head 1 loses its tlast and is followed by three beats without first
+    lost = streams[1]
+    lost[-1] = model.Beat(lost[-1].data, lost[-1].user, 0)
+    lost += [model.Beat(b.data, b.user, 0) for b in lost[-3:]]
+
+    # head 2 has tlast on node 5's K beat, and the rest of its beats follow as strays
+    early = streams[2]
+    early[16] = model.Beat(early[16].data, early[16].user, 1)
+
+    # head 3 has a V beat where node 9's K beat belongs
+    wrong = streams[3]
+    beat = wrong[28]
+    wrong[28] = model.Beat(beat.data, model.ing_user(model.KIND_V, 0, 3, 9), beat.last)
+
+    for stream in streams:
+        case.ingress += stream
+
+    partials = [make_prefix(case.rng, tree, h) for h in heads]
+    case.prefix += prefix_stream(0, [p for p in partials[0] if p["node"] != 6])
+    case.prefix += prefix_stream(1, partials[1][:4], last=False)
+    case.prefix += prefix_stream(0, [partials[0][10]], last=False)
+    case.prefix += prefix_stream(1, partials[1][4:])
+    case.prefix += prefix_stream(2, partials[2])
+    case.prefix += prefix_stream(3, partials[3])
+    case.prefix += prefix_stream(4, partials[4][:3] + partials[4][2:])
+
+    case.add_targets(max(range(16), key=lambda n: (tree["depths"][n], -n)))
+    case.text = ("16 nodes, depth 5, 5 heads on one valid tree. Head 0 is normal but its prefix partial of "
+                 "node 6 is missing. Head 1 loses its tlast and ends after its 48 beats, and three more beats "
+                 "without first are dropped as strays. Head 2 has tlast on node 5's K beat (nodes 0 to 4 "
+                 "complete), and its remaining beats are strays. Head 3 has a V beat in place of node 9's K beat "
+                 "(nodes 0 to 8 complete), and that beat and the rest of the head are strays. Head 4 is normal, "
+                 "with a duplicated prefix partial of node 2. A stray partial of head 0 node 10 arrives inside "
+                 "head 1's partials. Two partials are dropped.")
+    return case
+
+
+def case_invalid_tree():
+    case = Case("invalid_tree", 707)
+    tree = random_tree(case.rng, 16, 4)
+    tree["depths"][5] += 1
+    case.trees.append(tree)
+    case.ingress += model.tree_beats(tree["parents"], tree["depths"], tree["tokens"])
+    case.add_heads([0, 1])
+    case.targets = target_words(targets_for(case.rng, tree, 5))
+    case.text = ("16 nodes; node 5 has a depth one more than its parent's plus one, so the tree is invalid. "
+                 "2 heads with prefix partials give zero data, LSE -inf and the error flags. The 16 targets "
+                 "are answered with the error word and an empty path.")
+    return case
+
+
+def case_early_tree():
+    case = Case("early_tree", 808)
+    tree_a = random_tree(case.rng, 12, 4)
+    case.add_tree(tree_a)
+    case.add_heads([0, 1])
+    tree_b = random_tree(case.rng, 20, 6)
+    case.add_tree(tree_b)
+    case.add_heads([2, 3])
+    case.add_targets(max(range(12), key=lambda n: (tree_a["depths"][n], -n)), tree_a)
+    case.add_targets(max(range(20), key=lambda n: (tree_b["depths"][n] == 4, n)), tree_b)
+    case.text = ("Step 1 is tree A (12 nodes, depth 4) with heads 0 and 1, step 2 is tree B (20 nodes, "
+                 "depth 6) with heads 2 and 3, sent back to back on the ingress, so tree B waits at the "
+                 "ingress until step 1's heads have left and its path is returned. Targets for step 1, "
+                 "then step 2.")
+    return case
+
+
+def case_no_prefix():
+    case = Case("no_prefix", 909, use_prefix=0)
+    tree = random_tree(case.rng, 12, 5)
+    case.add_tree(tree)
+    case.add_heads([0, 1], with_prefix=False)
+    case.add_targets(max(range(12), key=lambda n: (tree["depths"][n], -n)))
+    case.text = ("12 nodes, depth 5, 2 heads with CONFIG.use_prefix = 0 and an empty prefix stream. "
+                 "Every output is the tree attention alone, without error flags.")
+    return case
+
+
+def case_empty_prefix():
+    case = Case("empty_prefix", 1010)
+    tree = random_tree(case.rng, 8, 4)
+    case.add_tree(tree)
+    for number, changes in ((0, {1: ("empty", None), 3: ("lse", 0xFF800000), 5: ("lse", 0x7F800000)}),
+                            (1, {0: ("empty", None), 2: ("lse", 0xFF800000), 4: ("lse", 0x7FC00000),
+                                 6: ("both", 0xFF800000)})):
+        head = make_head(case.rng, tree)
+        case.ingress += model.head_beats(number, head["q"], head["k"], head["v"])
+        partials = make_prefix(case.rng, tree, head)
+        for node, (what, lse) in changes.items():
+            if what in ("empty", "both"):
+                partials[node]["empty"] = 1
+            if lse is not None:
+                partials[node]["lse"] = lse
+        case.prefix += prefix_stream(number, partials)
+    case.add_targets(max(range(8), key=lambda n: (tree["depths"][n], -n)))
+    case.text = ("8 nodes, depth 4, 2 heads. Head 0: node 1 has the empty bit, node 3 an LSE of -inf, node 5 "
+                 "an LSE of +inf (node error, tree attention alone). Head 1: node 0 empty, node 2 LSE -inf, "
+                 "node 4 a NaN LSE (node error), node 6 empty with LSE -inf. Empty and -inf give the tree "
+                 "attention alone without error.")
+    return case
+
+
+def case_close_step():
+    case = Case("close_step", 1111)
+    tree_a = random_tree(case.rng, 10, 4)
+    case.add_tree(tree_a)
+    case.add_heads([0, 1])
+    case.close_steps = [0]
+    tree_b = random_tree(case.rng, 14, 5)
+    case.add_tree(tree_b)
+    case.add_heads([2, 3])
+    case.add_targets(max(range(14), key=lambda n: (tree_b["depths"][n], -n)))
+    case.text = ("Step 1 is tree A (10 nodes, depth 4) with heads 0 and 1 and no targets. The bench issues "
+                 "close_step after step 1's heads are sent, which lets tree B (14 nodes, depth 5) in once those "
+                 "heads have left. Step 2 has heads 2 and 3 and targets.")
+    return case
+
+
+STREAM_CASES = [case_small, case_worst_d8, case_random_d8, case_deep, case_dup_siblings, case_malformed,
+                case_invalid_tree, case_early_tree, case_no_prefix, case_empty_prefix, case_close_step]
+
+
+# Files
+
+
+def write_items(path, values, digits):
+    path.write_text("".join(f"{v:0{digits}x}\n" for v in values))
+
+
+def ing_item(beat):
+    return (beat.last << 1041) | (beat.user << 1024) | beat.data
+
+
+def egr_item(beat):
+    return (beat.last << 560) | (beat.user << 512) | beat.data
+
+
+def write_case(case):
+    result = case.run()
+    folder = CASES / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_items(folder / "ing.hex", [ing_item(b) for b in case.ingress], 261)
+    write_items(folder / "pfx.hex", [egr_item(b) for b in case.prefix], 141)
+    write_items(folder / "egr.hex", [egr_item(b) for b in result.egress], 141)
+    write_items(folder / "tgt.hex", case.targets, 8)
+    write_items(folder / "acc.hex", result.paths, 8)
+    counts = [len(case.ingress), len(case.prefix), len(result.egress), len(case.targets), len(result.paths)]
+    write_items(folder / "count.hex", counts, 8)
+    write_items(folder / "cfg.hex", [case.use_prefix, int(bool(case.close_steps))], 8)
+    status = [result.status, result.heads, result.nodes, result.pfx_dropped, result.trees]
+    write_items(folder / "status.hex", status, 8)
+    (folder / "case.txt").write_text(GENERATED + case.text + "\n")
+    return counts, status
+
+
+# Tile vectors
+
+
+def tile_slice(codes):
+    return sum((c & 0xFF) << (8 * j) for j, c in enumerate(codes))
+
+
+def tile_vectors(seed=1212):
+    rng = random.Random(seed)
+    q_slots = {}
+    q_items = []
+
+    def write_q(bank, node, codes):
+        q_slots[(bank, node)] = codes
+        q_items.append((bank << 66) | (node << 64) | tile_slice(codes))
+
+    # query slices, with edge codes in bank 1
+    for node in range(QN):
+        write_q(0, node, [e4m3_code(rng.gauss(0, Q_SIGMA) * Q_SCALE) for _ in range(8)])
+    write_q(1, 0, [0x7F] * 8)
+    write_q(1, 1, [0x7F, 0xFF] * 4)
+    write_q(1, 2, [0x01, 0x81, 0x02, 0x07, 0x87, 0x08, 0x88, 0x0F])
+    write_q(1, 3, [0x00, 0x80, 0x00, 0x38, 0x80, 0xB8, 0x00, 0x80])
+
+    # slot (0, 3) is written twice, and the second value must stand
+    write_q(0, 3, [0x55] * 8)
+    write_q(0, 3, [e4m3_code(rng.gauss(0, Q_SIGMA) * Q_SCALE) for _ in range(8)])
+
+    # score partials
+    k_edges = [[0x7F] * 8, [0xFF] * 8, [0x00] * 8, [0x80] * 8, [0x01, 0x02, 0x03, 0x04, 0x85, 0x86, 0x87, 0x07]]
+    edge_slots = {5 + 7 * i + b: edge for i, edge in enumerate(k_edges) for b in (0, 1)}
+    qk_items = []
+    qk_expected = []
+    for index in range(48):
+        bank = index & 1
+        k = edge_slots.get(index) or [e4m3_code(rng.gauss(0, 1.0)) for _ in range(8)]
+        qk_items.append((bank << 64) | tile_slice(k))
+        word = 0
+        for node in range(QN):
+            total = sum(arith.e4m3_product(a, b) for a, b in zip(q_slots[(bank, node)], k))
+            assert -(1 << 39) <= total < (1 << 39)
+            word |= (total & ((1 << 40) - 1)) << (40 * node)
+        qk_expected.append(word)
+
+    # probability times value
+    acc = {(b, n): [0] * 8 for b in range(2) for n in range(QN)}
+    pv_items = []
+
+    def pv(bank, first, v, probs):
+        pv_items.append((bank << 97) | (first << 96) | (tile_slice(v) << 32) | tile_slice(probs))
+        for node in range(QN):
+            for d in range(8):
+                product = arith.e4m3_product(probs[node], v[d])
+                acc[(bank, node)][d] = product if first else acc[(bank, node)][d] + product
+
+    def softmax_codes(keys):
+        scores = [[rng.gauss(0, 2.5) for _ in range(keys)] for _ in range(QN)]
+        codes = []
+        for node_scores in scores:
+            top = max(node_scores)
+            codes.append([arith.prob_code(round((s - top) * arith.ONE)) for s in node_scores])
+        return codes
+
+    short = softmax_codes(4)
+    for key in range(4):
+        pv(1, int(key == 0), [e4m3_code(rng.gauss(0, 1.0)) for _ in range(8)], [short[n][key] for n in range(QN)])
+    real = softmax_codes(12)
+    extreme_v = [0x7F, 0x7F, 0xFF, 0xFF, 0x7F, 0xFF, 0x7F, 0xFF]
+    for key in range(64):
+        if key < 12:
+            pv(0, int(key == 0), [e4m3_code(rng.gauss(0, 1.0)) for _ in range(8)], [real[n][key] for n in range(QN)])
+        pv(1, int(key == 0), extreme_v, [0x38, 0x37, 0x01 + key % 7, 0x00])
+    for values in acc.values():
+        assert all(-(1 << 33) <= a < (1 << 33) for a in values)
+
+    # merges
+    mrg_items = []
+    mrg_expected = []
+
+    def merge(bank, node, w_acc, w_pfx, pfx):
+        mrg_items.append((bank << 176) | (node << 174) | (arith.pack_weight(w_acc) << 151)
+                         | (arith.pack_weight(w_pfx) << 128) | sum(p << (16 * j) for j, p in enumerate(pfx)))
+        out = [arith.merge_output(acc[(bank, node)][j], w_acc, pfx[j], w_pfx) for j in range(8)]
+        mrg_expected.append(sum(o << (16 * j) for j, o in enumerate(out)))
+
+    def weight(low, high):
+        return arith.exp2_weight(-rng.randrange(low * arith.ONE, high * arith.ONE + 1))
+
+    def pfx_slice():
+        return [bf16_code(rng.gauss(0, PFX_SIGMA)) for _ in range(8)]
+
+    for bank in range(2):
+        for node in range(QN):
+            for _ in range(3):
+                merge(bank, node, weight(0, 4), weight(0, 4), pfx_slice())
+            merge(bank, node, weight(0, 1), (0, 0), pfx_slice())
+            merge(bank, node, (0, 0), weight(0, 1), pfx_slice())
+    merge(0, 0, (0x8000, 0), (0x8000, 0), [0x7F80, 0xFF80, 0x7FFF, 0x0001, 0x8001, 0x8000, 0x0000, 0x007F])
+    merge(1, 0, (0xFFFF, 0), (0xFFFF, 0), [0x7F7F, 0xFF7F, 0x0080, 0x8080, 0x3F80, 0xBF80, 0x0000, 0x8000])
+    merge(1, 1, (0xC000, 100), (0x8000, 1), [0xFF7F] * 8)
+    merge(0, 1, (0x8000, 127), (0x9000, 127), pfx_slice())
+    merge(0, 2, (0xFFFF, 120), (0x8000, 126), [0x0001, 0x0002, 0x8003, 0x007F, 0x0080, 0x8100, 0x4000, 0xC000])
+    merge(1, 2, (0x8001, 0), (0, 0), [0x7F80] * 8)
+    merge(1, 3, (0x8000, 0), (0x8000, 0), [0x7F80, 0xFF80, 0x0001, 0x8001] * 2)
+    merge(0, 3, (0, 0), (0, 0), [0x7F80] * 8)
+    merge(1, 0, (0x8000, 40), (0x8000, 20), pfx_slice())
+    merge(1, 1, (0xA000, 3), (0, 0), pfx_slice())
+
+    folder = CASES / "tile"
+    folder.mkdir(parents=True, exist_ok=True)
+    write_items(folder / "q.hex", q_items, 17)
+    write_items(folder / "qk.hex", qk_items, 17)
+    write_items(folder / "qk_exp.hex", qk_expected, 40)
+    write_items(folder / "pv.hex", pv_items, 25)
+    write_items(folder / "mrg.hex", mrg_items, 45)
+    write_items(folder / "mrg_exp.hex", mrg_expected, 32)
+    counts = [len(q_items), len(qk_items), len(pv_items), len(mrg_items)]
+    write_items(folder / "count.hex", counts, 8)
+    (folder / "case.txt").write_text(
+        GENERATED + "Tile vectors: Q slices for both banks (bank 1 holds max codes, subnormals and zeros), 48 QK slots "
+        "with edge K slices, PV sequences with restarts in both banks (bank 1 ends with 64 accumulations of "
+        "the largest products), and merges with random, zero, maximal and very small weights and BF16 prefix "
+        "codes of exponent 255, subnormals and negative zero.\n")
+    return counts
+
+
+def main(names=None):
+    for builder in STREAM_CASES:
+        if names and builder.__name__[5:] not in names:
+            continue
+        case = builder()
+        counts, status = write_case(case)
+        print(f"{case.name:13s} items {counts} status {status[0]:#06x} heads {status[1]} nodes {status[2]} "
+              f"dropped {status[3]} trees {status[4]}")
+    if not names or "tile" in names:
+        print("tile          items", tile_vectors())
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
