@@ -83,4 +83,133 @@ module tva_center
   output logic [31:0]                   count_pfx_drop,
   output logic [31:0]                   count_trees
 );
+
+  // stream control to core
+  logic                   hd_start;
+  logic [HEAD_W-1:0]      hd_head;
+  logic [DEPTH_W-1:0]     hd_nodes;
+  logic                   hd_tree_ok;
+  logic [DEPTH_W-1:0]     hd_complete;
+  logic                   hd_end;
+  logic [1:0]             kv_write_next;
+  logic                   pf_valid;
+  logic [31:0]            pf_lse;
+  logic                   pf_empty;
+  logic                   pf_missing;
+  logic                   mg_allow;
+
+  // core to stream control
+  logic                   rb_free;
+  logic [4:0]             qk_groups_done;
+  logic                   mg_valid;
+  logic [NODE_W-1:0]      mg_node;
+  logic [31:0]            mg_lse;
+  logic                   mg_err;
+
+  tva_center_io u_io (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .ing_tvalid     (ing_tvalid),
+    .ing_tready     (ing_tready),
+    .ing_tuser      (ing_tuser),
+    .ing_tlast      (ing_tlast),
+    .ing_load       (ing_load),
+    .ic_q           (ic_q),
+    .ic_k           (ic_k),
+    .ic_v           (ic_v),
+    .ic_node        (ic_node),
+    .ic_qbank       (ic_qbank),
+    .ic_qnode       (ic_qnode),
+    .pfx_valid      (pfx_valid),
+    .pfx_ready      (pfx_ready),
+    .pfx_user       (pfx_user),
+    .pfx_last       (pfx_last),
+    .pfx_load       (pfx_load),
+    .pc_push        (pc_push),
+    .pc_zero        (pc_zero),
+    .pc_beat        (pc_beat),
+    .egr_tvalid     (egr_tvalid),
+    .egr_tready     (egr_tready),
+    .egr_tuser      (egr_tuser),
+    .egr_tlast      (egr_tlast),
+    .ec_push        (ec_push),
+    .ec_beat        (ec_beat),
+    .tree_start     (tree_start),
+    .tb_valid       (tb_valid),
+    .tb_last        (tb_last),
+    .tb_bad         (tb_bad),
+    .tb_ready       (tb_ready),
+    .tree_loaded    (tree_loaded),
+    .tree_valid     (tree_valid),
+    .tree_nodes     (tree_nodes),
+    .path_done      (path_done),
+    .cfg_config     (cfg_config),
+    .cmd_close_tgl  (cmd_close_tgl),
+    .cmd_clear_tgl  (cmd_clear_tgl),
+    .cfg_in_reset   (cfg_in_reset),
+    .tree_status    (tree_status),
+    .status         (status),
+    .count_heads    (count_heads),
+    .count_nodes    (count_nodes),
+    .count_pfx_drop (count_pfx_drop),
+    .count_trees    (count_trees),
+    .hd_start       (hd_start),
+    .hd_head        (hd_head),
+    .hd_nodes       (hd_nodes),
+    .hd_tree_ok     (hd_tree_ok),
+    .hd_complete    (hd_complete),
+    .hd_end         (hd_end),
+    .rb_free        (rb_free),
+    .qk_groups_done (qk_groups_done),
+    .kv_write_next  (kv_write_next),
+    .pf_valid       (pf_valid),
+    .pf_lse         (pf_lse),
+    .pf_empty       (pf_empty),
+    .pf_missing     (pf_missing),
+    .mg_allow       (mg_allow),
+    .mg_valid       (mg_valid),
+    .mg_node        (mg_node),
+    .mg_lse         (mg_lse),
+    .mg_err         (mg_err)
+  );
+
+  tva_center_core u_core (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .hd_start       (hd_start),
+    .hd_head        (hd_head),
+    .hd_nodes       (hd_nodes),
+    .hd_tree_ok     (hd_tree_ok),
+    .hd_complete    (hd_complete),
+    .hd_end         (hd_end),
+    .rb_free        (rb_free),
+    .qk_groups_done (qk_groups_done),
+    .kv_write_next  (kv_write_next),
+    .pf_valid       (pf_valid),
+    .pf_lse         (pf_lse),
+    .pf_empty       (pf_empty),
+    .pf_missing     (pf_missing),
+    .mg_allow       (mg_allow),
+    .mg_valid       (mg_valid),
+    .mg_node        (mg_node),
+    .mg_lse         (mg_lse),
+    .mg_err         (mg_err),
+    .sc_valid       (sc_valid),
+    .sc_pv          (sc_pv),
+    .sc_bank        (sc_bank),
+    .sc_first       (sc_first),
+    .sc_key         (sc_key),
+    .sc_prob        (sc_prob),
+    .sum_valid      (sum_valid),
+    .sum_data       (sum_data),
+    .mc_valid       (mc_valid),
+    .mc_bank        (mc_bank),
+    .mc_node        (mc_node),
+    .mc_wacc        (mc_wacc),
+    .mc_wpfx        (mc_wpfx),
+    .bm_rd          (bm_rd),
+    .bm_addr        (bm_addr),
+    .bm_data        (bm_data)
+  );
+
 endmodule

@@ -1,0 +1,365 @@
+// Lacombe-TVA ingress parser: head packets into the row buffer and Q banks, tree packets into the tree unit
+//
+// A taken beat sits in the hubs' lane registers and our own user register. We decide in the
+// cycle a beat is on the port what happens to it in the next cycle, so every command to the
+// hubs leaves a flop. A beat that cannot go on at once is held there with ing_tready low.
+// Beats that break the head rules end the head and are dropped up to the next first beat.
+module tva_io_ingress
+  import tva_pkg::*;
+(
+  input  logic                    clk_core,
+  input  logic                    rst_n,
+
+  // ingress port
+  input  logic                    ing_tvalid,
+  output logic                    ing_tready,
+  input  logic [ING_USER_W-1:0]   ing_tuser,
+  input  logic                    ing_tlast,
+
+  // row buffer and Q writes
+  output logic                    ic_q,
+  output logic                    ic_k,
+  output logic                    ic_v,
+  output logic [NODE_W-1:0]       ic_node,
+  output logic                    ic_qbank,
+  output logic [QW-1:0]           ic_qnode,
+  output logic [1:0]              kv_write_next,
+
+  // tree unit
+  output logic                    tree_start,
+  output logic                    tb_valid,
+  output logic                    tb_last,
+  output logic                    tb_bad,
+  input  logic                    tb_ready,
+  input  logic                    tree_loaded,
+  input  logic                    tree_valid,
+  input  logic [DEPTH_W-1:0]      tree_nodes,
+  input  logic                    path_done,
+
+  // head events
+  output logic                    hd_start,
+  output logic [HEAD_W-1:0]       hd_head,
+  output logic [DEPTH_W-1:0]      hd_nodes,
+  output logic                    hd_tree_ok,
+  output logic                    hd_use_prefix,
+  output logic [DEPTH_W-1:0]      hd_complete,
+  output logic                    hd_end,
+  output logic                    hd_malformed,
+  input  logic                    rb_free,
+  input  logic [4:0]              qk_groups_done,
+
+  // head table and step
+  input  logic                    use_prefix,
+  input  logic                    heads_full,
+  input  logic                    heads_idle,
+  input  logic                    close_step,
+  output logic                    stray_beat
+);
+
+  localparam int GROUP_W = $clog2(GROUPS);
+
+  // beat register
+  logic [ING_USER_W-1:0]  beat_user;
+  logic                   beat_last;
+  logic                   beat_held;
+
+  always_ff @(posedge clk_core) begin
+    if (ing_tready) begin
+      beat_user <= ing_tuser;
+      beat_last <= ing_tlast;
+    end
+  end
+
+  // candidate beat
+  logic                   cand_valid;
+  logic [ING_USER_W-1:0]  cand_user;
+  logic                   cand_last;
+  logic [1:0]             cand_kind;
+  logic                   cand_first;
+  logic [HEAD_W-1:0]      cand_head;
+  logic [NODE_W-1:0]      cand_node;
+
+  assign cand_valid = ing_tready ? ing_tvalid : beat_held;
+  assign cand_user = ing_tready ? ing_tuser : beat_user;
+  assign cand_last = ing_tready ? ing_tlast : beat_last;
+  assign cand_kind = cand_user[1:0];
+  assign cand_first = cand_user[2];
+  assign cand_head = cand_user[10:3];
+  assign cand_node = cand_user[16:11];
+
+  // head state
+  logic                   head_open;
+  logic                   head_live;
+  logic [1:0]             expect_kind;
+  logic [NODE_W-1:0]      expect_node;
+  logic [GROUP_W-1:0]     expect_group;
+  logic [QW-1:0]          expect_place;
+  logic                   end_pending;
+  logic                   malformed_pending;
+
+  // tree packet state
+  logic                   tree_packet;
+  logic [2:0]             tree_index;
+  logic                   tree_consume;
+  logic                   tree_busy;
+  logic                   step_closed;
+
+  // checks
+  logic                   beat_match;
+  logic                   node_final;
+  logic                   q_allowed;
+  logic                   start_ok;
+  logic                   head_allowed;
+  logic                   tree_release;
+  logic                   tree_node_ok;
+  logic                   tree_final;
+  logic                   tree_bad;
+
+  assign beat_match = cand_kind == expect_kind && cand_node == expect_node && cand_head == hd_head;
+  assign node_final = cand_kind == KIND_V && expect_node == NODE_W'(hd_nodes - DEPTH_W'(1));
+  assign q_allowed = 6'(expect_group) <= 6'(qk_groups_done) + 6'd1;
+  assign start_ok = cand_kind == KIND_Q && cand_node == '0;
+  assign head_allowed = tree_loaded && !tree_busy && rb_free && !head_live && !heads_full;
+  assign tree_release = !tree_busy && !head_live
+                        && (!tree_loaded || (heads_idle && (path_done || step_closed)));
+  assign tree_node_ok = cand_kind == KIND_TREE && cand_node == {tree_index, 3'd0}
+                        && cand_first == (tree_index == 3'd0);
+  assign tree_final = cand_last || !tree_node_ok || tree_index == 3'd7;
+  assign tree_bad = !tree_node_ok || (tree_index == 3'd7 && !cand_last);
+
+  // beat decision
+  logic                   consume;
+  logic                   stray;
+  logic                   write_q;
+  logic                   write_k;
+  logic                   write_v;
+  logic                   need_k;
+  logic                   need_v;
+  logic                   start;
+  logic                   end_head;
+  logic                   malformed;
+  logic                   open_tree;
+  logic                   present;
+
+  always_comb begin
+    consume = 1'b0;
+    stray = 1'b0;
+    write_q = 1'b0;
+    write_k = 1'b0;
+    write_v = 1'b0;
+    need_k = 1'b0;
+    need_v = 1'b0;
+    start = 1'b0;
+    end_head = 1'b0;
+    malformed = 1'b0;
+    open_tree = 1'b0;
+    present = 1'b0;
+    if (tb_valid) begin
+      consume = tb_ready;
+    end else if (cand_valid) begin
+      if (tree_consume) begin
+        consume = 1'b1;
+        stray = 1'b1;
+      end else if (tree_packet) begin
+        present = 1'b1;
+      end else if (head_open) begin
+        if (cand_first) begin
+          // the head ends here and the held beat opens the next packet
+          end_head = 1'b1;
+          malformed = 1'b1;
+        end else if (!beat_match) begin
+          consume = 1'b1;
+          stray = 1'b1;
+          end_head = 1'b1;
+          malformed = 1'b1;
+        end else begin
+          write_q = cand_kind == KIND_Q && q_allowed;
+          write_k = cand_kind == KIND_K && kv_write_next[0];
+          write_v = cand_kind == KIND_V && kv_write_next[1];
+          need_k = cand_kind == KIND_K && !kv_write_next[0];
+          need_v = cand_kind == KIND_V && !kv_write_next[1];
+          consume = write_q || write_k || write_v;
+          end_head = consume && (cand_last || node_final);
+          malformed = consume && (cand_last != node_final);
+        end
+      end else if (!cand_first) begin
+        consume = 1'b1;
+        stray = 1'b1;
+      end else if (cand_kind == KIND_TREE) begin
+        open_tree = tree_release;
+      end else if (!tree_loaded && !tree_busy) begin
+        consume = 1'b1;
+        stray = 1'b1;
+      end else if (head_allowed) begin
+        start = 1'b1;
+        consume = 1'b1;
+        write_q = start_ok;
+        stray = !start_ok;
+        end_head = !start_ok || cand_last;
+        malformed = !start_ok || cand_last;
+      end
+    end
+  end
+
+  // next head state
+  logic                   held_next;
+  logic                   open_next;
+  logic [1:0]             kind_next;
+
+  assign held_next = cand_valid && !consume;
+  assign open_next = (head_open || start) && !end_head;
+
+  always_comb begin
+    kind_next = expect_kind;
+    if (end_head) begin
+      kind_next = KIND_Q;
+    end else if (write_q) begin
+      kind_next = KIND_K;
+    end else if (write_k) begin
+      kind_next = KIND_V;
+    end else if (write_v) begin
+      kind_next = KIND_Q;
+    end
+  end
+
+  // port, hub commands and write notice
+  // kv_write_next is raised for a K or V beat that may be taken next cycle while the stream
+  // is flowing. A K or V beat taken without that notice waits one cycle in the register.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ing_tready <= 1'b0;
+      beat_held <= 1'b0;
+      ic_q <= 1'b0;
+      ic_k <= 1'b0;
+      ic_v <= 1'b0;
+      kv_write_next <= '0;
+    end else begin
+      ing_tready <= !held_next;
+      beat_held <= held_next;
+      ic_q <= write_q;
+      ic_k <= write_k;
+      ic_v <= write_v;
+      kv_write_next[0] <= need_k || (!held_next && open_next && kind_next == KIND_K && ing_tvalid);
+      kv_write_next[1] <= need_v || (!held_next && open_next && kind_next == KIND_V && ing_tvalid);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    ic_node <= cand_node;
+    ic_qbank <= expect_group[0];
+    ic_qnode <= expect_place;
+  end
+
+  // head progress
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      head_open <= 1'b0;
+      head_live <= 1'b0;
+      expect_kind <= KIND_Q;
+      expect_node <= '0;
+      expect_group <= '0;
+      expect_place <= '0;
+      hd_start <= 1'b0;
+      hd_complete <= '0;
+      end_pending <= 1'b0;
+      hd_end <= 1'b0;
+    end else begin
+      head_open <= open_next;
+      expect_kind <= kind_next;
+      if (end_head) begin
+        expect_node <= '0;
+        expect_group <= '0;
+        expect_place <= '0;
+      end else if (write_v) begin
+        expect_node <= expect_node + NODE_W'(1);
+        if (expect_place == QW'(QN - 1)) begin
+          expect_place <= '0;
+          expect_group <= expect_group + GROUP_W'(1);
+        end else begin
+          expect_place <= expect_place + QW'(1);
+        end
+      end
+      if (start) begin
+        head_live <= 1'b1;
+      end else if (hd_end) begin
+        head_live <= 1'b0;
+      end
+      hd_start <= start;
+      if (start) begin
+        hd_complete <= '0;
+      end else if (ic_v) begin
+        hd_complete <= hd_complete + DEPTH_W'(1);
+      end
+      // hd_end trails the end by two cycles, so hd_complete has counted the last V write
+      end_pending <= end_head;
+      hd_end <= end_pending;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (start) begin
+      hd_head <= cand_head;
+      hd_nodes <= tree_nodes;
+      hd_tree_ok <= tree_valid;
+      hd_use_prefix <= use_prefix;
+    end
+    if (end_head) begin
+      malformed_pending <= malformed;
+    end
+    hd_malformed <= malformed_pending;
+  end
+
+  // tree packet
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      tree_start <= 1'b0;
+      tb_valid <= 1'b0;
+      tb_last <= 1'b0;
+      tb_bad <= 1'b0;
+      tree_packet <= 1'b0;
+      tree_consume <= 1'b0;
+      tree_busy <= 1'b0;
+      step_closed <= 1'b0;
+    end else begin
+      tree_start <= open_tree;
+      if (present) begin
+        tb_valid <= 1'b1;
+        tb_last <= tree_final;
+        tb_bad <= tree_bad;
+      end else if (tb_ready) begin
+        tb_valid <= 1'b0;
+      end
+      if (open_tree) begin
+        tree_packet <= 1'b1;
+      end else if (tb_valid && tb_ready && tb_last) begin
+        tree_packet <= 1'b0;
+      end
+      if (tb_valid && tb_ready && tb_last) begin
+        tree_consume <= !beat_last;
+      end else if (tree_consume && cand_valid && cand_last) begin
+        tree_consume <= 1'b0;
+      end
+      if (open_tree) begin
+        tree_busy <= 1'b1;
+      end else if (!tree_packet && tree_loaded) begin
+        tree_busy <= 1'b0;
+      end
+      if (open_tree) begin
+        step_closed <= 1'b0;
+      end else if (close_step && tree_loaded && !tree_busy) begin
+        step_closed <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (open_tree) begin
+      tree_index <= '0;
+    end else if (tb_valid && tb_ready) begin
+      tree_index <= tree_index + 3'd1;
+    end
+  end
+
+  assign stray_beat = stray;
+
+endmodule

@@ -1,0 +1,93 @@
+// Lacombe-TVA commands, status register and counters on clk_core
+module tva_io_status
+  import tva_pkg::*;
+(
+  input  logic          clk_core,
+  input  logic          rst_n,
+
+  // commands, toggles of clk_cfg registers
+  input  logic          cmd_close_tgl,
+  input  logic          cmd_clear_tgl,
+  input  logic          cfg_in_reset,
+  output logic          close_step,
+
+  // state and events
+  input  logic [4:0]    tree_status,
+  input  logic          heads_busy,
+  input  logic          head_error,
+  input  logic          pfx_drop,
+  input  logic          stray_beat,
+  input  logic          tree_taken,
+  input  logic          head_out,
+  input  logic          node_out,
+  input  logic          pfx_dropped,
+
+  // registers read by the configuration block
+  output logic [31:0]   status,
+  output logic [31:0]   count_heads,
+  output logic [31:0]   count_nodes,
+  output logic [31:0]   count_pfx_drop,
+  output logic [31:0]   count_trees
+);
+
+  // command detection
+  // While either domain is in reset the copies follow the toggles, so no reset makes a command.
+  logic         close_sample;
+  logic         close_copy;
+  logic         clear_sample;
+  logic         clear_copy;
+  logic         taking;
+  logic         clear_status;
+
+  always_ff @(posedge clk_core) begin
+    close_sample <= cmd_close_tgl;
+    clear_sample <= cmd_clear_tgl;
+    if (!rst_n || cfg_in_reset) begin
+      close_copy <= cmd_close_tgl;
+      clear_copy <= cmd_clear_tgl;
+    end else begin
+      close_copy <= close_sample;
+      clear_copy <= clear_sample;
+    end
+  end
+
+  assign taking = rst_n && !cfg_in_reset;
+  assign close_step = taking && close_sample != close_copy;
+  assign clear_status = taking && clear_sample != clear_copy;
+
+  // status bits
+  logic [3:0]   state_bits;
+  logic [4:0]   sticky_bits;
+  logic [4:0]   sticky_set;
+
+  // an event in the cycle of clear_status survives it
+  assign sticky_set = {stray_beat, tree_status[4], pfx_drop, head_error, tree_status[3]};
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      state_bits <= '0;
+      sticky_bits <= '0;
+    end else begin
+      state_bits <= {heads_busy, tree_status[2:0]};
+      sticky_bits <= sticky_set | (clear_status ? 5'd0 : sticky_bits);
+    end
+  end
+
+  assign status = {19'd0, sticky_bits, 4'd0, state_bits};
+
+  // counters
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      count_heads <= '0;
+      count_nodes <= '0;
+      count_pfx_drop <= '0;
+      count_trees <= '0;
+    end else begin
+      count_heads <= count_heads + 32'(head_out);
+      count_nodes <= count_nodes + 32'(node_out);
+      count_pfx_drop <= count_pfx_drop + 32'(pfx_dropped);
+      count_trees <= count_trees + 32'(tree_taken);
+    end
+  end
+
+endmodule
