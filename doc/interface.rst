@@ -125,8 +125,6 @@ following hold:
 - node 0 has depth 1,
 - every node n > 0 has a parent below n and a depth one more than its
   parent's,
-- the nodes are in depth-first order, so the parent of node n lies on the
-  path from the root to node n-1,
 - the beats arrive in order with ``node`` as above, and the packet ends with
   ``tlast`` by its eighth beat.
 

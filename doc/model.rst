@@ -69,10 +69,10 @@ open. The RTL and the testbench should follow the same readings.
 - The sticky ``head_error`` is set only by malformed heads. A head on an
   invalid tree, or with a node error, sets only the head error flag of its
   last egress beat.
-- The tree checks do not ask for depth-first order, but the acceptance pass of
-  the tree unit walks a stack by depth, which gives the parent-pointer result
-  only for a tree in depth-first order. The model uses the parent pointers,
-  and every generated tree is in depth-first order.
+- The tree checks do not ask for depth-first order. Both the model and the
+  tree unit follow the parent pointers, so a tree that is not in depth-first
+  order is attended and accepted correctly. Every generated tree is in
+  depth-first order.
 
 Accuracy
 --------

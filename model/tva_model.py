@@ -185,10 +185,6 @@ def build_tree(descriptors, beats_in_order=True):
             if parent >= n or depths[n] != depths[parent] + 1:
                 ok = False
                 break
-            # depth-first order: the parent lies on the path of node n - 1
-            if not (ancestors[n - 1] >> parent) & 1:
-                ok = False
-                break
             ancestors[n] = ancestors[parent] | (1 << n)
     if not ok:
         ancestors = [0] * count
