@@ -1,4 +1,10 @@
 // Lacombe-TVA group hub: one K and one V bank of the row buffer and the lanes of four tiles
+//
+// The hub holds its group's bank of K and V rows and the lane registers between
+// the pins, the center and its four tiles. A command from the center takes
+// effect at the end of the cycle in which it arrives, and what goes on to the
+// tiles is registered here, except the operand data, which comes straight from
+// the macro read of the previous cycle. sum_data is register 2 of the score path.
 module tva_hub
   import tva_pkg::*;
 (
@@ -73,4 +79,191 @@ module tva_hub
   input  logic [4*128-1:0]            t_out_data,
   output logic [3:0]                  t_out_pop
 );
+
+  logic                     op_pv_q;
+  logic [255:0]             k_rdata;
+  logic [255:0]             v_rdata;
+  logic                     k_write;
+  logic                     v_write;
+  logic                     k_read;
+  logic                     v_read;
+  logic [127:0]             pfx_lane;
+  logic [127:0]             egr_head;
+  logic [127:0]             egr_tail;
+  logic                     egr_head_valid;
+  logic                     egr_tail_valid;
+  logic                     egr_push;
+  logic                     egr_pop;
+  logic [127:0]             egr_slice;
+  logic [QN*HUB_SUM_W-1:0]  sum_next;
+
+  // tile reset
+  always_ff @(posedge clk_core) begin
+    t_rst_n <= rst_n;
+  end
+
+  // ingress lane
+  always_ff @(posedge clk_core) begin
+    if (ing_load) begin
+      ing_lane <= ing_data;
+    end
+  end
+
+  // Q slices toward the tiles
+  always_ff @(posedge clk_core) begin
+    t_q_data <= ing_lane;
+    t_q_bank <= ic_qbank;
+    t_q_node <= ic_qnode;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      t_q_wr <= 1'b0;
+    end else begin
+      t_q_wr <= ic_q;
+    end
+  end
+
+  // K and V banks
+  assign k_write = ic_k;
+  assign v_write = ic_v;
+  assign k_read = sc_valid && !sc_pv;
+  assign v_read = sc_valid && sc_pv;
+
+  tva_sram_64x256 u_kmem (
+    .clk    (clk_core),
+    .ce     (k_write || k_read),
+    .we     (k_write),
+    .addr   (k_write ? ic_node : sc_key),
+    .wdata  (ing_lane),
+    .rdata  (k_rdata)
+  );
+
+  tva_sram_64x256 u_vmem (
+    .clk    (clk_core),
+    .ce     (v_write || v_read),
+    .we     (v_write),
+    .addr   (v_write ? ic_node : sc_key),
+    .wdata  (ing_lane),
+    .rdata  (v_rdata)
+  );
+
+  // operand slots
+  always_ff @(posedge clk_core) begin
+    op_pv_q <= sc_pv;
+    t_op_bank <= sc_bank;
+    t_op_first <= sc_first;
+    t_op_prob <= sc_prob;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      t_op_valid <= 1'b0;
+    end else begin
+      t_op_valid <= sc_valid;
+    end
+  end
+
+  assign t_op_pv = op_pv_q;
+  assign t_op_data = op_pv_q ? v_rdata : k_rdata;
+
+  // partial sums of the four tiles
+  always_comb begin
+    for (int i = 0; i < QN; i++) begin
+      sum_next[i*HUB_SUM_W +: HUB_SUM_W] = HUB_SUM_W'($signed(t_part_data[(0*QN+i)*PART_W +: PART_W]))
+                                         + HUB_SUM_W'($signed(t_part_data[(1*QN+i)*PART_W +: PART_W]))
+                                         + HUB_SUM_W'($signed(t_part_data[(2*QN+i)*PART_W +: PART_W]))
+                                         + HUB_SUM_W'($signed(t_part_data[(3*QN+i)*PART_W +: PART_W]));
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    sum_data <= sum_next;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= t_part_valid[0];
+    end
+  end
+
+  // prefix lane
+  always_ff @(posedge clk_core) begin
+    if (pfx_load) begin
+      pfx_lane <= pfx_data;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    t_pfx_data <= pc_zero ? '0 : pfx_lane;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      t_pfx_wr <= '0;
+    end else begin
+      t_pfx_wr <= pc_push ? 4'(1) << pc_beat : '0;
+    end
+  end
+
+  // merge commands
+  always_ff @(posedge clk_core) begin
+    t_mrg_bank <= mc_bank;
+    t_mrg_node <= mc_node;
+    t_mrg_wacc <= mc_wacc;
+    t_mrg_wpfx <= mc_wpfx;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      t_mrg_valid <= 1'b0;
+    end else begin
+      t_mrg_valid <= mc_valid;
+    end
+  end
+
+  // egress FIFO, head register drives the pins
+  assign egr_push = ec_push;
+  assign egr_pop = egr_tready && egr_head_valid;
+  assign egr_slice = t_out_data[ec_beat*128 +: 128];
+  assign t_out_pop = ec_push ? 4'(1) << ec_beat : '0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      egr_head_valid <= 1'b0;
+      egr_tail_valid <= 1'b0;
+    end else begin
+      if (egr_pop) begin
+        egr_head_valid <= egr_tail_valid || egr_push;
+        egr_tail_valid <= 1'b0;
+      end else begin
+        egr_head_valid <= egr_head_valid || egr_push;
+        egr_tail_valid <= egr_tail_valid || (egr_head_valid && egr_push);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (egr_pop && egr_tail_valid) begin
+      egr_head <= egr_tail;
+    end else if (egr_push && (!egr_head_valid || egr_pop)) begin
+      egr_head <= egr_slice;
+    end
+
+    if (egr_push && egr_head_valid && !egr_pop) begin
+      egr_tail <= egr_slice;
+    end
+  end
+
+  assign egr_data = egr_head;
+
+  // center rules
+  assert property (@(posedge clk_core) disable iff (!rst_n) !(egr_push && egr_tail_valid));
+  assert property (@(posedge clk_core) disable iff (!rst_n) !(ic_k && k_read));
+  assert property (@(posedge clk_core) disable iff (!rst_n) !(ic_v && v_read));
+  assert property (@(posedge clk_core) disable iff (!rst_n) !ec_push || t_out_valid[ec_beat]);
+  assert property (@(posedge clk_core) disable iff (!rst_n) (t_part_valid == '0) || (t_part_valid == '1));
+
 endmodule

@@ -1,0 +1,67 @@
+// Two-entry skid buffer with a registered ready
+module tva_skid #(
+  parameter int W = 32
+) (
+  input  logic           clk_core,
+  input  logic           rst_n,
+
+  input  logic           in_valid,
+  output logic           in_ready,
+  input  logic [W-1:0]   in_data,
+
+  output logic           out_valid,
+  input  logic           out_ready,
+  output logic [W-1:0]   out_data
+);
+
+  logic           head_valid;
+  logic           tail_valid;
+  logic [W-1:0]   head_data;
+  logic [W-1:0]   tail_data;
+  logic           ready_q;
+  logic           push;
+  logic           pop;
+
+  assign push = in_valid && ready_q;
+  assign pop = out_ready && head_valid;
+
+  // occupancy
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      if (pop) begin
+        head_valid <= tail_valid || push;
+        tail_valid <= tail_valid && push;
+        ready_q <= 1'b1;
+      end else begin
+        head_valid <= head_valid || push;
+        tail_valid <= tail_valid || (head_valid && push);
+        ready_q <= !(tail_valid || (head_valid && push));
+      end
+    end
+  end
+
+  // entries
+  always_ff @(posedge clk_core) begin
+    if (pop && tail_valid) begin
+      head_data <= tail_data;
+    end else if (push && (!head_valid || pop)) begin
+      head_data <= in_data;
+    end
+
+    if (push && head_valid && !pop) begin
+      tail_data <= in_data;
+    end
+  end
+
+  assign in_ready = ready_q;
+  assign out_valid = head_valid;
+  assign out_data = head_data;
+
+  // ready is registered as not full, so a push never meets a full buffer
+  assert property (@(posedge clk_core) disable iff (!rst_n) !(push && tail_valid));
+
+endmodule
