@@ -1,6 +1,7 @@
 // Merge lane of the tile with its prefix and output FIFOs.
-// A merge reads dims 2j and 2j+1 of one node's accumulators and of the prefix FIFO
-// head in the j-th cycle of the merge, scales them in two tva_merge_dim units and
+// A merge reads dims 2j and 2j+1 of one node's accumulators in the j-th cycle of the
+// merge, with the same dims of the prefix FIFO head, which is popped in the first
+// cycle and held for the rest. It scales them in two tva_merge_dim units and
 // writes the two BF16 results into the output FIFO entry that is being filled. The
 // output FIFO shifts toward entry 0, which drives the tile's out_data.
 module tva_tile_merge
@@ -44,7 +45,7 @@ module tva_tile_merge
 
   assign reading = mrg_valid || (|read_step);
   assign read_piece = {read_step[3] || read_step[2], read_step[3] || read_step[1]};
-  assign pfx_pop = read_step[3];
+  assign pfx_pop = mrg_valid;
 
   // merge command
   logic                command_clk;
@@ -125,10 +126,30 @@ module tva_tile_merge
     .gclk(lane_clk)
   );
 
+  // The head is popped in the merge's first cycle, so the center may count its
+  // entry free at once; dims 2 to 7 wait here for the later pieces.
+  logic             rest_clk;
+  logic [5:0][15:0] pfx_rest;
+
+  tva_icg u_rest_icg (
+    .clk (clk_core),
+    .en  (mrg_valid),
+    .se  (scan_en),
+    .gclk(rest_clk)
+  );
+
+  always_ff @(posedge rest_clk) begin
+    pfx_rest <= pfx_entry[pfx_read_ptr][7:2];
+  end
+
   for (genvar l = 0; l < 2; l++) begin : g_lane_read
     always_ff @(posedge lane_clk) begin
       lane_acc[l] <= accumulator[read_bank][read_node][{read_piece, 1'(l)}];
-      lane_pfx[l] <= pfx_entry[pfx_read_ptr][{read_piece, 1'(l)}];
+      if (mrg_valid) begin
+        lane_pfx[l] <= pfx_entry[pfx_read_ptr][l];
+      end else begin
+        lane_pfx[l] <= pfx_rest[3'({read_piece, 1'(l)}) - 3'd2];
+      end
     end
   end
 
