@@ -1,0 +1,55 @@
+// Register FIFO of the center core
+module tva_core_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  parameter int INDEX_W = 2
+) (
+  input  logic              clk_core,
+  input  logic              rst_n,
+  input  logic              push,
+  input  logic [WIDTH-1:0]  push_data,
+  input  logic              pop,
+  output logic              valid,
+  output logic [WIDTH-1:0]  head
+);
+
+  localparam logic [INDEX_W-1:0] LAST = INDEX_W'(DEPTH - 1);
+
+  logic [WIDTH-1:0]    entry [DEPTH];
+  logic [INDEX_W-1:0]  write_index;
+  logic [INDEX_W-1:0]  read_index;
+  logic [INDEX_W:0]    count;
+
+  always_ff @(posedge clk_core) begin
+    if (push) begin
+      entry[write_index] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= (write_index == LAST) ? '0 : write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= (read_index == LAST) ? '0 : read_index + 1'b1;
+      end
+      count <= count + (INDEX_W+1)'(push) - (INDEX_W+1)'(pop);
+    end
+  end
+
+  assign valid = count != '0;
+  assign head = entry[read_index];
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (count + (INDEX_W+1)'(push) <= (INDEX_W+1)'(DEPTH) + (INDEX_W+1)'(pop));
+      assert (!(pop && !valid));
+    end
+  end
+
+endmodule

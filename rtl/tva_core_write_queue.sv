@@ -1,0 +1,62 @@
+// Write queue of one score store macro, taking up to two scores a cycle
+module tva_core_write_queue #(
+  parameter int WIDTH = 40,
+  parameter int INDEX_W = 3
+) (
+  input  logic              clk_core,
+  input  logic              rst_n,
+  input  logic              push_low,
+  input  logic [WIDTH-1:0]  data_low,
+  input  logic              push_high,
+  input  logic [WIDTH-1:0]  data_high,
+  input  logic              pop,
+  output logic              valid,
+  output logic [WIDTH-1:0]  head
+);
+
+  localparam int DEPTH = 1 << INDEX_W;
+
+  logic [WIDTH-1:0]    entry [DEPTH];
+  logic [INDEX_W-1:0]  write_index;
+  logic [INDEX_W-1:0]  write_next;
+  logic [INDEX_W-1:0]  read_index;
+  logic [INDEX_W:0]    count;
+  logic [1:0]          pushes;
+
+  assign write_next = write_index + 1'b1;
+  assign pushes = {1'b0, push_low} + {1'b0, push_high};
+
+  always_ff @(posedge clk_core) begin
+    if (push_low) begin
+      entry[write_index] <= data_low;
+    end
+    if (push_high) begin
+      entry[push_low ? write_next : write_index] <= data_high;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      write_index <= write_index + INDEX_W'(pushes);
+      if (pop) begin
+        read_index <= read_index + 1'b1;
+      end
+      count <= count + (INDEX_W+1)'(pushes) - (INDEX_W+1)'(pop);
+    end
+  end
+
+  assign valid = count != '0;
+  assign head = entry[read_index];
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (count + (INDEX_W+1)'(pushes) <= (INDEX_W+1)'(DEPTH) + (INDEX_W+1)'(pop));
+      assert (!(pop && !valid));
+    end
+  end
+
+endmodule
