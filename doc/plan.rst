@@ -357,18 +357,23 @@ Tree and acceptance
 ~~~~~~~~~~~~~~~~~~~
 
 The tree unit checks each descriptor as it arrives, writes {draft token,
-parent, depth[3:0]} into the 64x28 macro and depth[6:4] into flip-flops, and
-builds bitmap(n) = bitmap(parent) | (1 << n) into the 64x64 two-port macro,
-one node a cycle. The write of one node and the read of the next node's parent
-can meet on one address, so the last written bitmap is bypassed. A tree beat
-takes eight cycles, so ``tb_ready`` is low meanwhile.
+parent} into the 64x28 macro and builds bitmap(n) = bitmap(parent) | (1 << n)
+into the 64x64 two-port macro, one node a cycle. The depth check counts the
+bits of the parent's bitmap, so no depth is stored. The write of one node and
+the read of the next node's parent can meet on one address, so the last
+written bitmap is bypassed. A tree beat takes eight cycles, so ``tb_ready`` is
+low meanwhile.
 
-The acceptance pass runs as the targets arrive. Because the tree is in depth-
-first order, the parent of node n is the last node before n at depth(n) - 1,
-so a stack indexed by depth holds the target and the accepted bit of the
-current path. Node n is accepted when the stack entry at depth(n) - 1 is
-accepted and its target equals n's draft token. The deepest accepted node,
-lowest index on a tie, is kept, and its bitmap is read at the end.
+The acceptance pass runs as the targets arrive, in node order. When node n's
+target arrives, the unit reads n's descriptor word, then the word of n's
+parent, which by then holds {parent's target, accepted bit, depth}. Node n is
+accepted when its parent is accepted and the parent's target equals n's draft
+token, and n's word is rewritten to {n's target, accepted bit, depth} for its
+own children. This follows the parent pointers, so it is right for any order
+in which parents come first, and it needs no stack (a stack of 64 targets by
+depth came to about 6,500 cells against 2,300 for this unit). It takes one
+target every three cycles. The deepest accepted node, lowest index on a tie,
+is kept, and its bitmap is read at the end.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -411,6 +416,53 @@ in the interface specification cover these stages, the longest pipeline of a
 handshake (8 cycles) and, for clk_core, a margin for the hub and tile
 stages.
 
+Tile budgets
+------------
+
+The tile's port budgets are ours, so we derive them from the top's timing. Every
+tile port is registered at the boundary and every neighbour is a hub register, so a
+budget only has to cover the hub's register, up to 80 um of wire between the hub's
+logic strip and the tile's pins, and the skew between the two trees. All budgets count
+from the mean clock arrival at the tile's registers, which the top balances to its hub
+registers by the tile's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - max
+     - min
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``q_*``, ``op_*``, ``pfx_*``, ``mrg_*``,
+       ``out_pop``
+     - in
+     - 250 ps after the clock
+     - 20 ps
+   * - ``part_*``, ``out_valid``, ``out_data``, ``scan_out``
+     - out
+     - 643 ps before the next clock (valid 300 ps after the clock)
+     - 0 ps
+
+An input leaves a hub register about 55 ps after the clock at SS, passes a repeater
+and 80 um of M4 or M5 (about 25 ps and 40 ps) and reaches the tile pin after about
+120 ps. With about 50 ps for the skew between the hub's and the tile's trees and the
+5% derate, 250 ps leaves about 80 ps for detours and the top's buffering. The tile then
+has 665 ps, after the setup uncertainty, for its input buffer and the wire to its input
+register, which costs it nothing.
+
+An output must be valid at the tile pin 300 ps after the clock. The tile needs about
+130 ps of that (clock to output, the wire to the pin and the port buffer). The hub then
+has 615 ps after the uncertainty for the wire, its 4-way add of the 40-bit partials
+(about 300 ps at SS) and the setup of ``sum_data``, so the score latency keeps its
+second register with room on both sides.
+
+The minimum input delay of 20 ps is the fastest clock to output of a hub register at
+FF with no wire. The hub registers need no more than their own hold time, so outputs
+have a minimum of 0 ps. Input and output loads are 5 fF and inputs are driven by a
+BUFx4, as at the top's ports, because the top buffers every long wire near the pins.
+The timing views of the tile are written without the driving cell, because a driver on
+the clock port would be counted into every arc.
+
 Scan and clock gating
 ---------------------
 
@@ -429,16 +481,277 @@ and the tile's partial register are never gated.
 Floorplan
 ---------
 
-The outline is a 7:1 strip between the matrix engine (north) and the KV-cache
-array (south). Four groups lie west to east, each a tile column, the hub
-column and a tile column, with the center column between groups 1 and 2 and
-the configuration, sampler and scan ports at the west end. Tiles west of a
-hub are placed R0 and tiles east of it MY, so one tile layout serves all 16
-and every tile's pins face its hub. Each hub column stacks its K and V macros
-with their pin edges facing a logic strip beside them. The exact outline is
-derived from the first synthesized tile and frozen with the RTL.
+The outline is a strip exactly seven times as wide as it is high, between the
+matrix engine (north) and the KV-cache array (south). From west to east it
+holds the west end, groups 0 and 1, the center column and groups 2 and 3. A
+group is a tile column, the hub column and a second tile column, and each tile
+column holds two tiles with a channel between them. Tiles west of a hub are
+placed R0 and tiles east of it MY, so one tile layout serves all 16 and every
+tile's pins, which lie on its east edge in R0, face its hub. Tile 4m+b sits
+in group m, the even tiles in the upper row.
+
+.. figure:: tva_top_placed.png
+   :width: 100%
+
+   The placed top, with the tiles (pink), the memories (green) and the pins
+   (red north and south, green west). The power grid is left out.
+
+The script ``flow/tva_top/floorplan.tcl`` derives every position below from
+the tile's abstract and the settings in ``flow/tva_top/setup.tcl``, and finds
+the tiles and memories by name.
+
+Outline
+~~~~~~~
+
+The tile sets the outline. Its width follows from its cell area at 58%
+utilization, and its height is chosen here so that the strip comes out 7:1
+with room for the center column. With a tile die of w by h,
+
+.. code-block:: text
+
+   H = 2 m + 2 h + c_row
+   W = 7 H = 2 m + w_west + 8 w + 4 w_hub + 8 c_pin + 5 c_edge + w_center
+
+.. list-table:: Terms of the outline (um)
+   :header-rows: 1
+
+   * - term
+     - value
+     - what it is
+   * - m
+     - 2.16
+     - core margin, a multiple of both the row height (0.27) and the M4
+       pitch (0.048)
+   * - c_row
+     - 8.652
+     - channel between the tile rows, 8.64 rounded up so that the upper
+       tiles' M4 pins stay on the top's tracks
+   * - w_west
+     - 24.0
+     - west end
+   * - w_hub
+     - 56.0
+     - hub column
+   * - c_pin
+     - 6.0
+     - channel between a tile's pin edge and the hub column
+   * - c_edge
+     - 4.32 to 4.51
+     - channel between edges without pins, rounded up to the block step of
+       0.432 um
+   * - w_center
+     - what is left
+     - center column, at least 85 so that the center's cells sit at about
+       half of its rows
+
+The synthesized tile has 4,971 um2 of cells (flops counted at the size of
+their scan twins), so its core takes 8,571 um2 at 58%. A taller tile makes the
+strip higher and seven times that wider, while it narrows the eight tile
+columns, so each row of 0.27 um added to the tile's core widens the center
+column by about 6.5 um:
+
+.. list-table:: Tile height against the center column
+   :header-rows: 1
+
+   * - tile rows
+     - tile die (um)
+     - strip (um)
+     - center column (um)
+   * - 300
+     - 106.7 x 82.08
+     - 1,240.1 x 177.16
+     - 64.5
+   * - 303
+     - 105.7 x 82.89
+     - 1,251.4 x 178.78
+     - 84.1
+   * - 306
+     - 104.652 x 83.70
+     - 1,262.604 x 180.372
+     - 102.8
+   * - 309
+     - 103.6 x 84.51
+     - 1,274.1 x 182.02
+     - 123.2
+
+We take 306 rows, a tile core of 103.788 x 82.62 um. The strip is then
+1,262.604 x 180.372 um (0.228 mm2) and the center column 102.816 um. The
+placed center fills 41% of that column's rows. Each percent of tile area costs
+the center column about 8.4 um, so the tile may grow by 2% before the column
+falls to 85 um. Beyond that the tile must be made taller and the outline
+derived again. The outline is frozen with the RTL.
+
+Columns
+~~~~~~~
+
+.. list-table:: Columns and blocks, west to east (um, lower left corner)
+   :header-rows: 1
+
+   * - column
+     - x
+     - width
+     - contents
+   * - west end
+     - 2.16
+     - 24.0
+     - ``u_cfg``, the west sampler skids, the reset synchronizers, the end
+       flops of the scan chains
+   * - group 0
+     - 30.672
+     - 277.304
+     - tiles 0 and 1 (R0) at 30.672, hub 0 at 141.324, tiles 2 and 3 (MY)
+       at 203.324
+   * - group 1
+     - 312.336
+     - 277.304
+     - tiles 4 and 5 at 312.336, hub 1 at 422.988, tiles 6 and 7 at 484.988
+   * - center
+     - 594.0
+     - 102.816
+     - center, tree unit, east sampler skids, core reset
+   * - group 2
+     - 701.136
+     - 277.304
+     - tiles 8 and 9 at 701.136, hub 2 at 811.788, tiles 10 and 11 at
+       873.788
+   * - group 3
+     - 982.8
+     - 277.304
+     - tiles 12 and 13 at 982.8, hub 3 at 1,093.452, tiles 14 and 15 at
+       1,155.452
+
+The lower tiles stand at y = 2.16 and the upper ones at y = 94.512. Groups 0
+and 1 are laid out from the west end and groups 2 and 3 from the east end, so
+the center column takes what is left of the width.
+
+Each hub column stacks its K memory above its V memory (33.25 x 46.8 um each,
+1.15 um apart) against the column's east side, around the middle of the strip
+(y = 42.816 to 137.568). Their pins, all on M4 along the west edge, face a
+logic strip of 22.4 um. Above and below the stack, bands of about 40 um hold
+the ingress lane register and the egress FIFO near the north pins and the
+prefix lane near the south pins. The west tiles' pins face the strip across
+the 6 um channel. The east tiles reach it over the memories on M5 to M7,
+because the memories block only M1 to M4.
+
+The center column has the two score-store memories (8.36 x 42 um) stacked
+at the middle against its east side, with the tree unit's bitmap memory (8.36
+x 28 um) and descriptor memory (14.63 x 6 um) above them. All four are R0, so
+their pins face the center's logic to the west.
+
+Channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every channel is at most 10 um: 6.0 um beside the hub columns, 4.32 to 4.51 um
+between edges without pins and 8.652 um between the tile rows. Rows are cut
+1.08 um around every tile and memory, and pieces of rows under 5 um are
+dropped when the taps go in. That empties the pin channels and the channels
+between groups, which carry wires only. The channel between the tile rows
+keeps 24 rows along the tile columns for the repair buffers of the long wires
+between the hubs and the center, under a soft blockage so that the placer puts
+no logic there. The tiles need no blockage of their own, since no rows lie
+under them.
+
+The tiles use M1 to M5, so the top crosses them on M6 and M7. Over one tile
+row 83.7 um of M6 give 1,300 tracks, and the strip about 2,750, against about 450
+signals that cross tiles 6 and 7 (hub sums, probabilities, merge weights and
+control). The global route of the placed top ends without overflow.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place
+     - layer
+   * - ``ing_tdata`` lane m (256 bits)
+     - north
+     - over the west two thirds of hub m's span, from pin channel to pin
+       channel (45.3 um)
+     - M5
+   * - ``egr_tdata`` lane m (128 bits)
+     - north
+     - over the east third of that span (22.7 um)
+     - M5
+   * - ``pfx_data`` lane m (128 bits)
+     - south
+     - over hub m's span (68 um)
+     - M5
+   * - stream control and sidebands (``ing_`` and ``egr_`` valid, ready,
+       tuser, tlast)
+     - north
+     - over the center column
+     - M5
+   * - ``pfx_valid``, ``pfx_ready``, ``pfx_user``, ``pfx_last``
+     - south
+     - over the center column
+     - M5
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - middle of the edge (x = 631.3), inside the center column
+     - M5
+   * - ``cfg_``, ``smp_``, ``scan_``, ``clk_cfg``, ``rst_cfg_n``
+     - west
+     - anywhere along the edge, each interface kept together
+     - M4
+
+Each lane is kept in bit order. Pins stand at least two tracks apart, so the
+256 pins of an ingress lane have 472 places and the 234 west pins have 1,800.
+
+Scan ends
+~~~~~~~~~
+
+Every top chain begins and ends at a flop of its own beside its ``scan_in``
+and ``scan_out`` pins in the west end, on the chain's clock. For chains 0 to
+15 these two flops are all that the top adds to the tile's four chains. For
+chains 16 to 23 they bracket the top's own flops, which are split by height
+into one band a chain, each run east along its lower half and back along its
+upper half. The end flops' D inputs are tied low, so only their scan inputs
+see the long hops.
+
+Layers and power
+~~~~~~~~~~~~~~~~
 
 Tiles use M1 to M5 for signals and power. The top routes signals on M2 to M7
-and power on M8 and M9, joined to the tiles' M5 straps and the macros' M4
-power pins. The static IR drop of 3% a rail is shared 1.0% to the tile and
+and power on M8 and M9, joined to the tiles' M5 straps and the memories' M4
+supply pins. The static IR drop of 3% a rail is shared 1.0% to the tile and
 2.0% to the top.
+
+.. list-table:: Top power grid
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - where
+   * - M1, M2
+     - rails of 0.018 um along the rows
+     - standard cells
+   * - M5
+     - straps of 0.12 um every 5.4 um
+     - logic, and across each memory's M4 supply pins
+   * - M8
+     - straps of 1.6 um every 5.4 um a net
+     - whole strip, so that both nets cross even the 6 um memory
+   * - M9
+     - straps of 1.6 um every 10.8 um a net, the top's supply pins
+     - whole strip
+
+The tiles join M8 through stacked vias from their own M5 straps, and the
+memories through the M5 straps over them. The stacked vias through V6 are
+cut at a pitch of 0.34 by 0.08 um and the V8 vias at 0.114 um, which the rule
+deck wants and the default via arrays break.
+
+Clock entry
+~~~~~~~~~~~
+
+The clock enters at the middle of the south edge, inside the center column,
+and runs along the strip as a trunk on M6 and M7 with a tap for each group.
+Each tile has its own tree, and the top balances to the tiles' clock pins by
+the insertion delay in the tile's timing view. The memories need 50 ps of
+hold at every input, so their clock pins are taken off the clock net before
+the tree is built and hung afterwards on the input net of the leaf buffer that
+clocks the registers driving them. Their clock then arrives about one buffer
+delay ahead of those registers' clock, which covers most of the hold without
+delay cells.

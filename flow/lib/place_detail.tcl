@@ -1,0 +1,18 @@
+# Electrical repair and legal placement
+
+source flow/lib/setup.tcl
+load_design 3_2_global
+read_constraints
+set_wire_models
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+
+write_db $build/3_3_place.odb

@@ -1,0 +1,9 @@
+# Tile clock tree: its own tree from the pin at the middle of the east edge
+
+# Port registers must stay within 30 ps of the mean arrival, so the tree spends
+# no skew on timing
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -max_skew 25 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+set setup_margin 10
+set hold_margin 0

@@ -1,0 +1,16 @@
+# Top first placement: a wire-length placement against the fixed pins, then the scan chains
+
+source flow/lib/setup.tcl
+source flow/lib/scan.tcl
+source flow/tva_top/sites.tcl
+source flow/tva_top/scan.tcl
+load_design 2_floorplan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+global_placement -density $place_density
+
+scan_stitch_top
+global_connect
+
+write_db $build/3_1_start.odb

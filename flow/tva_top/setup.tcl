@@ -1,0 +1,68 @@
+# Top settings, by stage
+
+set top tva_top
+set sdc_func constraints/tva_top/func.sdc
+
+# Memories from the kit, the tile from the views of its own run
+set memory_masters {fakeram7_64x256 fakeram7_256x32 fakeram7_64x28 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs(ss) {}
+set macro_libs(ff) {}
+foreach memory $memory_masters {
+  lappend macro_lefs $platform/lef/$memory.lef
+  foreach corner {ss ff} {
+    lappend macro_libs($corner) $platform/lib/NLDM/$memory.lib
+  }
+}
+set tile_view_dir $::env(TILE_VIEWS)
+lappend macro_lefs $tile_view_dir/tva_tile.lef
+foreach corner {ss ff} {
+  lappend macro_libs($corner) $tile_view_dir/tva_tile_$corner.lib
+}
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*}
+
+# Floorplan, in um
+set aspect 7
+set core_margin 2.16
+set west_width 24.0
+set hub_width 56.0
+set center_least 85.0
+set pin_channel 6.0
+set edge_channel 4.32
+set row_channel 8.64
+set memory_gap 1.08
+set macro_halo 1.08
+set row_least 5.0
+
+# Tiles west of a hub are R0 and east of it MY, and every memory keeps R0, so
+# its pin edge faces west
+set macro_orients {R0 MY}
+
+# Pins: streams on the north and south edges, the rest on the west edge
+set vertical_pin_layer M5
+set horizontal_pin_layer M4
+
+# Routing: signals up to M7, clock trunks on M6 and M7
+set signal_layers M2-M7
+set clock_layers M6-M7
+set clock_wire_layer M6
+
+# Power grid: rails, M5 straps over the logic and the memories, M8 and M9 over the
+# strip. M8 repeats every 5.4 um, so that both nets cross even the 6 um memory.
+set strap_m5 {0.12 5.4 0.3}
+set strap_m8 {1.6 5.4 1.35}
+set strap_m9 {1.6 10.8 2.7}
+
+# Scan: the synchronizers keep their plain flops
+set scan_enable scan_en
+set scan_skip {u_rst_core.* u_rst_cfg.*}
+set tile_chains 4
+set core_chains {16 17 18 19 20 21}
+set cfg_chains {22 23}
+set chain_limit 4000
+set scan_end_flop SDFHx1_ASAP7_75t_L
+set end_window 10.0
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,92 @@
+Runs
+====
+
+Every run of the flow that decided something has a record of its own, under
+the run's name. Timing is at SS by the placement or global-route estimate, with
+ideal clocks, so hold before the clock tree is only indicative. Area is the
+die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (mm2)
+   * - top_place_1
+     - top
+     - detailed placement, failed
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 0.222
+   * - top_place_2
+     - top
+     - placed
+     - -1,241.1
+     - -6,153.8
+     - -37.5
+     - not run
+     - not run
+     - 0.222
+   * - top_place_3
+     - top
+     - placed, grid check failed
+     - -2,537.4
+     - -9,120.3
+     - -35.6
+     - not run
+     - not run
+     - 0.228
+   * - top_place_4
+     - top
+     - placed, grid check failed
+     - -1,172.2
+     - -6,411.1
+     - -41.3
+     - not run
+     - not run
+     - 0.228
+   * - top_place_5
+     - top
+     - placed, global route
+     - -1,161.8 placed, -1,011.0 routed
+     - -5,836.4 placed, -4,402.1 routed
+     - -40.9
+     - 0
+     - not run
+     - 0.228
+   * - top_place_6
+     - top
+     - placed, global route
+     - -1,096.1 placed, -966.3 routed
+     - -5,722.5 placed, -4,424.0 routed
+     - -40.6
+     - 0
+     - not run
+     - 0.228
+   * - top_place_7
+     - top
+     - placed, global route
+     - -1,153.2 placed, -1,140.2 routed
+     - -5,286.5 placed, -4,456.0 routed
+     - -39.1
+     - 20 gcells
+     - not run
+     - 0.228
+   * - top_place_8
+     - top
+     - placed, global route
+     - -1,428.6 placed, -1,157.2 routed
+     - -5,921.7 placed, -4,618.4 routed
+     - -40.7
+     - 0
+     - not run
+     - 0.228

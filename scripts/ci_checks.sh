@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Checks of every landing, run from the project's root
+set -u
+cd "$(dirname "$0")/.." || exit 2
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+# step NAME EXPECT COMMAND...: EXPECT is pass, or fail for a check that must catch a planted fault
+step() {
+  local name=$1 expect=$2
+  shift 2
+  local log=$out/$name.log start=$SECONDS verdict
+  if "$@" >"$log" 2>&1; then verdict=pass; else verdict=fail; fi
+  if [ "$verdict" = "$expect" ]; then
+    passed=$((passed + 1))
+    printf 'PASS  %-22s %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  %-22s %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log"
+    tail -n 5 "$log" | sed 's/^/      /'
+  fi
+}
+
+# Sources, RTL and benches
+step tile-function pass signoff run signoff/tva_tile.toml --only lock,design,bench -j 8 --out $out/tile-function
+step top-function pass signoff run signoff/tva_top.toml --only lock,design,bench -j 8 --out $out/top-function
+
+# Tile through global placement, its equivalence and its layout targets
+step tile-place pass make tile-place
+step tile-layout pass python3 scripts/check_layout.py tva_tile build/tva_tile/3_3_place.def
+step tile-layout-fault fail python3 scripts/check_layout.py tva_tile build/tva_tile/3_3_place.def --fault chain
+step tile-equiv pass make tile-equiv
+
+# Constraints of every level
+step tile-early pass signoff run signoff/tva_tile.toml --early build/tva_tile/3_3_place.def -j 8 --out $out/tile-early
+step tile-views pass make tile-views
+step top-synth pass make top-synth
+step top-early pass signoff run signoff/tva_top.toml --early build/tva_top/1_synth.v -j 8 --out $out/top-early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
