@@ -1020,12 +1020,39 @@ module tva_top
     .tree_status  (tree_status)
   );
 
+  // target port gate
+  // The skids would take targets before their tree, so the west pins open only
+  // while a loaded tree still waits for its targets, up to the one with last.
+  logic targets_open;
+  logic targets_last;
+  logic target_taken;
+  logic tgt_west_ready;
+
+  assign target_taken = smp_tgt_valid && smp_tgt_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n_q) begin
+      targets_open <= 1'b0;
+      targets_last <= 1'b0;
+    end else begin
+      if (tree_start) begin
+        targets_last <= 1'b0;
+      end else if (target_taken && smp_tgt_data[31]) begin
+        targets_last <= 1'b1;
+      end
+      targets_open <= tree_loaded && !path_done && !tree_start && !targets_last
+                      && !(target_taken && smp_tgt_data[31]);
+    end
+  end
+
+  assign smp_tgt_ready = tgt_west_ready && targets_open;
+
   // sampler links, one skid at the west pins and one at the tree unit
   tva_skid #(.W(TARGET_W)) u_tgt_west (
     .clk_core   (clk_core),
     .rst_n      (core_rst_n_q),
-    .in_valid   (smp_tgt_valid),
-    .in_ready   (smp_tgt_ready),
+    .in_valid   (smp_tgt_valid && targets_open),
+    .in_ready   (tgt_west_ready),
     .in_data    ({smp_tgt_data[31], smp_tgt_data[29:24], smp_tgt_data[17:0]}),
     .out_valid  (tgt_link_valid),
     .out_ready  (tgt_link_ready),
