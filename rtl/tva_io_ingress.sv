@@ -59,14 +59,18 @@ module tva_io_ingress
   localparam int GROUP_W = $clog2(GROUPS);
 
   // beat register
+  // use_prefix is sampled with the beat. A first beat held here has already started
+  // its head on the port, and CONFIG may change before the head opens.
   logic [ING_USER_W-1:0]  beat_user;
   logic                   beat_last;
+  logic                   beat_use_prefix;
   logic                   beat_held;
 
   always_ff @(posedge clk_core) begin
     if (ing_tready) begin
       beat_user <= ing_tuser;
       beat_last <= ing_tlast;
+      beat_use_prefix <= use_prefix;
     end
   end
 
@@ -74,6 +78,7 @@ module tva_io_ingress
   logic                   cand_valid;
   logic [ING_USER_W-1:0]  cand_user;
   logic                   cand_last;
+  logic                   cand_use_prefix;
   logic [1:0]             cand_kind;
   logic                   cand_first;
   logic [HEAD_W-1:0]      cand_head;
@@ -82,6 +87,7 @@ module tva_io_ingress
   assign cand_valid = ing_tready ? ing_tvalid : beat_held;
   assign cand_user = ing_tready ? ing_tuser : beat_user;
   assign cand_last = ing_tready ? ing_tlast : beat_last;
+  assign cand_use_prefix = ing_tready ? use_prefix : beat_use_prefix;
   assign cand_kind = cand_user[1:0];
   assign cand_first = cand_user[2];
   assign cand_head = cand_user[10:3];
@@ -301,7 +307,7 @@ module tva_io_ingress
       hd_head <= cand_head;
       hd_nodes <= tree_nodes;
       hd_tree_ok <= tree_valid;
-      hd_use_prefix <= use_prefix;
+      hd_use_prefix <= cand_use_prefix;
     end
     if (end_head) begin
       malformed_pending <= malformed;
