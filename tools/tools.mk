@@ -24,6 +24,7 @@ export PNR_HOOKS = tools/pnr
 # The checker refuses paths through links, so it runs in the real folder.
 run_equivalence = sed -e 's|@LIB_DIR@|$(PLATFORM_DIR)/lib/NLDM|g' -e 's|@THREADS@|$(THREADS)|g' $(2) > $(1)/job.yaml && \
   (cd $$(realpath $(1)) && eqcheck --config job.yaml)
+EQUIV_JOB_TILE = tools/eqcheck/tva_tile.yaml
 
 # Simulation and lint
 SIM = poppy sim
