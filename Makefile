@@ -57,13 +57,13 @@ clean-tile:
 TILE_EQUIV := $(TILE)/equiv
 tile-equiv: $(TILE_EQUIV)/report.json
 
-$(TILE_EQUIV)/report.json: $(TILE)/reports/3_3_place.summary tools/eqcheck/tva_tile.yaml $(TILE_FILES)
+$(TILE_EQUIV)/report.json: $(TILE)/reports/3_3_place.summary $(EQUIV_JOB_TILE) $(TILE_FILES)
 	rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
 	$(call make_reference,tva_tile,$(TILE_EQUIV)/in/ref.v,$(TILE_FILES)) > $(TILE_EQUIV)/ref.log 2>&1 \
 	  || { tail -20 $(TILE_EQUIV)/ref.log; exit 1; }
 	cp $(TILE)/3_3_place.equiv.v $(TILE_EQUIV)/in/net.v
 	cp -r $(TILE)/synth/stages $(TILE_EQUIV)/in/stages
-	$(call run_equivalence,$(TILE_EQUIV),tools/eqcheck/tva_tile.yaml) > $(TILE_EQUIV)/run.log 2>&1 \
+	$(call run_equivalence,$(TILE_EQUIV),$(EQUIV_JOB_TILE)) > $(TILE_EQUIV)/run.log 2>&1 \
 	  || { tail -20 $(TILE_EQUIV)/run.log; exit 1; }
 	tail -1 $(TILE_EQUIV)/run.log
 

@@ -35,7 +35,8 @@
     "seconds": 20,
     "plusargs": [
       "+test=ops",
-      "+test=stall"
+      "+test=stall",
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,6 +8,7 @@
     "rtl/tva_core_fifo.sv",
     "rtl/tva_lse.sv",
     "rtl/tva_core_merge.sv",
+    "rtl/tva_core_lzc.sv",
     "rtl/tva_core_round.sv",
     "rtl/tva_core_sum.sv",
     "rtl/tva_core_write_queue.sv",

@@ -147,8 +147,12 @@ module tva_tile_merge
       lane_acc[l] <= accumulator[read_bank][read_node][{read_piece, 1'(l)}];
       if (mrg_valid) begin
         lane_pfx[l] <= pfx_entry[pfx_read_ptr][l];
+      end else if (read_piece == 2'd1) begin
+        lane_pfx[l] <= pfx_rest[l];
+      end else if (read_piece == 2'd2) begin
+        lane_pfx[l] <= pfx_rest[2 + l];
       end else begin
-        lane_pfx[l] <= pfx_rest[3'({read_piece, 1'(l)}) - 3'd2];
+        lane_pfx[l] <= pfx_rest[4 + l];
       end
     end
   end

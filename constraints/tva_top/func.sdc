@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan_mode only bypasses the reset synchronizers for the tester, and is low in use
 set_case_analysis 0 [get_ports scan_mode]
+# scan_en stays low in functional operation and reaches every flop of the die, so
+# its paths are timed in the shift mode at the shift period
+set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -54,7 +57,7 @@ set_output_delay {*}$core -max 500 $sampler_out
 set_output_delay {*}$core -min 0 $sampler_out
 
 # West edge: scan, chains 0 to 21 on clk_core and 22, 23 on clk_cfg
-set scan_core_inputs {scan_en}
+set scan_core_inputs {}
 set scan_core_outputs {}
 for {set chain 0} {$chain < 22} {incr chain} {
   lappend scan_core_inputs "scan_in\[$chain\]"
@@ -72,8 +75,6 @@ set_input_delay {*}$cfg -max 500 $scan_cfg_in
 set_input_delay {*}$cfg -min 0 $scan_cfg_in
 set_output_delay {*}$cfg -max 500 $scan_cfg_out
 set_output_delay {*}$cfg -min 0 $scan_cfg_out
-set_input_delay {*}$cfg -max 500 -add_delay [get_ports scan_en]
-set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
 
 # West edge: AXI4-Lite on clk_cfg
 set axi_in [get_ports {cfg_awvalid cfg_awaddr* cfg_awprot* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready
