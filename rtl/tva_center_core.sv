@@ -74,8 +74,8 @@ module tva_center_core
   localparam int TAG_W = 2 * QN + 2;
   // store write: {address, score}
   localparam int WRITE_W = 40;
-  // PV slot: {bank, first, key, probabilities}
-  localparam int SLOT_W = QN * 8 + NODE_W + 2;
+  // PV slot: {bank, first, last, key, probabilities}
+  localparam int SLOT_W = QN * 8 + NODE_W + 3;
   // PV tag: {high place of each unit, bank, key, first, key end, group end}
   localparam int PV_TAG_W = NODE_W + 6;
 
@@ -145,7 +145,7 @@ module tva_center_core
   logic [31:0]          self_score [2][QN];
   logic [15:0]          psum [2][QN];
   logic [1:0]           scored;
-  logic [1:0]           pv_final;
+  logic [1:0]           slots_issued;
   logic [1:0]           lse_pending;
   logic [WRITE_INDEX_W+1:0] pending [2];
 
@@ -414,14 +414,14 @@ module tva_center_core
   end
 
   // center sum register
-  logic                     sum_sign [QN];
-  logic [CENTER_SUM_W-1:0]  sum_magnitude [QN];
-  logic [5:0]               sum_lead [QN];
+  // The sign is registered four times beside the sum, one copy for each span of the magnitude.
+  localparam int SIGN_COPIES = 4;
+
+  logic [CENTER_SUM_W-1:0]  sum_total [QN];
   logic                     sum_valid_q;
   logic [QN-1:0]            sum_node_q;
-  logic                     sum_sign_q [QN];
-  logic [CENTER_SUM_W-1:0]  sum_magnitude_q [QN];
-  logic [5:0]               sum_lead_q [QN];
+  logic [SIGN_COPIES-1:0]   sum_sign_q [QN];
+  logic [CENTER_SUM_W-1:0]  sum_total_q [QN];
   logic [QN+1:0]            sum_tag_q;
 
   for (genvar i = 0; i < QN; i++) begin : g_sum
@@ -432,10 +432,8 @@ module tva_center_core
     end
 
     tva_core_sum u_sum (
-      .parts      (parts),
-      .sign       (sum_sign[i]),
-      .magnitude  (sum_magnitude[i]),
-      .lead       (sum_lead[i])
+      .parts  (parts),
+      .total  (sum_total[i])
     );
   end
 
@@ -452,9 +450,8 @@ module tva_center_core
   always_ff @(posedge clk_core) begin
     sum_tag_q <= input_tag_q[TAG_W-1:QN];
     for (int i = 0; i < QN; i++) begin
-      sum_sign_q[i] <= sum_sign[i];
-      sum_magnitude_q[i] <= sum_magnitude[i];
-      sum_lead_q[i] <= sum_lead[i];
+      sum_sign_q[i] <= {SIGN_COPIES{sum_total[i][CENTER_SUM_W-1]}};
+      sum_total_q[i] <= sum_total[i];
     end
   end
 
@@ -466,11 +463,12 @@ module tva_center_core
   logic [QN+1:0]        score_tag_q;
 
   for (genvar i = 0; i < QN; i++) begin : g_round
-    tva_core_round u_round (
-      .sign       (sum_sign_q[i]),
-      .magnitude  (sum_magnitude_q[i]),
-      .lead       (sum_lead_q[i]),
-      .score      (score_round[32*i +: 32])
+    tva_core_round #(
+      .SIGN_COPIES  (SIGN_COPIES)
+    ) u_round (
+      .sign   (sum_sign_q[i]),
+      .total  (sum_total_q[i]),
+      .score  (score_round[32*i +: 32])
     );
   end
 
@@ -903,6 +901,7 @@ module tva_center_core
   logic                 slot_valid;
   logic [SLOT_W-1:0]    slot_head;
   logic                 slot_first;
+  logic                 slot_last;
   logic                 slot_bank;
   logic                 pv_slot_ready;
   logic [1:0]           bank_clear;
@@ -915,7 +914,7 @@ module tva_center_core
     .clk_core   (clk_core),
     .rst_n      (rst_n),
     .push       (out_key_end),
-    .push_data  ({out_bank, out_first, out_key, assembly_next}),
+    .push_data  ({out_bank, out_first, out_group_end, out_key, assembly_next}),
     .pop        (pv_issue),
     .valid      (slot_valid),
     .head       (slot_head)
@@ -923,6 +922,7 @@ module tva_center_core
 
   assign slot_bank = slot_head[SLOT_W-1];
   assign slot_first = slot_head[SLOT_W-2];
+  assign slot_last = slot_head[SLOT_W-3];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -968,6 +968,8 @@ module tva_center_core
   // weights and merges
 
   // groups whose PV reads are done, in order
+  // A group is fed only once its last PV slot has left for the hubs, so its merges never pass
+  // its own accumulation and bank_clear counts only the earlier groups of the bank.
   // Each entry keeps a copy of the group's metadata, because the loader may already refill the bank.
   localparam int ORDER_W = QN + 8;
 
@@ -1003,7 +1005,7 @@ module tva_center_core
   assign lse_count = order_head[QN+2:QN];
   assign lse_error = order_head[QN-1:0];
 
-  assign feed_valid = order_valid && pv_final[lse_bank];
+  assign feed_valid = order_valid && slots_issued[lse_bank];
   assign feed_take = feed_valid && feed_ready;
   assign lse_last = ({1'b0, lse_place} + 3'd1) == lse_count;
   assign lse_done = feed_take && lse_last;
@@ -1051,7 +1053,7 @@ module tva_center_core
         bank_state[b] <= BANK_FREE;
       end
       scored <= '0;
-      pv_final <= '0;
+      slots_issued <= '0;
       lse_pending <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
@@ -1077,10 +1079,10 @@ module tva_center_core
         end
 
         if (pv_start && (pv_start_bank == 1'(b))) begin
-          pv_final[b] <= 1'b0;
+          slots_issued[b] <= 1'b0;
         end else if ((pv_done_empty && (pv_bank == 1'(b)))
-                     || (out_group_end && (out_bank == 1'(b)))) begin
-          pv_final[b] <= 1'b1;
+                     || (pv_issue && slot_last && (slot_bank == 1'(b)))) begin
+          slots_issued[b] <= 1'b1;
         end
 
         if (pv_done && (pv_bank == 1'(b))) begin
@@ -1106,6 +1108,11 @@ module tva_center_core
       assert (!sums_in || key_valid);
       assert (!(qk_issue && kv_write_next[0]));
       assert (!(pv_issue && kv_write_next[1]));
+      // a PV slot belongs to the bank's group in its PV state, or to one whose feed has not begun
+      assert (!pv_issue || (bank_state[slot_bank] == BANK_PV)
+              || (lse_pending[slot_bank]
+                  && !(order_valid && (lse_bank == slot_bank) && ((lse_place != '0) || feed_take))));
+      assert (!(pv_start && lse_pending[pv_start_bank]));
     end
   end
 

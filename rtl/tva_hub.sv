@@ -5,6 +5,8 @@
 // effect at the end of the cycle in which it arrives, and what goes on to the
 // tiles is registered here, except the operand data, which comes straight from
 // the macro read of the previous cycle. sum_data is register 2 of the score path.
+// A tile's output FIFO is popped a cycle after its slice is taken, which is safe
+// because the center pushes each tile at most once in four cycles.
 module tva_hub
   import tva_pkg::*;
 (
@@ -93,7 +95,6 @@ module tva_hub
   logic                     egr_head_valid;
   logic                     egr_tail_valid;
   logic                     egr_push;
-  logic                     egr_pop;
   logic [127:0]             egr_slice;
   logic [QN*HUB_SUM_W-1:0]  sum_next;
 
@@ -226,35 +227,51 @@ module tva_hub
 
   // egress FIFO, head register drives the pins
   assign egr_push = ec_push;
-  assign egr_pop = egr_tready && egr_head_valid;
   assign egr_slice = t_out_data[ec_beat*128 +: 128];
-  assign t_out_pop = ec_push ? 4'(1) << ec_beat : '0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      t_out_pop <= '0;
+    end else begin
+      t_out_pop <= ec_push ? 4'(1) << ec_beat : '0;
+    end
+  end
+
+  // Both next states are formed from our own registers, and egr_tready only selects
+  // between them, because it arrives late from the north pins.
+  logic                     ready_head_valid;
+  logic                     ready_tail_valid;
+  logic [127:0]             ready_head;
+  logic                     hold_head_valid;
+  logic                     hold_tail_valid;
+  logic [127:0]             hold_head;
+  logic [127:0]             hold_tail;
+
+  // popped if valid
+  assign ready_head_valid = egr_head_valid ? (egr_tail_valid || egr_push) : egr_push;
+  assign ready_tail_valid = !egr_head_valid && egr_tail_valid;
+  assign ready_head = (egr_head_valid && egr_tail_valid) ? egr_tail
+                      : (egr_push ? egr_slice : egr_head);
+
+  // not popped
+  assign hold_head_valid = egr_head_valid || egr_push;
+  assign hold_tail_valid = egr_tail_valid || (egr_head_valid && egr_push);
+  assign hold_head = (egr_push && !egr_head_valid) ? egr_slice : egr_head;
+  assign hold_tail = (egr_push && egr_head_valid) ? egr_slice : egr_tail;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       egr_head_valid <= 1'b0;
       egr_tail_valid <= 1'b0;
     end else begin
-      if (egr_pop) begin
-        egr_head_valid <= egr_tail_valid || egr_push;
-        egr_tail_valid <= 1'b0;
-      end else begin
-        egr_head_valid <= egr_head_valid || egr_push;
-        egr_tail_valid <= egr_tail_valid || (egr_head_valid && egr_push);
-      end
+      egr_head_valid <= egr_tready ? ready_head_valid : hold_head_valid;
+      egr_tail_valid <= egr_tready ? ready_tail_valid : hold_tail_valid;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (egr_pop && egr_tail_valid) begin
-      egr_head <= egr_tail;
-    end else if (egr_push && (!egr_head_valid || egr_pop)) begin
-      egr_head <= egr_slice;
-    end
-
-    if (egr_push && egr_head_valid && !egr_pop) begin
-      egr_tail <= egr_slice;
-    end
+    egr_head <= egr_tready ? ready_head : hold_head;
+    egr_tail <= egr_tready ? egr_tail : hold_tail;
   end
 
   assign egr_data = egr_head;
@@ -264,6 +281,7 @@ module tva_hub
   assert property (@(posedge clk_core) disable iff (!rst_n) !(ic_k && k_read));
   assert property (@(posedge clk_core) disable iff (!rst_n) !(ic_v && v_read));
   assert property (@(posedge clk_core) disable iff (!rst_n) !ec_push || t_out_valid[ec_beat]);
+  assert property (@(posedge clk_core) disable iff (!rst_n) !(ec_push && t_out_pop[ec_beat]));
   assert property (@(posedge clk_core) disable iff (!rst_n) (t_part_valid == '0) || (t_part_valid == '1));
 
 endmodule

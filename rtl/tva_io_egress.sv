@@ -3,7 +3,8 @@
 // Every merge the core issues is remembered with its LSE and error flag, and its four slices
 // are pushed beat by beat once the tiles' merge lanes have produced them. Our two-entry
 // sideband FIFO is pushed and popped in the same cycles as the hubs' data FIFOs. We push only
-// while it holds fewer than two beats, so egr_tready reaches nothing but the pop.
+// while it holds fewer than two beats, so egr_tready reaches nothing but the pop, and the pop
+// only selects between next states formed from our registers.
 module tva_io_egress
   import tva_pkg::*;
 (
@@ -125,12 +126,14 @@ module tva_io_egress
   logic                 second_last;
   logic                 pop;
   logic [1:0]           count;
-  logic [1:0]           count_next;
+  logic [1:0]           count_hold;
+  logic [1:0]           count_ready;
   logic [1:0]           pop_beat;
 
   assign pop = egr_tvalid && egr_tready;
   assign count = {side_full, egr_tvalid && !side_full};
-  assign count_next = count + 2'(ec_push) - 2'(pop);
+  assign count_hold = count + 2'(ec_push);
+  assign count_ready = count_hold - 2'(egr_tvalid);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -138,34 +141,49 @@ module tva_io_egress
       side_full <= 1'b0;
       pop_beat <= '0;
     end else begin
-      egr_tvalid <= count_next != '0;
-      side_full <= count_next == 2'd2;
+      egr_tvalid <= egr_tready ? (count_ready != '0) : (count_hold != '0);
+      side_full <= egr_tready ? (count_ready == 2'd2) : (count_hold == 2'd2);
       pop_beat <= pop_beat + 2'(pop);
     end
   end
 
-  logic                 load_second;
-  logic                 load_push;
+  // head entry if popped (taken only when valid) and if held
+  logic [EGR_USER_W-1:0] ready_user;
+  logic                 ready_last;
+  logic [EGR_USER_W-1:0] hold_user;
+  logic                 hold_last;
+  logic                 load_empty;
 
-  assign load_second = side_full && pop;
-  assign load_push = !side_full && ec_push && (!egr_tvalid || pop);
+  assign load_empty = ec_push && !egr_tvalid;
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      egr_tlast <= 1'b0;
-    end else if (load_second) begin
-      egr_tlast <= second_last;
-    end else if (load_push) begin
-      egr_tlast <= beat_final;
+  always_comb begin
+    hold_user = load_empty ? push_user : egr_tuser;
+    hold_last = load_empty ? beat_final : egr_tlast;
+    if (!egr_tvalid) begin
+      ready_user = hold_user;
+      ready_last = hold_last;
+    end else if (side_full) begin
+      ready_user = second_user;
+      ready_last = second_last;
+    end else if (ec_push) begin
+      ready_user = push_user;
+      ready_last = beat_final;
+    end else begin
+      ready_user = egr_tuser;
+      ready_last = egr_tlast;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (load_second) begin
-      egr_tuser <= second_user;
-    end else if (load_push) begin
-      egr_tuser <= push_user;
+    if (!rst_n) begin
+      egr_tlast <= 1'b0;
+    end else begin
+      egr_tlast <= egr_tready ? ready_last : hold_last;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    egr_tuser <= egr_tready ? ready_user : hold_user;
     if (ec_push) begin
       second_user <= push_user;
       second_last <= beat_final;

@@ -78,7 +78,9 @@ module tva_io_heads
       newest_open <= 1'b0;
     end else begin
       start_ptr <= start_ptr + 3'(push);
-      pair_ptr <= pair_ptr + 3'(pair_advance);
+      if (pair_advance) begin
+        pair_ptr <= pair_ptr + 3'd1;
+      end
       egress_ptr <= egress_ptr + 3'(egress_advance);
       if (push) begin
         newest_open <= 1'b1;

@@ -1,9 +1,12 @@
 // Lacombe-TVA ingress parser: head packets into the row buffer and Q banks, tree packets into the tree unit
 //
-// A taken beat sits in the hubs' lane registers and our own user register. We decide in the
-// cycle a beat is on the port what happens to it in the next cycle, so every command to the
-// hubs leaves a flop. A beat that cannot go on at once is held there with ing_tready low.
-// Beats that break the head rules end the head and are dropped up to the next first beat.
+// A taken beat sits in the hubs' lane registers and our own user register. Inside a flowing
+// head the next row is written as soon as its beat is taken, and the beat's kind, node, head
+// and tlast are checked from the user register in the next cycle. Every other beat is held
+// there with ing_tready low and decided in the next cycle, so the port reaches our registers
+// through a gate or two. A beat that fails the check has only written a row of a node that
+// can no longer complete. Beats that break the head rules end the head and are dropped up to
+// the next first beat.
 module tva_io_ingress
   import tva_pkg::*;
 (
@@ -84,10 +87,10 @@ module tva_io_ingress
   logic [HEAD_W-1:0]      cand_head;
   logic [NODE_W-1:0]      cand_node;
 
-  assign cand_valid = ing_tready ? ing_tvalid : beat_held;
-  assign cand_user = ing_tready ? ing_tuser : beat_user;
-  assign cand_last = ing_tready ? ing_tlast : beat_last;
-  assign cand_use_prefix = ing_tready ? use_prefix : beat_use_prefix;
+  assign cand_valid = beat_held;
+  assign cand_user = beat_user;
+  assign cand_last = beat_last;
+  assign cand_use_prefix = beat_use_prefix;
   assign cand_kind = cand_user[1:0];
   assign cand_first = cand_user[2];
   assign cand_head = cand_user[10:3];
@@ -102,6 +105,12 @@ module tva_io_ingress
   logic [QW-1:0]          expect_place;
   logic                   end_pending;
   logic                   malformed_pending;
+
+  // beat written at once and checked in the next cycle
+  logic                   beat_check;
+  logic [1:0]             check_kind;
+  logic [NODE_W-1:0]      check_node;
+  logic                   check_final;
 
   // tree packet state
   logic                   tree_packet;
@@ -122,6 +131,24 @@ module tva_io_ingress
   logic                   tree_bad;
 
   assign beat_match = cand_kind == expect_kind && cand_node == expect_node && cand_head == hd_head;
+
+  // check of the beat written in the previous cycle
+  logic                   check_bad;
+  logic                   check_end;
+
+  assign check_bad = beat_check && !(cand_kind == check_kind && cand_node == check_node && cand_head == hd_head);
+  assign check_end = beat_check && (check_bad || cand_last || check_final);
+
+  // a body beat of a flowing head is written as it is taken
+  logic                   flow;
+  logic                   fast;
+  logic                   expect_final;
+
+  assign expect_final = expect_kind == KIND_V && expect_node == NODE_W'(hd_nodes - DEPTH_W'(1));
+  assign flow = head_open && !beat_held && !check_end
+                && ((expect_kind == KIND_Q && q_allowed) || (expect_kind == KIND_K && kv_write_next[0])
+                    || (expect_kind == KIND_V && kv_write_next[1]));
+  assign fast = flow && ing_tready && ing_tvalid && !ing_tuser[2];
   assign node_final = cand_kind == KIND_V && expect_node == NODE_W'(hd_nodes - DEPTH_W'(1));
   assign q_allowed = 6'(expect_group) <= 6'(qk_groups_done) + 6'd1;
   assign start_ok = cand_kind == KIND_Q && cand_node == '0;
@@ -207,26 +234,46 @@ module tva_io_ingress
     end
   end
 
-  // next head state
-  logic                   held_next;
+  // next state from the held or checked beat alone
+  logic                   head_end;
+  logic                   head_malformed;
+  logic                   held_own;
   logic                   open_next;
-  logic [1:0]             kind_next;
+  logic [1:0]             kind_own;
 
-  assign held_next = cand_valid && !consume;
-  assign open_next = (head_open || start) && !end_head;
+  assign head_end = end_head || check_end;
+  assign head_malformed = beat_check ? (check_bad || (cand_last != check_final)) : malformed;
+  assign held_own = cand_valid && !consume;
+  assign open_next = (head_open || start) && !head_end;
 
   always_comb begin
-    kind_next = expect_kind;
-    if (end_head) begin
-      kind_next = KIND_Q;
+    kind_own = expect_kind;
+    if (head_end) begin
+      kind_own = KIND_Q;
     end else if (write_q) begin
-      kind_next = KIND_K;
+      kind_own = KIND_K;
     end else if (write_k) begin
-      kind_next = KIND_V;
+      kind_own = KIND_V;
     end else if (write_v) begin
-      kind_next = KIND_Q;
+      kind_own = KIND_Q;
     end
   end
+
+  // and with a row written from the port
+  // Every register that a port beat changes takes one of two next values formed from our
+  // registers, and the port only selects between them. A fast write never ends the head.
+  logic [1:0]             kind_fast;
+  logic                   held_next;
+
+  always_comb begin
+    case (expect_kind)
+      KIND_Q: kind_fast = KIND_K;
+      KIND_K: kind_fast = KIND_V;
+      default: kind_fast = KIND_Q;
+    endcase
+  end
+
+  assign held_next = held_own || (ing_tready && ing_tvalid && (!flow || ing_tuser[2]));
 
   // port, hub commands and write notice
   // kv_write_next is raised for a K or V beat that may be taken next cycle while the stream
@@ -235,6 +282,7 @@ module tva_io_ingress
     if (!rst_n) begin
       ing_tready <= 1'b0;
       beat_held <= 1'b0;
+      beat_check <= 1'b0;
       ic_q <= 1'b0;
       ic_k <= 1'b0;
       ic_v <= 1'b0;
@@ -242,21 +290,40 @@ module tva_io_ingress
     end else begin
       ing_tready <= !held_next;
       beat_held <= held_next;
-      ic_q <= write_q;
-      ic_k <= write_k;
-      ic_v <= write_v;
-      kv_write_next[0] <= need_k || (!held_next && open_next && kind_next == KIND_K && ing_tvalid);
-      kv_write_next[1] <= need_v || (!held_next && open_next && kind_next == KIND_V && ing_tvalid);
+      beat_check <= fast;
+      ic_q <= fast ? (expect_kind == KIND_Q) : write_q;
+      ic_k <= fast ? (expect_kind == KIND_K) : write_k;
+      ic_v <= fast ? (expect_kind == KIND_V) : write_v;
+      kv_write_next[0] <= fast ? (expect_kind == KIND_Q)
+                               : (need_k || (ing_tvalid && !ing_tready && !held_own && open_next
+                                             && kind_own == KIND_K));
+      kv_write_next[1] <= fast ? (expect_kind == KIND_K)
+                               : (need_v || (ing_tvalid && !ing_tready && !held_own && open_next
+                                             && kind_own == KIND_V));
     end
   end
 
+  // A written beat matches the expected node, so the node of every row write is the expected one.
   always_ff @(posedge clk_core) begin
-    ic_node <= cand_node;
+    ic_node <= expect_node;
     ic_qbank <= expect_group[0];
     ic_qnode <= expect_place;
+    if (fast) begin
+      check_kind <= expect_kind;
+      check_node <= expect_node;
+      check_final <= expect_final;
+    end
   end
 
   // head progress
+  logic [NODE_W-1:0]      node_step;
+  logic [GROUP_W-1:0]     group_step;
+  logic [QW-1:0]          place_step;
+
+  assign node_step = expect_node + NODE_W'(1);
+  assign group_step = expect_group + GROUP_W'(expect_place == QW'(QN - 1));
+  assign place_step = (expect_place == QW'(QN - 1)) ? '0 : expect_place + QW'(1);
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       head_open <= 1'b0;
@@ -271,19 +338,21 @@ module tva_io_ingress
       hd_end <= 1'b0;
     end else begin
       head_open <= open_next;
-      expect_kind <= kind_next;
-      if (end_head) begin
+      expect_kind <= fast ? kind_fast : kind_own;
+      if (fast) begin
+        if (expect_kind == KIND_V) begin
+          expect_node <= node_step;
+          expect_group <= group_step;
+          expect_place <= place_step;
+        end
+      end else if (head_end) begin
         expect_node <= '0;
         expect_group <= '0;
         expect_place <= '0;
       end else if (write_v) begin
-        expect_node <= expect_node + NODE_W'(1);
-        if (expect_place == QW'(QN - 1)) begin
-          expect_place <= '0;
-          expect_group <= expect_group + GROUP_W'(1);
-        end else begin
-          expect_place <= expect_place + QW'(1);
-        end
+        expect_node <= node_step;
+        expect_group <= group_step;
+        expect_place <= place_step;
       end
       if (start) begin
         head_live <= 1'b1;
@@ -293,11 +362,11 @@ module tva_io_ingress
       hd_start <= start;
       if (start) begin
         hd_complete <= '0;
-      end else if (ic_v) begin
+      end else if (ic_v && !check_bad) begin
         hd_complete <= hd_complete + DEPTH_W'(1);
       end
       // hd_end trails the end by two cycles, so hd_complete has counted the last V write
-      end_pending <= end_head;
+      end_pending <= head_end;
       hd_end <= end_pending;
     end
   end
@@ -309,8 +378,8 @@ module tva_io_ingress
       hd_tree_ok <= tree_valid;
       hd_use_prefix <= cand_use_prefix;
     end
-    if (end_head) begin
-      malformed_pending <= malformed;
+    if (head_end) begin
+      malformed_pending <= head_malformed;
     end
     hd_malformed <= malformed_pending;
   end
@@ -366,6 +435,6 @@ module tva_io_ingress
     end
   end
 
-  assign stray_beat = stray;
+  assign stray_beat = stray || check_bad;
 
 endmodule

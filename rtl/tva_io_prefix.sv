@@ -3,7 +3,10 @@
 // We keep an expected pair, the next node of the oldest head whose partials are not all
 // taken, and compare the partial in front of us with it by head distance. Each node then
 // gets exactly four slices pushed to the tiles, real or zero, and one entry to the core.
-// A partial that cannot be decided yet stays in the hubs' prefix lanes with pfx_ready low.
+// The first beat of a partial is decided from our user register in the cycle after it was
+// taken, with pfx_ready low, and it waits there and in the hubs' prefix lanes until then.
+// The other three beats follow the decision as they arrive, so the port input reaches our
+// registers through a gate or two and a partial takes five cycles.
 module tva_io_prefix
   import tva_pkg::*;
 (
@@ -47,6 +50,9 @@ module tva_io_prefix
   // user register, held with the hubs' prefix lanes
   logic [PFX_USER_W-2:0]  user_q;
   logic                   held;
+  logic                   accept;
+
+  assign accept = pfx_valid && pfx_ready;
 
   always_ff @(posedge clk_core) begin
     if (pfx_ready) begin
@@ -54,20 +60,16 @@ module tva_io_prefix
     end
   end
 
-  // candidate beat
-  logic                   cand_valid;
-  logic [PFX_USER_W-2:0]  cand_user;
+  // held first beat
   logic [31:0]            cand_lse;
   logic [HEAD_W-1:0]      cand_head;
   logic [NODE_W-1:0]      cand_node;
   logic                   cand_empty;
 
-  assign cand_valid = pfx_ready ? pfx_valid : held;
-  assign cand_user = pfx_ready ? pfx_user : user_q;
-  assign cand_lse = cand_user[31:0];
-  assign cand_head = cand_user[39:32];
-  assign cand_node = cand_user[45:40];
-  assign cand_empty = cand_user[46];
+  assign cand_lse = user_q[31:0];
+  assign cand_head = user_q[39:32];
+  assign cand_node = user_q[45:40];
+  assign cand_empty = user_q[46];
 
   // pairing state
   logic [1:0]             port_beat;
@@ -99,66 +101,84 @@ module tva_io_prefix
   // each tile prefix FIFO has eight entries
   assign slot_free = !ahead[3];
 
-  // decision
-  logic                   consume;
-  logic                   push;
+  // decision on our registers
+  logic                   consume_held;
+  logic                   streaming;
+  logic                   push_own;
   logic [1:0]             push_beat;
   logic                   push_zero;
   logic                   take_start;
   logic                   zero_start;
   logic                   drop;
-  logic                   node_done;
   logic                   missing_flag;
 
+  assign streaming = take_active || drop_active;
+
   always_comb begin
-    consume = 1'b0;
-    push = 1'b0;
+    consume_held = 1'b0;
+    push_own = 1'b0;
     push_beat = port_beat;
     push_zero = 1'b1;
     take_start = 1'b0;
     zero_start = 1'b0;
     drop = 1'b0;
     if (take_active) begin
-      if (cand_valid) begin
-        push = 1'b1;
-        push_zero = take_zero;
-        consume = 1'b1;
-      end
-    end else begin
-      if (drop_active && cand_valid) begin
-        consume = 1'b1;
-      end
+      push_zero = take_zero;
+    end else if (!drop_active) begin
       if (zero_active) begin
-        push = 1'b1;
+        push_own = 1'b1;
         push_beat = zero_beat;
-      end else if (!drop_active && pair_known) begin
+      end else if (pair_known) begin
         if (!pair_use_prefix) begin
           zero_start = slot_free;
-        end else if (cand_valid) begin
+        end else if (held) begin
           if (earlier) begin
             drop = 1'b1;
-            consume = 1'b1;
+            consume_held = 1'b1;
           end else if (node_known && slot_free) begin
             take_start = matched;
             zero_start = !matched;
-            consume = matched;
+            consume_held = matched;
           end
         end
       end
       if (take_start) begin
-        push = 1'b1;
+        push_own = 1'b1;
         push_zero = node_error;
       end
       if (zero_start) begin
-        push = 1'b1;
+        push_own = 1'b1;
         push_beat = 2'd0;
       end
     end
   end
 
-  assign node_done = push && push_beat == 2'd3;
-  assign pair_advance = node_done && node_last;
   assign missing_flag = pair_use_prefix && !node_error;
+
+  // effect of a port beat
+  // Every register that a beat of the port changes takes one of two next values formed from
+  // our registers, and accept only selects between them.
+  logic                   port_last;
+  logic                   own_done;
+  logic                   take_done;
+  logic                   own_advance;
+  logic                   take_advance;
+  logic                   node_done;
+  logic                   pairing;
+  logic                   ready_taken;
+  logic                   ready_idle;
+
+  assign port_last = port_beat == 2'd3;
+  assign own_done = push_own && push_beat == 2'd3;
+  assign take_done = take_active && port_last;
+  assign own_advance = own_done && node_last;
+  assign take_advance = take_done && node_last;
+  assign node_done = own_done || (accept && take_done);
+  assign pair_advance = own_advance || (accept && take_advance);
+
+  assign pairing = pair_known && pair_use_prefix;
+  assign ready_taken = pairing && !own_advance && !take_advance && (streaming || (held && consume_held));
+  assign ready_idle = pairing && !own_advance && (streaming || !held || consume_held);
 
   // pushes and entries
   always_ff @(posedge clk_core) begin
@@ -166,7 +186,7 @@ module tva_io_prefix
       pc_push <= 1'b0;
       pf_valid <= 1'b0;
     end else begin
-      pc_push <= push;
+      pc_push <= push_own || (accept && take_active);
       pf_valid <= node_done;
     end
   end
@@ -199,19 +219,13 @@ module tva_io_prefix
       pair_node <= '0;
       ahead <= '0;
     end else begin
-      held <= cand_valid && !consume;
-      pfx_ready <= !(cand_valid && !consume) && pair_known && pair_use_prefix && !pair_advance;
-      port_beat <= port_beat + 2'(consume);
-      if (take_start) begin
-        take_active <= 1'b1;
-      end else if (consume && port_beat == 2'd3) begin
-        take_active <= 1'b0;
+      held <= accept ? !streaming : (held && !consume_held);
+      pfx_ready <= accept ? ready_taken : ready_idle;
+      if (consume_held || (accept && streaming)) begin
+        port_beat <= port_beat + 2'd1;
       end
-      if (drop) begin
-        drop_active <= 1'b1;
-      end else if (consume && port_beat == 2'd3) begin
-        drop_active <= 1'b0;
-      end
+      take_active <= take_start || (take_active && !(accept && port_last));
+      drop_active <= drop || (drop_active && !(accept && port_last));
       if (zero_start) begin
         zero_active <= 1'b1;
         zero_beat <= 2'd1;

@@ -55,13 +55,44 @@ module tva_io_status
   assign close_step = taking && close_sample != close_copy;
   assign clear_status = taking && clear_sample != clear_copy;
 
+  // events
+  // Events are registered before they reach the status bits and counters, because several
+  // of them are decoded from the stream ports in the same cycle.
+  logic         head_error_q;
+  logic         pfx_drop_q;
+  logic         stray_beat_q;
+  logic         tree_taken_q;
+  logic         head_out_q;
+  logic         node_out_q;
+  logic         pfx_dropped_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      head_error_q <= 1'b0;
+      pfx_drop_q <= 1'b0;
+      stray_beat_q <= 1'b0;
+      tree_taken_q <= 1'b0;
+      head_out_q <= 1'b0;
+      node_out_q <= 1'b0;
+      pfx_dropped_q <= 1'b0;
+    end else begin
+      head_error_q <= head_error;
+      pfx_drop_q <= pfx_drop;
+      stray_beat_q <= stray_beat;
+      tree_taken_q <= tree_taken;
+      head_out_q <= head_out;
+      node_out_q <= node_out;
+      pfx_dropped_q <= pfx_dropped;
+    end
+  end
+
   // status bits
   logic [3:0]   state_bits;
   logic [4:0]   sticky_bits;
   logic [4:0]   sticky_set;
 
   // an event in the cycle of clear_status survives it
-  assign sticky_set = {stray_beat, tree_status[4], pfx_drop, head_error, tree_status[3]};
+  assign sticky_set = {stray_beat_q, tree_status[4], pfx_drop_q, head_error_q, tree_status[3]};
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -83,10 +114,10 @@ module tva_io_status
       count_pfx_drop <= '0;
       count_trees <= '0;
     end else begin
-      count_heads <= count_heads + 32'(head_out);
-      count_nodes <= count_nodes + 32'(node_out);
-      count_pfx_drop <= count_pfx_drop + 32'(pfx_dropped);
-      count_trees <= count_trees + 32'(tree_taken);
+      count_heads <= count_heads + 32'(head_out_q);
+      count_nodes <= count_nodes + 32'(node_out_q);
+      count_pfx_drop <= count_pfx_drop + 32'(pfx_dropped_q);
+      count_trees <= count_trees + 32'(tree_taken_q);
     end
   end
 

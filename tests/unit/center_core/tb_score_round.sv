@@ -7,14 +7,12 @@ module tb_score_round;
   string vectors;
   logic [4*HUB_SUM_W+31:0] vec [CASES];
   logic [HUBS*HUB_SUM_W-1:0] parts;
-  logic sign;
-  logic [CENTER_SUM_W-1:0] magnitude;
-  logic [5:0] lead;
+  logic [CENTER_SUM_W-1:0] total;
   logic [31:0] score;
   int errors;
 
-  tva_core_sum u_sum (.parts(parts), .sign(sign), .magnitude(magnitude), .lead(lead));
-  tva_core_round u_round (.sign(sign), .magnitude(magnitude), .lead(lead), .score(score));
+  tva_core_sum u_sum (.parts(parts), .total(total));
+  tva_core_round u_round (.sign({4{total[CENTER_SUM_W-1]}}), .total(total), .score(score));
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin

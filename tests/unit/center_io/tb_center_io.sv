@@ -557,8 +557,11 @@ module tb_center_io;
         if (kind != 2'(index % 3 + 1)) begin
           fail("row writes out of order");
         end
+        // A beat is written as it is taken and checked a cycle later, so a damaged beat may
+        // still write the row of a node that never completes.
         for (int m = 0; m < 4; m++) begin
-          if (ing_lane[256 * m +: 32] !== {2'(m), kind, plan_head[h], NODE_W'(node), 14'h1234}) begin
+          if (node < plan_complete[h]
+              && ing_lane[256 * m +: 32] !== {2'(m), kind, plan_head[h], NODE_W'(node), 14'h1234}) begin
             fail($sformatf("lane %0d does not hold the written row", m));
           end
         end

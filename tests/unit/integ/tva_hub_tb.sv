@@ -126,6 +126,7 @@ module tva_hub_tb;
   logic [QW-1:0] want_mrg_node;
   logic [WEIGHT_W-1:0] want_mrg_wacc;
   logic [WEIGHT_W-1:0] want_mrg_wpfx;
+  logic [3:0]    want_out_pop = '0;
 
   task automatic check_outputs(bit started);
     if (t_rst_n !== want_t_rst_n) fail("t_rst_n");
@@ -147,6 +148,7 @@ module tva_hub_tb;
     if (want_mrg_valid && (t_mrg_bank !== want_mrg_bank || t_mrg_node !== want_mrg_node
         || t_mrg_wacc !== want_mrg_wacc || t_mrg_wpfx !== want_mrg_wpfx)) fail("merge command");
     if (egress.size() != 0 && egr_data !== egress[0]) fail("egress head");
+    if (t_out_pop !== want_out_pop) fail("t_out_pop");
   endtask
 
   initial begin
@@ -252,8 +254,10 @@ module tva_hub_tb;
       egr_tready = $urandom % 3 != 0;
       ec_push = rst_n && egress.size() < 2 && $urandom % 2 == 0;
       ec_beat = 2'($urandom);
+      // as from the center, never the tile whose pop is still on its way
+      if (want_out_pop[ec_beat]) ec_beat = ec_beat + 2'd1;
+      want_out_pop = (ec_push && rst_n) ? 4'(1) << ec_beat : 4'd0;
       #1;
-      if (t_out_pop !== (ec_push ? 4'(1) << ec_beat : 4'd0)) fail("t_out_pop");
       if (rst_n && egr_tready && egress.size() != 0) void'(egress.pop_front());
       if (ec_push) begin
         egress.push_back(t_out_data[128*ec_beat +: 128]);
