@@ -112,11 +112,11 @@ register to the cycle in which its score leaves the score register.
      - ``tva_center`` input register
      - up to 350 um of buffered wire
    * - 4
-     - ``tva_center`` sum register
-     - 4-way add, mask, leading-zero count
+     - ``tva_center_core.sum_total_q``
+     - 4-way add
    * - 5
      - ``tva_center_core.score_q``
-     - normalize, round to FP32
+     - negation, leading-zero count, normalize, round to FP32
 
 Throughput
 ----------
@@ -227,7 +227,8 @@ Hub
      - registered and forwarded to all four tiles (``t_mrg_valid`` in t+1)
    * - ``ec_push``
      - pushes the output slice of tile ``ec_beat`` into the two-entry egress
-       FIFO and pops it from the tile. ``egr_data`` is the FIFO head, which
+       FIFO and pops it from the tile a cycle later (``t_out_pop`` is a
+       register). ``egr_data`` is the FIFO head, which
        is popped in any cycle with ``egr_tready`` high and the FIFO not
        empty.
 
@@ -255,7 +256,8 @@ nearly full. A read of group g's scores is issued only after the queue holds
 no write of group g, so no read can pass the write of its address.
 
 Score path. Registers 3 to 5 of the latency table. The mask of a (node, key)
-pair is bit k of the node's bitmap. A masked score is neither stored nor
+pair is bit k of the node's bitmap. It is formed when the slot issues and
+travels with the slot as a tag, so it costs no time on the score path. A masked score is neither stored nor
 counted in the maximum.
 
 Softmax and weights. Two ``tva_prob`` units, one per store macro, turn scores
@@ -350,7 +352,9 @@ Arithmetic units
      - ``MERGE_DIM_LAT``
 
 Each takes one input a cycle. Weights are 23 bits: ``[15:0]`` M and
-``[22:16]`` E, for the value M x 2^-(15+E). The bit-exact definition of each
+``[22:16]`` E, for the value M x 2^-(15+E). A weight is normalized (M in
+[2^15, 2^16)) or zero (M = E = 0), as ``tva_lse`` produces them, and
+``tva_merge_dim`` is exact only for such weights. The bit-exact definition of each
 is the function of the same name in the model's ``tva_arith`` module.
 
 Tree and acceptance

@@ -493,11 +493,17 @@ def tile_vectors(seed=1212):
     short = softmax_codes(4)
     for key in range(4):
         pv(1, int(key == 0), [e4m3_code(rng.gauss(0, 1.0)) for _ in range(8)], [short[n][key] for n in range(QN)])
+    # Node 3 of bank 0 takes only the last key, whose V slice spans the E4M3 range, so that
+    # each of its dims holds one exact product of a different size for the rounding merges.
     real = softmax_codes(12)
+    for key in range(12):
+        real[3][key] = 0x08 if key == 11 else 0x00
+    spread_v = [0x01, 0x83, 0x0D, 0x9A, 0x2F, 0xC4, 0x5B, 0xFE]
     extreme_v = [0x7F, 0x7F, 0xFF, 0xFF, 0x7F, 0xFF, 0x7F, 0xFF]
     for key in range(64):
         if key < 12:
-            pv(0, int(key == 0), [e4m3_code(rng.gauss(0, 1.0)) for _ in range(8)], [real[n][key] for n in range(QN)])
+            v = [e4m3_code(rng.gauss(0, 1.0)) for _ in range(8)]
+            pv(0, int(key == 0), spread_v if key == 11 else v, [real[n][key] for n in range(QN)])
         pv(1, int(key == 0), extreme_v, [0x38, 0x37, 0x01 + key % 7, 0x00])
     for values in acc.values():
         assert all(-(1 << 33) <= a < (1 << 33) for a in values)
@@ -535,6 +541,60 @@ def tile_vectors(seed=1212):
     merge(1, 0, (0x8000, 40), (0x8000, 20), pfx_slice())
     merge(1, 1, (0xA000, 3), (0, 0), pfx_slice())
 
+    # Rounding merges. The prefix term is set against each dim's accumulator term so that
+    # the exact sum has a chosen shape, at sizes of the accumulator from one product of
+    # 2^-15 up to 64 products of 480, and at several weight exponents.
+    def floor_log2(value):
+        exp = value.numerator.bit_length() - value.denominator.bit_length()
+        return exp - 1 if Fraction(2) ** exp > value else exp
+
+    def exact_bf16(value):
+        return arith.bf16_value(arith.bf16_from_fraction(value)) == value
+
+    def prefix_term(term, shape, size):
+        if term == 0:
+            return Fraction(0)
+        if not exact_bf16(term):
+            return -arith.bf16_value(arith.bf16_from_fraction(term))
+        sign = 1 if term > 0 else -1
+        top = floor_log2(abs(term))
+        half = Fraction(2) ** (top - 8)
+        if shape == "tie":
+            return sign * size * half
+        if shape == "sticky":
+            return sign * (half + half / 2 ** size)
+        if shape == "above":
+            return sign * Fraction(2) ** (top + size)
+        step = Fraction(2) ** (top + 1 - size)
+        return -int(term / step) * step
+
+    shapes = ([("tie", 1), ("tie", -1)] + [("sticky", d) for d in (1, 2, 4, 7)]
+              + [("above", k) for k in (1, 2, 3, 5, 6, 7, 8, 9)] + [("cancel", k) for k in (1, 2, 3, 4, 8)])
+    for bank, node in [(0, 3), (1, 0), (1, 1), (1, 2), (0, 1)]:
+        for index, (shape, size) in enumerate(shapes):
+            w_acc = ((0x8000, 0xC000, 0xA000, 0x9000, 0x8800)[index % 5], (0, 6, 33)[index % 3])
+            # an M of 0x8000 + m adds a sticky bit about 15 - log2(m) places under the tie
+            extra = (0, 1, 0x10, 0x100)[index % 4] if shape == "tie" else 0
+            w_pfx = (0x8000 + extra, w_acc[1])
+            terms = [Fraction(acc[(bank, node)][j], arith.ONE) * arith.weight_value(w_acc) for j in range(8)]
+            pfx = [arith.bf16_from_fraction(prefix_term(t, shape, size) / arith.weight_value((0x8000, w_acc[1])))
+                   for t in terms]
+            merge(bank, node, w_acc, w_pfx, pfx)
+        # the largest equal weights, the prefix cancelling the accumulator to BF16 precision
+        merge(bank, node, (0xFFFF, 0), (0xFFFF, 0),
+              [arith.bf16_from_fraction(-Fraction(a, arith.ONE)) for a in acc[(bank, node)]])
+
+    # prefix terms alone, at every exponent of the result from subnormal to overflow
+    for first in range(0, 264, 8):
+        targets = range(first, first + 8)
+        # products below 2, so that each result keeps the exponent it aims at
+        w_pfx = (0x8000 | (rng.randrange(16) << 9) | 0x80, min(127, max(0, 255 - max(targets))))
+        pfx = []
+        for j, target in enumerate(targets):
+            exp = min(255, target + w_pfx[1])
+            pfx.append((rng.randrange(2) << 15) | (exp << 7) | (rng.randrange(64) if j % 2 else 0))
+        merge(1, 3, (0x8000, 0) if first % 16 else (0, 0), w_pfx, pfx)
+
     folder = CASES / "tile"
     folder.mkdir(parents=True, exist_ok=True)
     write_items(folder / "q.hex", q_items, 17)
@@ -549,7 +609,9 @@ def tile_vectors(seed=1212):
         GENERATED + "Tile vectors: Q slices for both banks (bank 1 holds max codes, subnormals and zeros), 48 QK slots "
         "with edge K slices, PV sequences with restarts in both banks (bank 1 ends with 64 accumulations of "
         "the largest products), and merges with random, zero, maximal and very small weights and BF16 prefix "
-        "codes of exponent 255, subnormals and negative zero.\n")
+        "codes of exponent 255, subnormals and negative zero. The rounding merges set the prefix term against "
+        "the accumulator term for ties, ties with one sticky bit, carries above it and cancellation, and the "
+        "last merges give results at every BF16 exponent.\n")
     return counts
 
 
