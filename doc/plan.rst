@@ -497,8 +497,9 @@ in group m, the even tiles in the upper row.
 .. figure:: tva_top_placed.png
    :width: 100%
 
-   The placed top, with the tiles (pink), the memories (green) and the pins
-   (red north and south, green west). The power grid is left out.
+   The placed top of run top_place_13, with the tiles (pink), the memories
+   (green) and the pins (red north and south, green west). The power grid is
+   left out, and the standard cells are too small to be drawn at this size.
 
 The script ``flow/tva_top/floorplan.tcl`` derives every position below from
 the tile's abstract and the settings in ``flow/tva_top/setup.tcl``, and finds
@@ -548,8 +549,8 @@ with room for the center column. With a tile die of w by h,
      - center column, at least 85 so that the center's cells sit at about
        half of its rows
 
-The synthesized tile has 4,971 um2 of cells (flops counted at the size of
-their scan twins), so its core takes 8,571 um2 at 58%. A taller tile makes the
+The synthesized tile has 5,016 um2 of cells (flops counted at the size of
+their scan twins), so its core takes 8,649 um2 at 58%. A taller tile makes the
 strip higher and seven times that wider, while it narrows the eight tile
 columns, so each row of 0.27 um added to the tile's core widens the center
 column by about 6.5 um:
@@ -562,28 +563,27 @@ column by about 6.5 um:
      - strip (um)
      - center column (um)
    * - 300
-     - 106.7 x 82.08
-     - 1,240.1 x 177.16
-     - 64.5
+     - 107.676 x 82.08
+     - 1,239.840 x 177.120
+     - 56.2
    * - 303
-     - 105.7 x 82.89
-     - 1,251.4 x 178.78
-     - 84.1
+     - 106.596 x 82.89
+     - 1,251.222 x 178.746
+     - 76.0
    * - 306
-     - 104.652 x 83.70
+     - 105.570 x 83.70
      - 1,262.604 x 180.372
-     - 102.8
+     - 94.6
    * - 309
-     - 103.6 x 84.51
-     - 1,274.1 x 182.02
-     - 123.2
+     - 104.544 x 84.51
+     - 1,273.986 x 181.998
+     - 114.5
 
-We take 306 rows, a tile core of 103.788 x 82.62 um. The strip is then
-1,262.604 x 180.372 um (0.228 mm2) and the center column 102.816 um. The
-placed center fills 41% of that column's rows. Each percent of tile area costs
-the center column about 8.4 um, so the tile may grow by 2% before the column
-falls to 85 um. Beyond that the tile must be made taller and the outline
-derived again. The outline is frozen with the RTL.
+We take 306 rows, a tile core of 104.706 x 82.62 um. The strip is then
+1,262.604 x 180.372 um (0.228 mm2) and the center column 94.608 um. Each
+percent of tile area costs the center column about 8.4 um, so the tile may grow
+by about 1% before the column falls to 85 um. Beyond that the tile must be made
+taller and the outline derived again. The outline is frozen with the RTL.
 
 Columns
 ~~~~~~~
@@ -602,27 +602,27 @@ Columns
        flops of the scan chains
    * - group 0
      - 30.672
-     - 277.304
-     - tiles 0 and 1 (R0) at 30.672, hub 0 at 141.324, tiles 2 and 3 (MY)
-       at 203.324
+     - 279.14
+     - tiles 0 and 1 (R0) at 30.672, hub 0 at 142.242, tiles 2 and 3 (MY)
+       at 204.242
    * - group 1
-     - 312.336
-     - 277.304
-     - tiles 4 and 5 at 312.336, hub 1 at 422.988, tiles 6 and 7 at 484.988
+     - 314.496
+     - 279.14
+     - tiles 4 and 5 at 314.496, hub 1 at 426.066, tiles 6 and 7 at 488.066
    * - center
-     - 594.0
-     - 102.816
+     - 598.32
+     - 94.608
      - center, tree unit, east sampler skids, core reset
    * - group 2
-     - 701.136
-     - 277.304
-     - tiles 8 and 9 at 701.136, hub 2 at 811.788, tiles 10 and 11 at
-       873.788
+     - 697.248
+     - 279.14
+     - tiles 8 and 9 at 697.248, hub 2 at 808.818, tiles 10 and 11 at
+       870.818
    * - group 3
-     - 982.8
-     - 277.304
-     - tiles 12 and 13 at 982.8, hub 3 at 1,093.452, tiles 14 and 15 at
-       1,155.452
+     - 981.072
+     - 279.14
+     - tiles 12 and 13 at 981.072, hub 3 at 1,092.642, tiles 14 and 15 at
+       1,154.642
 
 The lower tiles stand at y = 2.16 and the upper ones at y = 94.512. Groups 0
 and 1 are laid out from the west end and groups 2 and 3 from the east end, so
@@ -641,6 +641,18 @@ The center column has the two score-store memories (8.36 x 42 um) stacked
 at the middle against its east side, with the tree unit's bitmap memory (8.36
 x 28 um) and descriptor memory (14.63 x 6 um) above them. All four are R0, so
 their pins face the center's logic to the west.
+
+Fixed registers
+~~~~~~~~~~~~~~~
+
+A register with a long wire on each side is drawn by the placer to the middle
+of its wires, which leaves the logic on both sides short of time. Three groups
+are therefore fixed before the first placement: each hub's ``sum_data`` in the
+hub's logic strip at the middle of the strip's height, the center's input
+registers (``u_center.u_core.input_data_q``) in the middle of the center's
+logic, and the west sampler skids (``u_acc_west``, ``u_tgt_west``) beside their
+pins. The wire between a hub and the center then falls into the stage of
+register 3 of the score path, which has the whole cycle for it.
 
 Channels and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -709,11 +721,16 @@ Scan ends
 
 Every top chain begins and ends at a flop of its own beside its ``scan_in``
 and ``scan_out`` pins in the west end, on the chain's clock. For chains 0 to
-15 these two flops are all that the top adds to the tile's four chains. For
-chains 16 to 23 they bracket the top's own flops, which are split by height
+15 these two flops are all that the top adds to the tile's four chains, except
+for the tiles of groups 2 and 3. Their hops to and from the west end are 700 to
+1,200 um long, more than a scan input can take in one functional cycle, so each
+way gets a relay flop halfway along, in the channel between the tile rows
+(``scan_chain_N_relay_in`` and ``scan_chain_N_relay_out``). A chain through
+such a tile is then four flops longer than the tile's four chains. For chains
+16 to 23 the end flops bracket the top's own flops, which are split by height
 into one band a chain, each run east along its lower half and back along its
-upper half. The end flops' D inputs are tied low, so only their scan inputs
-see the long hops.
+upper half. The D inputs of the end and relay flops are tied low, so only
+their scan inputs see the long hops.
 
 Layers and power
 ~~~~~~~~~~~~~~~~

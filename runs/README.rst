@@ -90,3 +90,57 @@ die.
      - 0
      - not run
      - 0.228
+   * - tile_cts_1
+     - tile
+     - clock tree, views
+     - 0 (+56.1 placed, +22.6 after the tree)
+     - 0
+     - +5.8 after the tree
+     - not run
+     - not run
+     - 0.00884
+   * - top_place_9
+     - top
+     - placed
+     - -153.3
+     - -37.2
+     - -33.8
+     - not run
+     - not run
+     - 0.228
+   * - top_place_10
+     - top
+     - placed, global route
+     - -82.8 placed, -384.2 routed
+     - -9.6 placed, -103.3 routed
+     - -34.7
+     - 0
+     - not run
+     - 0.228
+   * - top_place_11
+     - top
+     - repair at global route, stopped
+     - -384.2 to -552.9 routed
+     - -103.2 to -226.0 routed
+     - not read
+     - not read
+     - not run
+     - 0.228
+   * - top_place_12
+     - top
+     - placed, global route
+     - -89.5 placed, -657.1 routed
+     - -15.4 placed, -207.2 routed
+     - -34.7
+     - 0
+     - not run
+     - 0.228
+   * - top_place_13
+     - top
+     - placed, global route
+     - -73.9 placed, -321.0 routed
+     - -9.5 placed, -113.1 routed
+     - -34.7
+     - 0
+     - not run
+     - 0.228

@@ -66,8 +66,11 @@ proc hook {name} {
 }
 
 proc set_wire_models {} {
-  global platform clock_wire_layer
+  global platform clock_wire_layer signal_wire_layers
   source $platform/setRC.tcl
+  if {[info exists signal_wire_layers]} {
+    set_wire_rc -signal -layers $signal_wire_layers
+  }
   set_wire_rc -clock -layer $clock_wire_layer
 }
 

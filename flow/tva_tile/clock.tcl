@@ -6,4 +6,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
   -max_skew 25 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 set setup_margin 10
-set hold_margin 0
+# Hold inside a block reads a few picoseconds worse in flat timing than alone,
+# so the tile keeps 5 ps of its own
+set hold_margin 5

@@ -14,7 +14,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*}
 
 # Floorplan
 set core_utilization 0.58
-set core_height 64.80
+set core_height 82.62
 set core_margin {0.432 0.54}
 set pin_layer M4
 

@@ -7,6 +7,7 @@ source flow/tva_top/scan.tcl
 load_design 2_floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/tva_top/anchors.tcl
 
 global_placement -density $place_density
 

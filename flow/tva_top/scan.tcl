@@ -81,10 +81,9 @@ proc release_port {block name} {
   }
 }
 
-# A flop that ends a chain, fed from net and placed in the west end beside the
-# chain's pin. Its D input is tied low, so that only its scan input sees the
-# long hops of the chain.
-proc end_flop {name net clock port_name} {
+# A flop of a chain that the top adds, fed from net on the given clock. Its D input
+# is tied low, so that only its scan input sees the long hops of the chain.
+proc scan_flop {name net clock} {
   global block
   set master [[ord::get_db] findMaster $::scan_end_flop]
   set flop [odb::dbInst_create $block $master $name]
@@ -92,8 +91,22 @@ proc end_flop {name net clock port_name} {
   [$flop findITerm SI] connect $net
   [$flop findITerm SE] connect [$block findNet $::scan_enable]
   [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
+  return $flop
+}
+
+# The flops that end a chain stand in the west end beside the chain's pin
+proc end_flop {name net clock port_name} {
+  set flop [scan_flop $name $net $clock]
   place_beside [list $flop] $port_name $::end_window
-  return [output_net $block $flop]
+  return [output_net $::block $flop]
+}
+
+# A relay flop halves a hop between the west end and a far tile, which a scan
+# input cannot take in one functional cycle
+proc relay_flop {name net clock x y} {
+  set flop [scan_flop $name $net $clock]
+  place_near [list $flop] $x $y $::relay_window
+  return [output_net $::block $flop]
 }
 
 # Each band of flops runs away from the west pins along its lower half and back
@@ -156,9 +169,15 @@ proc scan_stitch_top {} {
   }
 
   # Tile chains: the tile's four chains in a row between two end flops at the west
+  set middle_y [expr {[[$block getDieArea] yMax] / 2}]
   for {set tile 0} {$tile < 16} {incr tile} {
     set cell [$block findInst u_tile_$tile]
     set net [end_flop scan_chain_${tile}_head [port_net $block scan_in\[$tile\]] clk_core scan_in\[$tile\]]
+    set halfway [expr {[[$cell getBBox] xCenter] / 2}]
+    set relayed [expr {$halfway > round($::relay_reach / 2 * $::dbu)}]
+    if {$relayed} {
+      set net [relay_flop scan_chain_${tile}_relay_in $net clk_core $halfway $middle_y]
+    }
     for {set chain 0} {$chain < $::tile_chains} {incr chain} {
       set input [$cell findITerm scan_in\[$chain\]]
       release $input
@@ -169,6 +188,9 @@ proc scan_stitch_top {} {
         set net [odb::dbNet_create $block u_tile_${tile}_scan_out_$chain]
         $output connect $net
       }
+    }
+    if {$relayed} {
+      set net [relay_flop scan_chain_${tile}_relay_out $net clk_core $halfway $middle_y]
     }
     release_port $block scan_out\[$tile\]
     set net [end_flop scan_chain_${tile}_tail $net clk_core scan_out\[$tile\]]

@@ -47,6 +47,12 @@ set horizontal_pin_layer M4
 set signal_layers M2-M7
 set clock_layers M6-M7
 set clock_wire_layer M6
+# The platform's signal average (32 ohm/um) is that of small blocks on M2 to M4.
+# Here the long nets cross the tiles, which block M1 to M5, so they run on M6 and
+# M7 (12 ohm/um). Short nets cost their capacitance, which differs little by layer.
+# The router still puts some long nets in the columns lower, so timing at global
+# route reads worse than this estimate.
+set signal_wire_layers {M6 M7}
 
 # Power grid: rails, M5 straps over the logic and the memories, M8 and M9 over the
 # strip. M8 repeats every 5.4 um, so that both nets cross even the 6 um memory.
@@ -63,6 +69,11 @@ set cfg_chains {22 23}
 set chain_limit 4000
 set scan_end_flop SDFHx1_ASAP7_75t_L
 set end_window 10.0
+# Tiles further than this from the west end get a relay flop halfway each way
+set relay_reach 600.0
+set relay_window 30.0
 
-# Placement
+# Placement. The worst paths are deep logic inside a stage, which sizing alone
+# does not mend, so the repairs may rebuild it.
 set place_density 0.60
+set repair_effort high

@@ -29,7 +29,7 @@ proc overlaps {boxes x y width height} {
 # Places cells FIRM on free sites of the rows nearest to a pin, within a window
 # of the given half width around the pin along the edge
 proc place_beside {insts port_name half_width} {
-  global block dbu taken
+  global block dbu
   set pin [[$block findBTerm $port_name] getBBox]
   set core [$block getCoreArea]
   if {[$pin xMax] <= [$core xMin]} {
@@ -39,46 +39,76 @@ proc place_beside {insts port_name half_width} {
     set x1 [expr {max([$core xMin], [$pin xCenter] - round($half_width * $dbu))}]
     set x2 [expr {min([$core xMax], [$pin xCenter] + round($half_width * $dbu))}]
   }
+  place_in_window $insts $x1 $x2 [$pin yCenter] "beside $port_name"
+}
+
+# Places cells FIRM on free sites of the rows nearest to a point, in database
+# units, within a window of the given half width in um around it
+proc place_near {insts x y half_width} {
+  global block dbu
+  set core [$block getCoreArea]
+  set x1 [expr {max([$core xMin], $x - round($half_width * $dbu))}]
+  set x2 [expr {min([$core xMax], $x + round($half_width * $dbu))}]
+  place_in_window $insts $x1 $x2 $y "near [expr {$x / $dbu}] [expr {$y / $dbu}]"
+}
+
+proc place_in_window {insts x1 x2 target_y where} {
+  global block taken
   set boxes [taken_in $x1 $x2]
+
+  # Rows nearest to the point first, each with the boxes that cross it and a
+  # cursor that only moves east
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     set lo [expr {max($x1, [$box xMin])}]
     set hi [expr {min($x2, [$box xMax])}]
     if {$hi > $lo} {
-      lappend rows [list [expr {abs([$box yCenter] - [$pin yCenter])}] $row $lo $hi]
+      set step [[$row getSite] getWidth]
+      set start [expr {[$box xMin] + (($lo - [$box xMin] + $step - 1) / $step) * $step}]
+      set crossing {}
+      foreach taken_box $boxes {
+        if {[lindex $taken_box 1] < [$box yMax] && [lindex $taken_box 3] > [$box yMin]} {
+          lappend crossing $taken_box
+        }
+      }
+      lappend rows [list [expr {abs([$box yCenter] - $target_y)}] $row $start $hi $step $crossing]
     }
   }
   set rows [lsort -integer -index 0 $rows]
+
+  set picks {}
+  set index 0
   foreach inst $insts {
-    set master [$inst getMaster]
-    set width [$master getWidth]
+    set width [[$inst getMaster] getWidth]
     set placed 0
-    foreach entry $rows {
-      lassign $entry distance row lo hi
+    while {!$placed && $index < [llength $rows]} {
+      lassign [lindex $rows $index] distance row x hi step crossing
       set box [$row getBBox]
-      set step [[$row getSite] getWidth]
       set y [$box yMin]
       set height [$box dy]
-      set start [expr {[$box xMin] + (($lo - [$box xMin] + $step - 1) / $step) * $step}]
-      for {set x $start} {$x + $width <= $hi} {incr x $step} {
-        if {![overlaps $boxes $x $y $width $height]} {
+      while {$x + $width <= $hi} {
+        if {![overlaps $crossing $x $y $width $height]} {
           $inst setOrient [$row getOrient]
           $inst setLocation $x $y
           $inst setPlacementStatus FIRM
-          set picked [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
-          lappend boxes $picked
-          foreach window [array names taken] {
-            lappend taken($window) $picked
-          }
+          lappend picks [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
           set placed 1
+          incr x $width
           break
         }
+        incr x $step
       }
-      if {$placed} break
+      lset rows $index 2 $x
+      if {!$placed} {
+        incr index
+      }
     }
     if {!$placed} {
-      error "placement: no free site beside $port_name for [$inst getName]"
+      error "placement: no free site $where for [$inst getName]"
     }
+  }
+  foreach window [array names taken] {
+    lappend taken($window) {*}$picks
   }
 }
