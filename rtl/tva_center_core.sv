@@ -864,11 +864,14 @@ module tva_center_core
   assign out_key_end = out_tag[1];
   assign out_group_end = out_tag[0];
 
+  // place i from unit i % 2
+  // Each byte is written at a constant offset. A write at a variable offset becomes a
+  // shift by a negative amount in the synthesized netlist, which simulates as all X.
   always_comb begin
     assembly_next = assembly;
-    for (int m = 0; m < 2; m++) begin
-      if (prob_out_valid[m]) begin
-        assembly_next[8*{out_upper[m], 1'(m)} +: 8] = prob_out[m];
+    for (int i = 0; i < QN; i++) begin
+      if (prob_out_valid[i % 2] && (out_upper[i % 2] == 1'(i / 2))) begin
+        assembly_next[8*i +: 8] = prob_out[i % 2];
       end
     end
   end
