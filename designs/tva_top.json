@@ -4,6 +4,8 @@
     "rtl/tva_pkg.sv",
     "rtl/tva_math_pkg.sv",
     "rtl/tva_tables_pkg.sv",
+    "rtl/tva_prefix_add.sv",
+    "rtl/tva_add4.sv",
     "rtl/tva_core_ffs.sv",
     "rtl/tva_core_fifo.sv",
     "rtl/tva_lse.sv",

@@ -16,6 +16,14 @@ module tva_core_sum
     end
   end
 
-  assign total = term[0] + term[1] + term[2] + term[3];
+  tva_add4 #(
+    .WIDTH  (CENTER_SUM_W)
+  ) u_add (
+    .a    (term[0]),
+    .b    (term[1]),
+    .c    (term[2]),
+    .d    (term[3]),
+    .sum  (total)
+  );
 
 endmodule

@@ -169,13 +169,22 @@ module tva_hub
   assign t_op_data = op_pv_q ? v_rdata : k_rdata;
 
   // partial sums of the four tiles
-  always_comb begin
-    for (int i = 0; i < QN; i++) begin
-      sum_next[i*HUB_SUM_W +: HUB_SUM_W] = HUB_SUM_W'($signed(t_part_data[(0*QN+i)*PART_W +: PART_W]))
-                                         + HUB_SUM_W'($signed(t_part_data[(1*QN+i)*PART_W +: PART_W]))
-                                         + HUB_SUM_W'($signed(t_part_data[(2*QN+i)*PART_W +: PART_W]))
-                                         + HUB_SUM_W'($signed(t_part_data[(3*QN+i)*PART_W +: PART_W]));
+  for (genvar i = 0; i < QN; i++) begin : g_sum
+    logic [HUB_SUM_W-1:0] term [4];
+
+    for (genvar t = 0; t < 4; t++) begin : g_tile
+      assign term[t] = HUB_SUM_W'($signed(t_part_data[(t*QN+i)*PART_W +: PART_W]));
     end
+
+    tva_add4 #(
+      .WIDTH  (HUB_SUM_W)
+    ) u_add (
+      .a    (term[0]),
+      .b    (term[1]),
+      .c    (term[2]),
+      .d    (term[3]),
+      .sum  (sum_next[i*HUB_SUM_W +: HUB_SUM_W])
+    );
   end
 
   always_ff @(posedge clk_core) begin

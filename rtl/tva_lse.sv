@@ -142,15 +142,57 @@ module tva_lse
   end
 
   // Stage 3: tree LSE and its distance to the prefix LSE, both signs
-  logic signed [WIDE_W-1:0] log_plain;
-  logic signed [WIDE_W-1:0] log_inverted;
-  logic signed [WIDE_W-1:0] distance;
-  logic signed [WIDE_W-1:0] distance_negated;
+  logic [WIDE_W-1:0]          log_plain;
+  logic [WIDE_W-1:0]          log_inverted;
+  logic [WIDE_W-1:0]          distance_sum;
+  logic [WIDE_W-1:0]          distance_carry;
+  logic [WIDE_W-1:0]          negated_sum;
+  logic [WIDE_W-1:0]          negated_carry;
+  logic signed [WIDE_W-1:0]   tree;
+  logic signed [WIDE_W-1:0]   distance;
+  logic signed [WIDE_W-1:0]   distance_negated;
 
   assign log_plain = WIDE_W'(log_2);
   assign log_inverted = ~log_plain;
-  assign distance = max_fix_2 + log_plain + pfx_negated_2;
-  assign distance_negated = max_negated_2 + log_inverted + pfx_fix_2 + WIDE_W'(1);
+
+  // max + log - pfx, carry-save
+  assign distance_sum = max_fix_2 ^ log_plain ^ pfx_negated_2;
+  assign distance_carry = {(max_fix_2[WIDE_W-2:0] & log_plain[WIDE_W-2:0])
+                           | (max_fix_2[WIDE_W-2:0] & pfx_negated_2[WIDE_W-2:0])
+                           | (log_plain[WIDE_W-2:0] & pfx_negated_2[WIDE_W-2:0]), 1'b0};
+
+  // pfx - max - log, carry-save, the last +1 as carry in
+  assign negated_sum = max_negated_2 ^ log_inverted ^ pfx_fix_2;
+  assign negated_carry = {(max_negated_2[WIDE_W-2:0] & log_inverted[WIDE_W-2:0])
+                          | (max_negated_2[WIDE_W-2:0] & pfx_fix_2[WIDE_W-2:0])
+                          | (log_inverted[WIDE_W-2:0] & pfx_fix_2[WIDE_W-2:0]), 1'b0};
+
+  tva_prefix_add #(
+    .WIDTH  (WIDE_W)
+  ) u_tree_add (
+    .a         (max_fix_2),
+    .b         (log_plain),
+    .carry_in  (1'b0),
+    .sum       (tree)
+  );
+
+  tva_prefix_add #(
+    .WIDTH  (WIDE_W)
+  ) u_distance_add (
+    .a         (distance_sum),
+    .b         (distance_carry),
+    .carry_in  (1'b0),
+    .sum       (distance)
+  );
+
+  tva_prefix_add #(
+    .WIDTH  (WIDE_W)
+  ) u_negated_add (
+    .a         (negated_sum),
+    .b         (negated_carry),
+    .carry_in  (1'b1),
+    .sum       (distance_negated)
+  );
 
   logic                       valid_3;
   logic signed [WIDE_W-1:0]   tree_3;
@@ -167,7 +209,7 @@ module tva_lse
 
   // 2^x segments for both signs of the distance, before the sign is known
   always_ff @(posedge clk_core) begin
-    tree_3 <= max_fix_2 + log_plain;
+    tree_3 <= tree;
     pfx_fix_3 <= pfx_fix_2;
     distance_3 <= distance;
     distance_negated_3 <= distance_negated;
@@ -278,7 +320,6 @@ module tva_lse
   logic [MAG_W-1:0]               lse_minus_one;
   logic [MAG_W-1:0]               lse_magnitude;
   logic [COUNT_W-1:0]             lse_leading;
-  logic [COUNT_W-1:0]             lse_trailing;
   logic signed [EXPONENT_W-1:0]   acc_power;
   logic signed [EXPONENT_W-1:0]   pfx_power;
 
@@ -295,13 +336,6 @@ module tva_lse
     end
   end
 
-  always_comb begin
-    lse_trailing = COUNT_W'(MAG_W - 1);
-    for (int i = MAG_W - 1; i >= 0; i--) begin
-      if (lse_fix[i]) lse_trailing = COUNT_W'(i);
-    end
-  end
-
   assign acc_power = acc_offset_6 - EXPONENT_W'(soft_6);
   assign pfx_power = pfx_offset_6 - EXPONENT_W'(soft_6);
 
@@ -310,7 +344,6 @@ module tva_lse
   logic                           lse_negative_7;
   logic                           lse_zero_7;
   logic [COUNT_W-1:0]             lse_leading_7;
-  logic [COUNT_W-1:0]             lse_trailing_7;
   logic signed [EXPONENT_W-19:0]  acc_whole_7;
   logic [15:0]                    acc_base_7;
   logic [EXP2_SLOPE_W-1:0]        acc_slope_7;
@@ -327,7 +360,6 @@ module tva_lse
     lse_negative_7 <= lse_fix[WIDE_W-1];
     lse_zero_7 <= lse_fix == '0;
     lse_leading_7 <= lse_leading;
-    lse_trailing_7 <= lse_trailing;
     acc_whole_7 <= acc_power[EXPONENT_W-1:18];
     acc_base_7 <= exp2_base(acc_power[17:12]);
     acc_slope_7 <= exp2_slope(acc_power[17:12]);
@@ -351,7 +383,7 @@ module tva_lse
   logic              pfx_zero_weight;
 
   assign lse_normalized = lse_magnitude_7 << lse_leading_7;
-  assign lse_sticky = $signed({2'b00, lse_trailing_7}) < 8'sd23 - $signed({2'b00, lse_leading_7});
+  assign lse_sticky = |lse_normalized[MAG_W-26:0];
   assign lse_round = lse_normalized[MAG_W-25] && (lse_sticky || lse_normalized[MAG_W-24]);
   assign lse_rounded = {8'd156 - {2'b00, lse_leading_7}, lse_normalized[MAG_W-2 -: 23]} + 31'(lse_round);
 

@@ -89,12 +89,22 @@ module tva_tree
   logic                  store_end_q;
   logic [NODES-1:0]      parent_map;
   logic [NODES-1:0]      node_map;
-  logic [DEPTH_W-1:0]    parent_depth;
-  logic                  depth_ok;
-  logic                  store_fail;
   logic                  store_write;
   logic                  bypass_q;
   logic [NODES-1:0]      last_map_q;
+
+  // check stage
+  logic                  check_busy_q;
+  logic                  check_valid_q;
+  logic                  check_bad_q;
+  logic                  check_end_q;
+  logic                  check_root_q;
+  logic                  check_parent_below_q;
+  logic [DEPTH_W-1:0]    check_depth_q;
+  logic [NODES-1:0]      check_map_q;
+  logic [DEPTH_W-1:0]    parent_depth;
+  logic                  depth_ok;
+  logic                  check_fail;
 
   // packet state
   logic [DEPTH_W-1:0]    count_q;
@@ -225,29 +235,13 @@ module tva_tree
   assign parent_map = bypass_q ? last_map_q : bitmap_rdata;
 
   always_comb begin
-    parent_depth = '0;
-    for (int i = 0; i < NODES; i++) begin
-      parent_depth = parent_depth + DEPTH_W'(parent_map[i]);
-    end
-  end
-
-  always_comb begin
     node_map = NODES'(1) << store_node_q;
     if (store_node_q != '0) begin
       node_map = node_map | parent_map;
     end
   end
 
-  always_comb begin
-    if (store_node_q == '0) begin
-      depth_ok = store_depth_q == DEPTH_W'(1);
-    end else begin
-      depth_ok = store_parent_below_q && (parent_depth == store_depth_q - DEPTH_W'(1));
-    end
-  end
-
   assign store_write = store_busy_q && store_valid_q;
-  assign store_fail = store_bad_q || (store_valid_q && (gap_q || !depth_ok));
 
   always_ff @(posedge clk_core) begin
     if (store_write) begin
@@ -255,24 +249,61 @@ module tva_tree
     end
   end
 
+  // The parent's bitmap comes late in the cycle from the macro, so it is
+  // registered and counted a cycle later, and the packet state follows one
+  // cycle behind the store.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || tree_start) begin
+      check_busy_q <= 1'b0;
+    end else begin
+      check_busy_q <= store_busy_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    check_valid_q <= store_valid_q;
+    check_bad_q <= store_bad_q;
+    check_end_q <= store_end_q;
+    check_root_q <= store_node_q == '0;
+    check_parent_below_q <= store_parent_below_q;
+    check_depth_q <= store_depth_q;
+    check_map_q <= parent_map;
+  end
+
+  always_comb begin
+    parent_depth = '0;
+    for (int i = 0; i < NODES; i++) begin
+      parent_depth = parent_depth + DEPTH_W'(check_map_q[i]);
+    end
+  end
+
+  always_comb begin
+    if (check_root_q) begin
+      depth_ok = check_depth_q == DEPTH_W'(1);
+    end else begin
+      depth_ok = check_parent_below_q && (parent_depth == check_depth_q - DEPTH_W'(1));
+    end
+  end
+
   // packet checks
-  assign count_next = count_q + DEPTH_W'(store_valid_q);
-  assign packet_ok = !bad_q && !store_fail && count_next != '0;
+  assign check_fail = check_bad_q || (check_valid_q && (gap_q || !depth_ok));
+  assign count_next = count_q + DEPTH_W'(check_valid_q);
+  assign packet_ok = !bad_q && !check_fail && count_next != '0;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n || tree_start) begin
       count_q <= '0;
       gap_q <= 1'b0;
       bad_q <= 1'b0;
-    end else if (store_busy_q) begin
-      if (store_end_q) begin
+    end else if (check_busy_q) begin
+      if (check_end_q) begin
         count_q <= '0;
         gap_q <= 1'b0;
         bad_q <= 1'b0;
       end else begin
         count_q <= count_next;
-        gap_q <= gap_q || (!store_valid_q && !store_bad_q);
-        bad_q <= bad_q || store_fail;
+        gap_q <= gap_q || (!check_valid_q && !check_bad_q);
+        bad_q <= bad_q || check_fail;
       end
     end
   end
@@ -285,7 +316,7 @@ module tva_tree
       tree_fail_q <= 1'b0;
     end else begin
       tree_fail_q <= 1'b0;
-      if (store_busy_q && store_end_q) begin
+      if (check_busy_q && check_end_q) begin
         tree_loaded_q <= 1'b1;
         tree_valid_q <= packet_ok;
         tree_nodes_q <= (count_next == '0) ? DEPTH_W'(1) : count_next;

@@ -144,3 +144,12 @@ die.
      - 0
      - not run
      - 0.228
+   * - top_place_14
+     - top
+     - placed
+     - -43.2
+     - -1.0
+     - -34.0
+     - not run
+     - not run
+     - 0.228

@@ -6,7 +6,7 @@ PYTHON ?= python3
 JOBS ?= 4
 
 SOURCES := $(RTL)/tva_pkg.sv $(RTL)/tva_tables_pkg.sv $(RTL)/tva_math_pkg.sv \
-           $(RTL)/tva_prob.sv $(RTL)/tva_lse.sv \
+           $(RTL)/tva_prefix_add.sv $(RTL)/tva_add4.sv $(RTL)/tva_prob.sv $(RTL)/tva_lse.sv \
            $(RTL)/tva_sram_256x32.sv $(RTL)/models/fakeram7_256x32.sv \
            $(sort $(wildcard $(RTL)/tva_core_*.sv)) $(RTL)/tva_center_core.sv
 
@@ -32,7 +32,7 @@ $(BENCH): $(SOURCES) tb_center_core.sv
 	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module tb_center_core \
 	  -Mdir $(BUILD)/obj -o Vtb_center_core $^
 
-$(ROUND): $(RTL)/tva_pkg.sv $(RTL)/tva_core_lzc.sv $(RTL)/tva_core_sum.sv $(RTL)/tva_core_round.sv tb_score_round.sv
+$(ROUND): $(RTL)/tva_pkg.sv $(RTL)/tva_prefix_add.sv $(RTL)/tva_add4.sv $(RTL)/tva_core_lzc.sv $(RTL)/tva_core_sum.sv $(RTL)/tva_core_round.sv tb_score_round.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module tb_score_round \
 	  -Mdir $(BUILD)/round_obj -o Vtb_score_round $^

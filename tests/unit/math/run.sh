@@ -11,7 +11,7 @@ for unit in merge_dim prob lse; do
   rm -rf "$out/$unit"
   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal --quiet \
     --top-module "tb_tva_$unit" -Mdir "$out/$unit" -o bench \
-    rtl/tva_pkg.sv rtl/tva_tables_pkg.sv rtl/tva_math_pkg.sv "rtl/tva_$unit.sv" \
+    rtl/tva_pkg.sv rtl/tva_tables_pkg.sv rtl/tva_math_pkg.sv rtl/tva_prefix_add.sv "rtl/tva_$unit.sv" \
     "tests/unit/math/tb_tva_$unit.sv" > "$out/$unit.build.log" 2>&1
   "$out/$unit/bench" "+vectors=$out/$unit.hex" > "$out/$unit.log"
   grep "^tva_" "$out/$unit.log"
