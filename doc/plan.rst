@@ -30,6 +30,19 @@ Sizes
      - 4
      - hub m serves tiles 4m to 4m+3 and dims 32m to 32m+31
 
+The first synthesis at QN = 4 gave 29,555 cells for the tile and about 59,400
+for the top, so 16 tiles and the top come to about 532,000 cells against the
+estimate of 404,000. Most of the excess does not scale with QN: the tile's two
+merge units (about 3,900 cells each, 2 dims a cycle) and the center core's
+store queues and log-sum-exp unit. QN = 3 would remove about 2,500 cells a
+tile (8 multipliers, a quarter of the Q slots and accumulators), about
+40,000 in all, which comes nearer to the estimate but stays far above it. We
+kept QN = 4. With QN = 3 the groups no longer split evenly over the two score
+store macros by place in the group, the 22 groups add about 60 cycles of
+bubbles to the worst tree, and the center core, the stream control and the
+benches were written and measured at 4. This departs from the rule of taking
+the QN nearest the estimate, and it is listed as an open item.
+
 Hierarchy
 ---------
 
@@ -497,7 +510,7 @@ in group m, the even tiles in the upper row.
 .. figure:: tva_top_placed.png
    :width: 100%
 
-   The placed top of run top_place_13, with the tiles (pink), the memories
+   The placed top of run top_place_14, with the tiles (pink), the memories
    (green) and the pins (red north and south, green west). The power grid is
    left out, and the standard cells are too small to be drawn at this size.
 

@@ -26,6 +26,8 @@ step() {
 # Sources, RTL and benches
 step tile-function pass signoff run signoff/tva_tile.toml --only lock,design,bench -j 8 --out $out/tile-function
 step top-function pass signoff run signoff/tva_top.toml --only lock,design,bench -j 8 --out $out/top-function
+step tile-mutants pass signoff run signoff/tva_tile.toml --only mutants -j 8 --out $out/tile-mutants
+step top-mutants pass signoff run signoff/tva_top.toml --only mutants -j 8 --out $out/top-mutants
 
 # Tile through global placement, its equivalence and its layout targets
 step tile-place pass make tile-place
