@@ -91,4 +91,29 @@ head table's ``start_ptr`` to ``pfx_drop_q`` (-26.0 ps) and stage 7 of
 ``u_lse`` (``soft_6`` to ``lse_leading_7``, -20.8 ps). Hub 3's egress FIFO was
 left as it was and now fails by 14.3 ps from ``u_egress.beat``.
 ``doc/tva_top_placed.png`` is drawn from this run. The global route, the
-equivalence of the top, hold after a clock tree and the scan trace were not run.
+equivalence of the top and hold after a clock tree were not run.
+
+The placed-design check of the top (``make top-check``) passes on this run's
+DEF, with 56 checks passed and none failed. Some of its lines:
+
+::
+
+   PASS  outline 1262604 x 180372 database units (1262.604 x 180.372 um), exactly 7:1
+   PASS  group 1: u_tile_4, u_tile_5 fixed R0 west of hub 1, u_tile_6, u_tile_7 fixed MY east of it, even tiles above
+   PASS  channels between the tile rows 8.652 to 8.652 um, at most 10
+   PASS  channels between the tiles of groups 0 and 1, 2 and 3 4.684 to 4.684 um, at most 10
+   PASS  channels between the tiles and the 56 um hub columns 6.000 to 6.000 um, at most 10
+   PASS  chain 8 runs from scan_in[8] through 4 flops and u_tile_8 to scan_out[8]
+   PASS  chains 16 to 23 of the top's own flops at most 4000 long (longest 2255)
+   PASS  every chain starts and ends at a flop within 24 um of its pins (farthest 6.8 um)
+   PASS  signal routing up to M7, at most M7
+
+The DEF has no scan chain section, so the check traces the 24 chains through
+the nets, buffers and tiles. This shows their order, ends, clocks and
+coverage, but it is not a shift simulation and it times nothing. The DEF
+holds no signal wires yet, so the layer check reads the router's layer
+settings and the power grid, and the wires themselves are left to a routed
+run. The hub column is not an object in the DEF, so the check takes it as the
+56 um column centered between the tiles' pin edges. With ``--fault orient``,
+which turns tile 5 to MY in the check's copy of the design, the group 1 line
+fails and the check exits with 1.

@@ -10,7 +10,7 @@ TILE_VIEWS ?= $(TILE)/views
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,tva_tile.lef tva_tile_ss.lib tva_tile_ff.lib)
 export TILE_VIEWS
 
-.PHONY: top-synth top-floorplan top-place top-congestion top-picture clean-top
+.PHONY: top-synth top-floorplan top-place top-check top-congestion top-picture clean-top
 
 # Top synthesis, the tile timed by its slow view
 top-synth: $(TOP)/1_synth.v
@@ -44,6 +44,11 @@ $(TOP)/reports/%.summary: $(TOP)/%.odb flow/lib/report.tcl
 	LEVEL=tva_top STAGE=$* $(PNR) flow/lib/report.tcl > $(TOP)/logs/$*.report.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/$*.report.log; exit 1; }
 	cat $@
+
+# Placed top against the floorplan and scan targets. The DEF is no prerequisite,
+# so that the check never reruns the layout stages.
+top-check:
+	python3 scripts/check_layout.py tva_top $(TOP)/3_3_place.def
 
 # Global route of the placed top, for overflow and timing on routed wires
 top-congestion: $(TOP)/reports/3_4_route.summary
