@@ -42,8 +42,9 @@ First review
      - medium
      - Hub column of about 56 um with both macros stacked and their pin
        edges facing a 22 um logic strip.
-     - Top floorplan script and the placed-design check in CI (macro
-       orientation, keep-outs), global-route overflow in the run records.
+     - Top floorplan script and the placed-design check
+       (``make top-check``: macro orientation, keep-outs, channels),
+       global-route overflow in the run records.
    * - DR-4
      - The macros need 50 ps of hold at every input. With a late macro clock
        that is about five delay cells an input, 11,900 cells at the top.
@@ -65,13 +66,15 @@ First review
      - Every top chain starts and ends at a flop beside its scan pins at the
        west end.
      - Sign-off timing in func and shift, scan shift simulation through every
-       chain.
+       chain. Until those run, the placed-design check traces every chain's
+       ends to flops within 24 um of their pins.
    * - DR-7
      - An outline of 935 x 130 um is 7.19 to 1, not 7 to 1.
      - medium
      - The outline is made exactly 7 to 1 from the synthesized tile area and
        frozen with the RTL.
-     - Placed-design check of the aspect ratio in CI.
+     - Placed-design check of the aspect ratio (``make top-check``) and the
+       floorplan script, which stops on an outline that is not 7:1.
    * - DR-8
      - Egress and prefix lanes are not in row order, so a neighbour assuming
        row order misplaces 96 of 128 dims.
