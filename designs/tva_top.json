@@ -85,7 +85,9 @@
       "+test=config",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_groups",
+      "+test=extremes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -390,8 +390,155 @@ def case_close_step():
     return case
 
 
+# Extreme magnitudes
+
+EXTREME_LSES = [0x4E000000, 0xCE000000, 0x4DFFFFFF, 0xCDFFFFFF, fp32_bits(1e9), fp32_bits(-1e9),
+                fp32_bits(1e12), fp32_bits(-1e12), 0x7F7FFFFF, 0xFF7FFFFF, 0x00000001, 0x80000000,
+                fp32_bits(1e-30), fp32_bits(-0.2)]
+
+# Exponent ranges of the Q and the K elements and the share of rows with aligned signs, a head each
+EXTREME_REGIMES = [(-12, -7, -12, -7, 0.5), (-10, -2, -6, -5, 0.5), (-4, 4, -1, 0, 0.5),
+                   (0, 8, 2, 3, 0.5), (2, 10, 4, 5, 0.7), (4, 12, 6, 7, 0.9), (6, 12, 8, 10, 0.9),
+                   (8, 12, 8, 12, 1.0), (-11, 10, -11, 10, 0.5), (-11, 10, -11, 10, 0.5)]
+
+
+def scaled_row(rng, exponent, density, signs):
+    codes = []
+    for dim in range(model.DIMS):
+        if rng.random() < density:
+            codes.append(e4m3_code(signs[dim] * abs(rng.gauss(0.0, 1.0)) * 2.0 ** exponent))
+        else:
+            codes.append(0)
+    return codes
+
+
+def extreme_head(rng, tree, regime):
+    """Rows whose scores range from single grid steps to the largest sums, with aligned signs in some."""
+    count = len(tree["depths"])
+    q_low, q_high, k_low, k_high, aligned = regime
+    ranges = {"q": (q_low, q_high), "k": (k_low, k_high)}
+    common = [rng.choice((-1, 1)) for _ in range(model.DIMS)]
+    head = {"q": [], "k": [], "v": []}
+    for _ in range(count):
+        for name in ("q", "k"):
+            if rng.random() < aligned:
+                sign = rng.choice((-1, 1))
+                signs = [sign * c for c in common]
+            else:
+                signs = [rng.choice((-1, 1)) for _ in range(model.DIMS)]
+            density = rng.choice((1, 2, 4, 16, 64, 128, 128, 128)) / model.DIMS
+            head[name].append(scaled_row(rng, rng.uniform(*ranges[name]), density, signs))
+        head["v"].append(row(rng, 1.0, 2.0 ** rng.randrange(-6, 8)))
+    return head
+
+
+def extreme_prefix(rng, tree, head):
+    partials = make_prefix(rng, tree, head)
+    for partial in partials:
+        if rng.random() < 0.4:
+            partial["lse"] = rng.choice(EXTREME_LSES)
+    return partials
+
+
+# Sums of one to sixteen grid steps for the grid head, in units of 2^-18
+GRID_TOTALS = [1, -2, 2, 3, -3, -4, 5, 7, -5, -8, 8, 15, -9, -16]
+
+
+def grid_head(rng, tree):
+    """Every K row is 2^-9 in each dim and each Q row holds a few codes of +-2^-9, so all
+    scores of a node equal its Q row's sum, a few grid steps, on every node place."""
+    count = len(tree["depths"])
+    head = {"q": [], "k": [[0x01] * model.DIMS for _ in range(count)], "v": []}
+    for n in range(count):
+        total = GRID_TOTALS[(n // QN) % len(GRID_TOTALS)]
+        codes = [0x01 if total > 0 else 0x81] * abs(total) + [0] * (model.DIMS - abs(total))
+        rng.shuffle(codes)
+        head["q"].append(codes)
+        head["v"].append(row(rng, 1.0))
+    return head
+
+
+def exact_scores(tree, head, n):
+    q = [arith.e4m3_mag9(c) for c in head["q"][n]]
+    sums = []
+    for key in ancestors(tree, n):
+        k = [arith.e4m3_mag9(c) for c in head["k"][key]]
+        sums.append(sum(a * b for a, b in zip(q, k)))
+    return sums
+
+
+def magnitude_bits(total):
+    """Bits of a nonzero sum below its sign, so -2^k counts k bits, as 2^k - 1 does."""
+    return (total if total > 0 else ~total).bit_length()
+
+
+def extreme_reach(tree, heads, partials):
+    """By node place: magnitude bits of the scores that reach a result, those of the maxima of
+    nodes without a prefix term, where one grid step shows in the output LSE, and the far scores.
+
+    A far score lies 16 or more below its maximum with a whole distance of 0 to 8 modulo 16, so a
+    probability unit that looked only at the low bits of the distance would give it a nonzero code.
+    """
+    reach = [set() for _ in range(QN)]
+    bare = [set() for _ in range(QN)]
+    far = [0] * QN
+    for head, head_partials in zip(heads, partials):
+        for n in range(len(tree["depths"])):
+            sums = exact_scores(tree, head, n)
+            fixed = [arith.fp32_to_fix18_exact(arith.score_fp32(s)) for s in sums]
+            top = max(fixed)
+            for total, value in zip(sums, fixed):
+                distance = top - value
+                if total in (0, -1):
+                    continue
+                if distance < 10 * arith.ONE:
+                    reach[n % QN].add(magnitude_bits(total))
+                if distance == 0 and head_partials[n]["empty"]:
+                    bare[n % QN].add(magnitude_bits(total))
+                if distance >= 16 * arith.ONE and (distance >> arith.FRAC) % 16 < 9:
+                    far[n % QN] += 1
+    return reach, bare, far
+
+
+def case_extremes():
+    case = Case("extremes", 1313)
+    tree = random_tree(case.rng, 64, 12)
+    case.add_tree(tree)
+    heads = []
+    partials = []
+    for regime in EXTREME_REGIMES:
+        heads.append(extreme_head(case.rng, tree, regime))
+        partials.append(extreme_prefix(case.rng, tree, heads[-1]))
+
+    # The grid head has no prefix terms, so that one grid step of a maximum shows in the LSE.
+    heads.append(grid_head(case.rng, tree))
+    partials.append([{"node": n, "lse": 0, "values": [0] * model.DIMS, "empty": 1} for n in range(64)])
+
+    for number, (head, head_partials) in enumerate(zip(heads, partials)):
+        case.ingress += model.head_beats(number, head["q"], head["k"], head["v"])
+        case.prefix += prefix_stream(number, head_partials)
+    reach, bare, far = extreme_reach(tree, heads, partials)
+    for place in range(QN):
+        missed = set(range(1, 44)) - reach[place]
+        assert not missed, f"scores of place {place} reach no result with magnitude bits {sorted(missed)}"
+        missed = set(range(1, 5)) - bare[place]
+        assert not missed, f"no maximum of place {place} without a prefix term has magnitude bits {sorted(missed)}"
+        assert far[place] >= 32, f"only {far[place]} far scores on place {place}"
+    case.add_targets(max(range(64), key=lambda n: (tree["depths"][n], -n)))
+    case.text = ("64 nodes, random tree of depth 12, 11 heads. In heads 0 to 9 the Q and K elements range "
+                 "from subnormal codes to 480, sparse and dense, with signs aligned in some rows, so the scores "
+                 "run from single grid steps to the largest sums. On every node place the scores that reach a "
+                 "result have every magnitude from 2^-18 to 2^24, and many scores lie 16 or more below their "
+                 "node's maximum. About 40% of their prefix partials carry an extreme LSE: +-2^29 (the "
+                 "saturation edge), the code just below it, +-1e9, +-1e12, +-FP32 max, the smallest "
+                 "subnormal, -0, 1e-30 and -0.2. In head 10 all scores of a node are equal, 1 to 16 grid "
+                 "steps of either sign, and every partial is empty, so the output LSE shows each step.")
+    return case
+
+
 STREAM_CASES = [case_small, case_worst_d8, case_random_d8, case_deep, case_dup_siblings, case_malformed,
-                case_invalid_tree, case_early_tree, case_no_prefix, case_empty_prefix, case_close_step]
+                case_invalid_tree, case_early_tree, case_no_prefix, case_empty_prefix, case_close_step,
+                case_extremes]
 
 
 # Files
