@@ -153,3 +153,8 @@ die.
      - not run
      - not run
      - 0.228
+
+The function checks of the sign-off command are recorded in ``mutants_1``,
+because they have no layout figures: the bench, which gives 525 cycles a head
+on the worst depth-8 tree and 480 on a random one, and the mutants of both
+levels.
