@@ -141,7 +141,7 @@ produced by the group's own last key and read by its own PV slot. For the
 worst 64-node depth-8 tree (a chain of seven, then 57 leaves at depth 8) the
 store then carries 420 of the 484 scores, so each macro does about 420
 accesses a head. With about 17 cycles of lead-in and the bubbles between
-groups, a head takes about 480 to 520 cycles against the target of 600. The
+groups, a head was expected to take about 480 to 520 cycles against the target of 600. The top bench measures 525 on that tree and 481 on a random depth-8 tree. The
 multipliers (at most 352 slots) and the K and V macro ports (at most 240
 accesses) are not binding. The row buffer holds one head, so the next head's
 beats wait until the last PV slot of the current head has read its V row.

@@ -23,21 +23,21 @@ designed floorplan. The tile meets 943 ps after placement and after its clock tr
 and the top is within the placement goal (WNS -43.2 ps against -47 ps). Clock tree at
 the top, routing, GDS and the whole sign-off run have not been done yet. Open items are in `signoff/pending`.
 
-| target (statement of work) | limit | measured | run |
+| target (statement of work) | limit | measured | run (commit) |
 |---|---|---|---|
-| clk_core at SS with 5% OCV, tile | 943 ps | met: +56.1 ps placed, +22.6 ps after the clock tree | tile_cts_1 |
-| clk_core at SS with 5% OCV, top | 943 ps (goal at placement: WNS >= -47 ps) | WNS -43.2 ps, TNS -1.03 ns placed, hold -34.0 ps before the clock tree | top_place_14 |
-| throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 | sign-off bench, `make test` step top-function |
-| throughput, random depth-8 tree | (second run) | 480 | sign-off bench, `make test` step top-function |
-| score latency, tile partial to score | at most 5 cycles | 5 | `tb/tva_latency_tb.sv`, `tb/run.sh latency` |
-| outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1 | top_place_14 |
-| channels between tiles | at most 10 um | 8.652 um widest | top_place_14 |
-| tile utilization | 58% | 58% at the floorplan, 61.6% placed, 66.5% after the clock tree | tile_cts_1 |
-| layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow and held by `scripts/check_layout.py` (tile) | `make test` step tile-layout |
-| SLVT share | at most 35% a level | tile 19.1% placed | tile_cts_1 |
+| clk_core at SS with 5% OCV, tile | 943 ps | met: +56.1 ps placed, +22.6 ps after the clock tree | tile_cts_1 (1cb1ccb) |
+| clk_core at SS with 5% OCV, top | 943 ps (goal at placement: WNS >= -47 ps) | WNS -43.2 ps, TNS -1.03 ns placed, hold -34.0 ps before the clock tree | top_place_14 (ee3f022) |
+| throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 | sign-off bench, `make test` step top-function (16a2976) |
+| throughput, random depth-8 tree | (second run) | 481 | sign-off bench, `make test` step top-function (16a2976) |
+| score latency, tile partial to score | at most 5 cycles | 5 | `tb/tva_latency_tb.sv`, `tb/run.sh latency` (16a2976) |
+| outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1 | top_place_14 (ee3f022) |
+| channels between tiles | at most 10 um | 8.652 um widest | top_place_14 (ee3f022) |
+| tile utilization | 58% | 58% at the floorplan, 61.6% placed, 66.5% after the clock tree | tile_cts_1 (1cb1ccb) |
+| layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow and held by `scripts/check_layout.py` (both levels) | `make test` step tile-layout (16a2976), `make top-check` on top_place_14 |
+| SLVT share | at most 35% a level | tile 19.1% placed, top 9.3% placed | tile_cts_1 (1cb1ccb), top_place_14 (ee3f022) |
 | static IR drop | 1.0% tile, 2.0% top | not measured yet | none |
-| cells | about 24,000 a tile, 20,000 top, 404,000 placed | 29,166 a tile and 67,784 top synthesized, 544,440 in all | `make test` step tile-place, top_place_14 |
-| bit-exact results | model | every egress and path bit of 10 top runs | sign-off bench, `make test` |
+| cells | about 24,000 a tile, 20,000 top, 404,000 placed | 29,166 a tile and 67,784 top synthesized, 544,440 in all | `make test` step tile-place (16a2976), top_place_14 (ee3f022) |
+| bit-exact results | model | every egress and path bit of 12 top runs | sign-off bench, `make test` (16a2976) |
 
 The cell count is 35% over the estimate. The two merge units of each tile (about 3,900
 cells each), the center core (about 33,000 cells with its 16-entry store queues and
