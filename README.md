@@ -55,7 +55,7 @@ It runs the sign-off command's lock, design, bench and mutants checks on both le
 global placement, checks the placed tile against its floorplan and scan targets (and
 sees that check fail on a planted fault), proves the placed netlist equal to the RTL,
 and holds the constraints of both levels to their limits (`signoff run --early`). It
-ends with a line `N passed, M failed` and takes about 40 minutes on 15 cores, most of it the top's mutants. CI calls
+ends with a line `N passed, M failed` and takes about 31 minutes on 15 cores, most of it the top's mutants (19 minutes). CI calls
 it through `.ci/run`, which installs what it needs first.
 
 `tb/run.sh` runs the testbenches alone, `python3 model/gen_cases.py` rewrites the test
