@@ -52,3 +52,20 @@ mutant stays a survivor, and the logic is left as written.
 
 The coverage, gate-level simulation and equivalence checks of the sign-off
 command were not run.
+
+The landing checks (``make test`` through ``.ci/run``, clean clone, empty
+HOME) at commit 16a2976 gave::
+
+    PASS  tile-function             30 s
+    PASS  top-function             138 s
+    PASS  tile-mutants              53 s
+    PASS  top-mutants             1118 s
+    PASS  tile-place                68 s
+    PASS  tile-layout                2 s
+    PASS  tile-layout-fault          2 s
+    PASS  tile-equiv                21 s
+    PASS  tile-early               149 s
+    PASS  tile-views                41 s
+    PASS  top-synth                 59 s
+    PASS  top-early                153 s
+    12 passed, 0 failed
