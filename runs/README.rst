@@ -18,6 +18,15 @@ die.
      - overflow
      - DRC
      - area (mm2)
+   * - tile_place_1
+     - tile
+     - placed
+     - 0 (+43.0 slack)
+     - 0
+     - +7.3
+     - not run
+     - not run
+     - 0.00887
    * - top_place_1
      - top
      - detailed placement, failed
