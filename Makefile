@@ -10,7 +10,8 @@ TILE_FILES := $(call design_files,tva_tile)
 TILE_STAGES := $(TILE)/2_floorplan.odb $(TILE)/3_1_start.odb $(TILE)/3_2_global.odb $(TILE)/3_3_place.odb \
                $(TILE)/4_cts.odb
 
-.PHONY: all test lint tile-synth tile-floorplan tile-place tile-cts tile-equiv tile-views clean-tile
+.PHONY: all test lint tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-equiv tile-views \
+        clean-tile
 
 all: tile-place
 
@@ -45,6 +46,27 @@ $(TILE_STAGES): flow/lib/setup.tcl constraints/tva_tile/func.sdc $(wildcard tool
 	LEVEL=tva_tile $(PNR) $(firstword $(filter flow/lib/floorplan.tcl flow/lib/place_%.tcl flow/lib/cts.tcl,$^)) \
 	  > $(TILE)/logs/$(basename $(@F)).log 2>&1 || { tail -20 $(TILE)/logs/$(basename $(@F)).log; exit 1; }
 
+# Tile routing and finishing, from the clock tree on
+TILE_ROUTE_STAGES := $(TILE)/5_1_grt.odb $(TILE)/5_2_route.odb $(TILE)/5_3_fill.odb $(TILE)/6_final.odb
+
+tile-route: $(TILE)/reports/5_1_grt.summary $(TILE)/reports/5_2_route.summary
+tile-final: $(TILE)/reports/5_3_fill.summary $(TILE)/reports/6_final.summary
+
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/lib/route_global.tcl
+$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/lib/route_detail.tcl
+$(TILE)/5_3_fill.odb: $(TILE)/5_2_route.odb flow/lib/fill.tcl
+$(TILE)/6_final.odb: $(TILE)/5_3_fill.odb flow/lib/final.tcl
+
+$(TILE_ROUTE_STAGES): flow/lib/setup.tcl flow/tva_tile/setup.tcl constraints/tva_tile/func.sdc $(wildcard tools/pnr/*.tcl)
+	mkdir -p $(TILE)/logs
+	LEVEL=tva_tile $(PNR) $(firstword $(filter flow/lib/route_%.tcl flow/lib/fill.tcl flow/lib/final.tcl,$^)) \
+	  > $(TILE)/logs/$(basename $(@F)).log 2>&1 || { tail -20 $(TILE)/logs/$(basename $(@F)).log; exit 1; }
+
+# The final stage writes its DEF, netlist and parasitics beside the database,
+# and its report writes the DEF and netlist again
+$(TILE)/6_final.spef: $(TILE)/6_final.odb
+$(TILE)/6_final.def $(TILE)/6_final.v: $(TILE)/reports/6_final.summary
+
 $(TILE)/reports/%.summary: $(TILE)/%.odb flow/lib/report.tcl
 	LEVEL=tva_tile STAGE=$* $(PNR) flow/lib/report.tcl > $(TILE)/logs/$*.report.log 2>&1 \
 	  || { tail -20 $(TILE)/logs/$*.report.log; exit 1; }
@@ -67,15 +89,41 @@ $(TILE_EQUIV)/report.json: $(TILE)/reports/3_3_place.summary $(EQUIV_JOB_TILE) $
 	  || { tail -20 $(TILE_EQUIV)/run.log; exit 1; }
 	tail -1 $(TILE_EQUIV)/run.log
 
-# Views of the hardened tile for the top, one corner a session
-tile-views: $(TILE)/views/tva_tile.lef $(TILE)/views/tva_tile_ss.lib $(TILE)/views/tva_tile_tt.lib \
-            $(TILE)/views/tva_tile_ff.lib
+# GDS: the cells' layouts merged into the final DEF. $(1) DEF, $(2) GDS,
+# $(3) LEFs and $(4) GDS of macros; memories without a layout are allowed.
+CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef)
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+def_to_gds = python3 scripts/def2gds.py --def $(1) --out $(2) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  $(addprefix --lef ,$(CELL_LEFS) $(3)) $(addprefix --gds ,$(CELL_GDS) $(4)) --allow-empty 'fake*'
 
-$(TILE)/views/tva_tile_%.lib: $(TILE)/4_cts.odb flow/lib/views.tcl constraints/tva_tile/func.sdc
-	LEVEL=tva_tile STAGE=4_cts CORNER=$* $(PNR) flow/lib/views.tcl > $(TILE)/logs/views_$*.log 2>&1 \
+tile-gds: $(TILE)/6_final.gds
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def scripts/def2gds.py
+	$(call def_to_gds,$<,$@) > $(TILE)/logs/6_final.gds.log 2>&1 || { tail -20 $(TILE)/logs/6_final.gds.log; exit 1; }
+	tail -1 $(TILE)/logs/6_final.gds.log
+
+# Views of the routed tile for the top, one corner a session, and the hand-off files
+TILE_HANDOFF := $(addprefix $(TILE)/views/tva_tile,.lef _ss.lib _tt.lib _ff.lib .v .spef .gds _func.sdc _shift.sdc)
+tile-views: $(TILE_HANDOFF)
+
+$(TILE)/views/tva_tile_%.lib: $(TILE)/reports/6_final.summary $(TILE)/6_final.spef flow/lib/views.tcl \
+                              constraints/tva_tile/func.sdc
+	mkdir -p $(TILE)/views
+	LEVEL=tva_tile STAGE=6_final CORNER=$* $(PNR) flow/lib/views.tcl > $(TILE)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(TILE)/logs/views_$*.log; exit 1; }
 
 $(TILE)/views/tva_tile.lef: $(TILE)/views/tva_tile_ss.lib
+
+$(TILE)/views/tva_tile.v: $(TILE)/6_final.v
+	cp $< $@
+$(TILE)/views/tva_tile.spef: $(TILE)/6_final.spef
+	cp $< $@
+$(TILE)/views/tva_tile.gds: $(TILE)/6_final.gds
+	cp $< $@
+$(TILE)/views/tva_tile_%.sdc: constraints/tva_tile/%.sdc
+	mkdir -p $(TILE)/views
+	cp $< $@
 
 # Checks of CI
 test:

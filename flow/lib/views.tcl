@@ -9,7 +9,14 @@ set ::tile_views 1
 set ::clock_tree_built 1
 read_constraints
 set_wire_models
-estimate_parasitics -placement
+
+# A routed block is timed on its extracted parasitics
+set spef $build/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set views $build/views
 file mkdir $views

@@ -33,3 +33,14 @@ set scan_skip {}
 
 # Placement
 set place_density 0.66
+
+# Global route. Every pin sits on M4 at the east edge, so the horizontal layers
+# are the tight ones and little of M2 and M4 is held back.
+set route_adjustments {M2 0.1 M3 0.15 M4 0.05 M5 0.1}
+set route_setup_margin 10
+set route_hold_margin 8
+
+# Filler only, in both flavours, because a gap takes the implant of its
+# neighbours. Sign-off judges the static drop, which decap cells leave as it is,
+# and decap added after routing can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
