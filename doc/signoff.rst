@@ -1,0 +1,182 @@
+Lacombe-TVA sign-off
+====================
+
+The hard macro is signed off level by level. The tile is hardened once and
+judged alone, and the top is judged with the 16 tiles as blocks, timed by the
+tile's Liberty views. The sign-off command checks each level against its
+limits in ``signoff/``. A few targets lie outside what it measures, and our own
+scripts cover them: timing of the whole macro flat across both levels, the
+targets of the statement of work that the command does not read, and three
+simulations on the final netlists. The design is signed off when one
+``make signoff`` ends with every step passed.
+
+Whole run
+---------
+
+``make signoff`` builds both levels to GDS from a clean checkout and then runs
+every check, one after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it runs
+   * - ``build-tile``, ``build-top``
+     - the tile to its final database, GDS and views, then the top to its
+       final database and GDS
+   * - ``signoff-tile``, ``signoff-top``
+     - the sign-off command on each level, into ``build/signoff/tva_tile``
+       and ``build/signoff/tva_top``
+   * - ``flat-func_ss``, ``flat-func_ff``, ``flat-shift_ss``, ``flat-shift_ff``
+     - flat timing, one session a mode and corner
+   * - ``check-targets-tile``, ``check-targets-top``
+     - ``scripts/check_targets.py`` on each level's final DEF
+   * - ``reset-x-rtl``, ``reset-x-netlist``, ``scan-tile``, ``scan-top``,
+       ``latency-netlist``
+     - the four-state reset, scan shift and score latency simulations of
+       ``tb/checks.mk``
+
+The sign-off runs go one at a time, because a whole run of the top takes most
+of the machine's memory. A failed step never stops the steps after it, so
+that every result is seen in one run. Each step's output is kept in
+``build/signoff/steps/STEP.log``, and the run ends with one table of all steps
+(also in ``build/signoff/steps/summary.txt``) and fails if any step did not
+pass. A sign-off run passes only with SIGNOFF PASS. SIGNOFF OPEN, where every
+miss is on the pending list, is shown as OPEN and kept apart from FAIL, but
+it does not pass either. The whole run takes several hours, most of it in
+routing and in the top's sign-off.
+
+Every step can also run alone, for example ``make flat-func_ss``,
+``make flat-timing`` (all four sessions), ``make check-targets-tile`` or
+``make signoff-summary`` to print the table of the last run again. None of
+them rebuilds a layout, and a missing final file fails the step.
+
+Flat timing
+-----------
+
+The top's own sign-off times each tile by its Liberty view, so it leaves out
+the paths inside the tiles and trusts the view's arcs. Flat timing reads both
+final netlists and links the top with its hierarchy, so that every tile is an
+instance of the tile's own netlist. The top's SPEF is read first and then the
+tile's SPEF once for each instance (``read_spef -path u_tile_N``). A net that
+crosses a tile's edge then carries the top's wire and the tile's wire in one
+network. Each session loads one corner of the kit's LVT and SLVT cells with the
+memories' Liberty (the tile's views are never read), and reads the mode's
+constraints of the top (``constraints/tva_top/func.sdc`` or ``shift.sdc``) on
+the built tree with propagated clocks. The script is
+``scripts/flat_timing.tcl``, run by the router.
+
+A session fails on any of these:
+
+- a missing input file
+- a number of tile instances other than 16
+- an instance without a timing model (taps, fill and decap cells have none
+  and are left out)
+- a SPEF name that matches no net or pin, or a read or link error
+- a loaded driver without parasitics, or one annotated only in part
+- a warning while the constraints are read, which is most often a name that
+  matches nothing
+- negative setup or hold slack in the session's mode and corner
+
+Its report ``build/flat/MODE_CORNER.rpt`` lists the inputs with their dates,
+the parasitics read, setup and hold WNS and TNS, and the ten worst paths of
+each path group for setup and for hold. The one-line summary in
+``build/flat/MODE_CORNER.summary`` is what ``make signoff`` shows.
+
+Three cases need a word. Drivers without a load (unused outputs of full
+adders, unread input ports) and the constant nets of tie cells are not timed,
+so they are counted apart and pass without parasitics. Each tile's SPEF gives
+two entries for the three top nets that join the tile's own scan chains,
+because both of the tile's ports lie on one top net. The timer sums them, and
+the report counts them. Finally, the port budgets of the top's constraints
+count from the mean clock arrival at the registers. In a flat session the
+tiles' registers are registers too, so the reference pin is chosen over all of
+them. Once the top's tree is balanced to the tiles' insertion delay, the two
+means differ by a few picoseconds. Before that, the port registers of the top
+see their budgets shifted by the difference, so a port path that fails flat
+but passes the top's own sign-off points at tiles clocked apart from the
+top's registers, which the paths between them show too.
+
+For a test on other files, the inputs can be named in the environment
+(``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST``, ``FLAT_TOP_SPEF``,
+``FLAT_TILE_SPEF``, ``FLAT_SDC`` and ``FLAT_OUT``).
+
+Targets outside the sign-off command
+------------------------------------
+
+``scripts/check_targets.py LEVEL DEF`` measures the targets below on a final
+layout and ends with ``N passed, M failed``. The placed-design check in CI
+(``scripts/check_layout.py``) holds the floorplan and scan rules before
+routing. This one reads what the router delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured as
+   * - SLVT share, each level
+     - at most 35%
+     - cells whose master ends in ``_SL`` over all standard cells of the level's
+       DEF. Taps, fill, decap and blocks are left out, tie cells count.
+   * - tile utilization
+     - 58% at synthesis sizing
+     - the synthesized cells' area (each flop at the size of its scan twin)
+       over the core area of the final tile, within half a point, and the
+       flow's ``core_utilization``. The utilization of the final layout is
+       printed beside it, with and without taps.
+   * - channels
+     - at most 10 um
+     - along each side edge of a tile, at every row's height, the gap to the
+       nearest tile, memory or row of cells across it, of which the widest
+       counts. Blocks count with their 1.08 um halo, where rows stop. The
+       channels between the tile rows are measured from tile to tile, since
+       they keep rows for repair buffers.
+   * - outline
+     - exactly 7:1
+     - the top's die area in database units
+   * - clock-tree slew
+     - the constraints' ``set_max_transition -clock_path``
+     - no constraint of either level sets this limit, so the script reports
+       N/A with that reason. Once a limit is set, the check fails until a
+       measurement at every pin of the tree is written for it.
+
+Static IR drop is measured by the sign-off command's ir check against each
+level's ``ir_drop_pct`` (1.0% for the tile and 2.0% for the top), so no script
+of our own measures it.
+
+Checks seen to fail
+-------------------
+
+Every script was run on a bad input and failed. The target checks plant the
+fault with ``--fault`` in the design as read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - flat timing
+     - the tile's SPEF named by a file that does not exist
+     - ``flat func ss FAIL (missing ...)``, exit 1
+   * - flat timing
+     - the top's SPEF given as the tile's
+     - read error STA-1644 under ``u_tile_0``, exit 1
+   * - flat timing
+     - the top's netlist given as the tile's, so that ``tva_tile`` is unknown
+     - link error ORD-2013, exit 1
+   * - flat timing
+     - constraints with a ``set_load`` on a port that does not exist
+     - one warning (STA-0366) while reading the constraints, exit 1
+   * - flat timing
+     - the placed top before its clock tree, with placement estimates
+     - setup and hold slack below -19 ns on one unbuffered clock net, exit 1
+   * - target checks, tile
+     - ``--fault slvt``, ``utilization`` (core 10% smaller), ``slew``
+     - SLVT 100%, utilization 64.4% at synthesis sizing, and a clock-path
+       limit without a measurement, each exit 1
+   * - target checks, top
+     - ``--fault slvt``, ``channel`` (tiles 4 and 5 moved 6 um east),
+       ``aspect`` (die one unit wider), ``slew``
+     - each fails its line, exit 1

@@ -1,0 +1,87 @@
+# Whole sign-off: both levels to GDS, the sign-off command on each, flat timing,
+# the target checks and the simulation checks. Included by the Makefile after
+# tools/tools.mk, flow/tva_top/top.mk and tb/checks.mk.
+
+FLAT := build/flat
+FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
+FLAT_TARGETS := $(addprefix flat-,$(FLAT_SESSIONS))
+SIGNOFF_STEPS_DIR := build/signoff/steps
+
+.PHONY: signoff signoff-summary flat-timing check-targets check-targets-tile check-targets-top $(FLAT_TARGETS)
+
+# Flat timing of the final top with its 16 tiles, one session a mode and corner.
+# The final files are no prerequisites, so that a check never reruns the flow.
+flat-timing:
+	status=0; for session in $(FLAT_TARGETS); do $(MAKE) --no-print-directory $$session || status=1; done; exit $$status
+
+$(FLAT_TARGETS): flat-%:
+	mkdir -p $(FLAT) && rm -f $(FLAT)/$*.summary
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(PNR) scripts/flat_timing.tcl \
+	  > $(FLAT)/$*.log 2>&1 || { tail -n 3 $(FLAT)/$*.log; exit 1; }
+	cat $(FLAT)/$*.summary
+
+# Targets that the sign-off command does not measure, on the final layouts
+check-targets:
+	status=0; for level in tile top; do $(MAKE) --no-print-directory check-targets-$$level || status=1; done; exit $$status
+
+check-targets-tile:
+	python3 scripts/check_targets.py tva_tile $(TILE)/6_final.def --netlist $(TILE)/1_synth.v
+
+check-targets-top:
+	python3 scripts/check_targets.py tva_top $(TOP)/6_final.def
+
+# signoff_step NAME, COMMAND: runs COMMAND with its output in NAME.log and keeps
+# its exit status, so that a failure never stops the steps after it
+signoff_step = echo "signoff: $(1)"; mkdir -p $(SIGNOFF_STEPS_DIR); \
+  { $(2); } > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STEPS_DIR)/$(1).status
+
+SIGNOFF_STEPS := build-tile build-top signoff-tile signoff-top $(FLAT_TARGETS) check-targets-tile \
+                 check-targets-top reset-x-rtl reset-x-netlist scan-tile scan-top latency-netlist
+
+# The sign-off command runs one level at a time, because a whole run takes most
+# of the machine's memory
+signoff:
+	rm -rf $(SIGNOFF_STEPS_DIR) && mkdir -p $(SIGNOFF_STEPS_DIR)
+	@$(call signoff_step,build-tile,$(MAKE) tile-final tile-gds tile-views)
+	@$(call signoff_step,build-top,$(MAKE) top-final top-gds)
+	@$(call signoff_step,signoff-tile,$(SIGNOFF) signoff/tva_tile.toml -j 4 --out build/signoff/tva_tile)
+	@$(call signoff_step,signoff-top,$(SIGNOFF) signoff/tva_top.toml -j 4 --out build/signoff/tva_top)
+	@$(call signoff_step,flat-func_ss,$(MAKE) flat-func_ss)
+	@$(call signoff_step,flat-func_ff,$(MAKE) flat-func_ff)
+	@$(call signoff_step,flat-shift_ss,$(MAKE) flat-shift_ss)
+	@$(call signoff_step,flat-shift_ff,$(MAKE) flat-shift_ff)
+	@$(call signoff_step,check-targets-tile,$(MAKE) check-targets-tile)
+	@$(call signoff_step,check-targets-top,$(MAKE) check-targets-top)
+	@$(call signoff_step,reset-x-rtl,$(MAKE) check-reset-x NETLIST=rtl)
+	@$(call signoff_step,reset-x-netlist,$(MAKE) check-reset-x NETLIST=$(TOP)/6_final.v \
+	  TILE_NETLIST=$(TILE)/6_final.v)
+	@$(call signoff_step,scan-tile,$(MAKE) check-scan LEVEL=tva_tile NETLIST=$(TILE)/6_final.v)
+	@$(call signoff_step,scan-top,$(MAKE) check-scan LEVEL=tva_top NETLIST=$(TOP)/6_final.v \
+	  TILE_NETLIST=$(TILE)/6_final.v)
+	@$(call signoff_step,latency-netlist,$(MAKE) check-latency-netlist NETLIST=$(TOP)/6_final.v \
+	  TILE_NETLIST=$(TILE)/6_final.v)
+	@$(MAKE) --no-print-directory signoff-summary
+
+# One line a step. A sign-off run passes only with SIGNOFF PASS, and OPEN (every
+# miss on the pending list) is shown apart from FAIL, though neither passes.
+signoff-summary:
+	@passed=0; failed=0; \
+	printf '\n%-20s %-7s %s\n' step result detail | tee $(SIGNOFF_STEPS_DIR)/summary.txt; \
+	for step in $(SIGNOFF_STEPS); do \
+	  log=$(SIGNOFF_STEPS_DIR)/$$step.log; \
+	  status=$$(cat $(SIGNOFF_STEPS_DIR)/$$step.status 2>/dev/null || echo none); \
+	  case $$step in \
+	    signoff-*) detail=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $$log 2>/dev/null | tail -n 1); \
+	      case "$$detail" in \
+	        "SIGNOFF PASS"*) result=PASS ;; "SIGNOFF OPEN"*) result=OPEN ;; *) result=FAIL ;; esac ;; \
+	    flat-*) detail=$$(cat $(FLAT)/$${step#flat-}.summary 2>/dev/null); \
+	      result=$$( [ "$$status" = 0 ] && echo "$$detail" | grep -q ' PASS ' && echo PASS || echo FAIL ) ;; \
+	    *) detail=$$(grep -v '^make' $$log 2>/dev/null | tail -n 1); \
+	      result=$$( [ "$$status" = 0 ] && echo PASS || echo FAIL ) ;; \
+	  esac; \
+	  [ -n "$$detail" ] || detail="no result line, see $$log"; \
+	  if [ $$result = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  printf '%-20s %-7s %s\n' $$step $$result "$$detail" | cut -c 1-220 | tee -a $(SIGNOFF_STEPS_DIR)/summary.txt; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_STEPS_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
