@@ -130,3 +130,5 @@ test:
 	bash scripts/ci_checks.sh
 
 include flow/tva_top/top.mk
+include tb/checks.mk
+include flow/signoff.mk

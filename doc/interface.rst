@@ -131,7 +131,9 @@ following hold:
 There is no limit on depth other than the 64 nodes. An invalid tree sets the
 sticky status bit ``tree_error``. Its node count is N clamped to 1..64, and
 every head on it produces 4N egress beats with zero data and the node error
-flag. A packet longer than eight beats is consumed up to its ``tlast``.
+flag. A packet without ``tlast`` by its eighth beat ends after that beat, and
+its later beats are dropped as stray beats up to the next ``first`` beat, so
+they set ``stray_beat``.
 
 Head packet
 ~~~~~~~~~~~

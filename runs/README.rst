@@ -162,6 +162,15 @@ die.
      - not run
      - not run
      - 0.228
+   * - tile_route_1
+     - tile
+     - GDS, views, whole sign-off
+     - 0 (+24.2 extracted, +31.1 sign-off)
+     - 0
+     - +6.2 extracted at FF, +7.1 sign-off
+     - 0
+     - 0
+     - 0.00884
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head

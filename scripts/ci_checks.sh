@@ -23,9 +23,9 @@ step() {
   fi
 }
 
-# Sources, RTL and benches
-step tile-function pass signoff run signoff/tva_tile.toml --only lock,design,bench -j 8 --out $out/tile-function
-step top-function pass signoff run signoff/tva_top.toml --only lock,design,bench -j 8 --out $out/top-function
+# Sources, RTL, benches and their coverage
+step tile-function pass signoff run signoff/tva_tile.toml --only lock,design,bench,coverage -j 8 --out $out/tile-function
+step top-function pass signoff run signoff/tva_top.toml --only lock,design,bench,coverage -j 8 --out $out/top-function
 step tile-mutants pass signoff run signoff/tva_tile.toml --only mutants -j 8 --out $out/tile-mutants
 step top-mutants pass signoff run signoff/tva_top.toml --only mutants -j 8 --out $out/top-mutants
 
@@ -34,12 +34,19 @@ step tile-place pass make tile-place
 step tile-layout pass python3 scripts/check_layout.py tva_tile build/tva_tile/3_3_place.def
 step tile-layout-fault fail python3 scripts/check_layout.py tva_tile build/tva_tile/3_3_place.def --fault chain
 step tile-equiv pass make tile-equiv
+step tile-scan pass make check-scan LEVEL=tva_tile NETLIST=build/tva_tile/3_3_place.v
+step tile-scan-fault fail make check-scan LEVEL=tva_tile NETLIST=build/tva_tile/3_3_place.v SCAN_FAULT=swap
 
 # Constraints of every level
 step tile-early pass signoff run signoff/tva_tile.toml --early build/tva_tile/3_3_place.def -j 8 --out $out/tile-early
 step tile-views pass make tile-views
 step top-synth pass make top-synth
 step top-early pass signoff run signoff/tva_top.toml --early build/tva_top/1_synth.v -j 8 --out $out/top-early
+
+# Four-state reset and score latency on the synthesized netlists
+step reset-x-rtl pass make check-reset-x NETLIST=rtl
+step reset-x-synth pass make check-reset-x NETLIST=build/tva_top/1_synth.v TILE_NETLIST=build/tva_tile/1_synth.v
+step latency-synth pass make check-latency-netlist NETLIST=build/tva_top/1_synth.v TILE_NETLIST=build/tva_tile/1_synth.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
