@@ -171,6 +171,15 @@ die.
      - 0
      - 0
      - 0.00884
+   * - tile_signoff_1
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - 0 (+31.1)
+     - 0
+     - +7.1
+     - 0
+     - 0 judged
+     - 0.00884
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
