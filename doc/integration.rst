@@ -76,8 +76,9 @@ relay flop midway.
 What is not delivered yet
 -------------------------
 
-The macro is placed but not yet clock-tree built, routed or streamed to GDS at
-the top, so there is no LEF, Liberty or GDS of the top for integration. The
-tile has a LEF and per-corner Liberty views written after its clock tree.
-IR drop, DRC, LVS and the full sign-off have not run. The README lists what
-is open.
+The tile is routed and signed off (run tile_signoff_1). Its LEF, its Liberty
+views at SS, TT and FF (each written in a session of its own from the routed
+tile's extracted parasitics, with no driving cell on its ports), its netlist,
+SPEF, constraints and GDS come from ``make tile-views`` in
+``build/tva_tile/views/``. The top's state is in the README, and what is still
+open in ``signoff/pending``.

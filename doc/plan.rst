@@ -670,11 +670,14 @@ register 3 of the score path, which has the whole cycle for it.
 Channels and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every channel is at most 10 um: 6.0 um beside the hub columns, 4.32 to 4.51 um
-between edges without pins and 8.652 um between the tile rows. Rows are cut
-1.08 um around every tile and memory, and pieces of rows under 5 um are
-dropped when the taps go in. That empties the pin channels and the channels
-between groups, which carry wires only. The channel between the tile rows
+Every channel is at most 10 um. As laid out (run top_place_14, measured by
+``scripts/check_targets.py``), a tile's pin edge stands 4.60 to 6.40 um from
+the memories of its hub column, because the memories sit on the 0.432 um block
+step, edges without pins stand 4.684 um apart and the tile rows 8.652 um. Rows
+are cut 1.08 um around every tile and memory, and pieces of rows under 5 um
+are dropped when the taps go in. That empties the channels between groups,
+which carry wires only. Where a pin edge faces the hub's logic rather than a
+memory, rows of cells reach to the 1.08 um halo. The channel between the tile rows
 keeps 24 rows along the tile columns for the repair buffers of the long wires
 between the hubs and the center, under a soft blockage so that the placer puts
 no logic there. The tiles need no blockage of their own, since no rows lie
