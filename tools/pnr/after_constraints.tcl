@@ -3,6 +3,14 @@
 set_extraction_rules_file $::platform/rcx_patterns.rules
 set_signoff_aim -ports 0
 
+# A level that sign-off times by the Liberty tables alone, with no crosstalk, is
+# aimed at that. With the default coupling the top's repairs buffered 65,000
+# nets against crosstalk that sign-off never sees, and its timing at global
+# route read 600 ps worse than on the tables.
+if {[info exists ::timing_by_tables] && $::timing_by_tables} {
+  set_signoff_aim -placed
+}
+
 # Sign-off wants a buffer at every port that switches, which the aim would
 # otherwise leave out or take away again
 set_opt_config -keep_port_buffers 1
