@@ -20,6 +20,11 @@ foreach corner {ss ff} {
   lappend macro_libs($corner) $tile_view_dir/tva_tile_$corner.lib
 }
 
+# Case analysis holds scan_en at the tiles' pins, which the timer warns of when it
+# first runs. After the clock tree that is inside read_sdc, where the warning would
+# stop read_constraints.
+suppress_message STA 3793
+
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*}
 
 # Floorplan, in um
@@ -77,3 +82,18 @@ set relay_window 30.0
 # does not mend, so the repairs may rebuild it.
 set place_density 0.60
 set repair_effort high
+
+# Global route. M2 loses most to pin access under the rails and M5 to the straps.
+set route_adjustments {M2 0.1 M3 0.15 M4 0.05 M5 0.1}
+# Over the memories M6 loses a tenth of its tracks to what is left of the grid's
+# stacked vias, see the global route script
+set memory_m6_adjustment 0.1
+set route_setup_margin 10
+set route_hold_margin 0
+
+# Filler only, as in the tile
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Sign-off times the top by the Liberty tables on extracted wires, with no
+# crosstalk, and the repairs aim at that
+set timing_by_tables 1

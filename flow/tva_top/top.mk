@@ -10,7 +10,8 @@ TILE_VIEWS ?= $(TILE)/views
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,tva_tile.lef tva_tile_ss.lib tva_tile_ff.lib)
 export TILE_VIEWS
 
-.PHONY: top-synth top-floorplan top-place top-check top-congestion top-picture clean-top
+.PHONY: top-synth top-floorplan top-place top-check top-congestion top-picture clean-top \
+        top-cts top-route top-final top-gds top-clocks top-routed-picture
 
 # Top synthesis, the tile timed by its slow view
 top-synth: $(TOP)/1_synth.v
@@ -64,6 +65,62 @@ doc/tva_top_placed.png: $(TOP)/reports/3_3_place.summary flow/tva_top/picture.tc
 	LEVEL=tva_top STAGE=3_3_place PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/tva_top/picture.tcl > $(TOP)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+
+# Clock trees and the repairs behind them
+top-cts: $(TOP)/reports/4_cts.summary
+
+$(TOP)/4_cts.odb: $(TOP)/3_3_place.odb flow/tva_top/cts.tcl flow/tva_top/clock.tcl flow/lib/setup.tcl \
+                  flow/tva_top/setup.tcl constraints/tva_top/func.sdc
+	LEVEL=tva_top $(PNR) flow/tva_top/cts.tcl > $(TOP)/logs/4_cts.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/4_cts.log; exit 1; }
+
+# Clock arrivals, one corner a session
+top-clocks: $(TOP)/reports/4_cts.clocks
+
+$(TOP)/reports/%.clocks: $(TOP)/%.odb flow/tva_top/clock_report.tcl
+	for corner in ss ff; do \
+	  LEVEL=tva_top STAGE=$* CORNER=$$corner $(PNR) flow/tva_top/clock_report.tcl > $(TOP)/logs/$*.clock_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/$*.clock_$$corner.log; exit 1; }; \
+	done
+	cat $(TOP)/reports/$*.clock_ss.rpt $(TOP)/reports/$*.clock_ff.rpt > $@
+
+# Routing and finishing
+TOP_ROUTE_STAGES := $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_fill.odb $(TOP)/6_final.odb
+
+top-route: $(TOP)/reports/5_1_grt.summary $(TOP)/reports/5_2_route.summary
+top-final: $(TOP)/reports/6_final.summary
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tva_top/route_global.tcl $(wildcard tools/pnr/*.tcl)
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tva_top/route_detail.tcl
+$(TOP)/5_3_fill.odb: $(TOP)/5_2_route.odb flow/lib/fill.tcl
+$(TOP)/6_final.odb: $(TOP)/5_3_fill.odb flow/lib/final.tcl
+
+$(TOP_ROUTE_STAGES): flow/lib/setup.tcl flow/tva_top/setup.tcl constraints/tva_top/func.sdc
+	LEVEL=tva_top $(PNR) $(firstword $(filter flow/tva_top/route_global.tcl flow/tva_top/route_detail.tcl \
+	  flow/lib/fill.tcl flow/lib/final.tcl,$^)) > $(TOP)/logs/$(basename $(@F)).log 2>&1 \
+	  || { tail -20 $(TOP)/logs/$(basename $(@F)).log; exit 1; }
+
+# The final stage writes its DEF, netlist and parasitics beside the database
+$(TOP)/6_final.spef $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+# GDS with the routed tile's own layout. The memories have none in the kit and stay
+# empty cells.
+TOP_MEMORY_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeram7_256x32.lef fakeram7_64x28.lef \
+  fakeregfile_64x64.lef)
+top-gds: $(TOP)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds scripts/def2gds.py
+	$(call def_to_gds,$<,$@,$(TOP_MEMORY_LEFS) $(TILE_VIEWS)/tva_tile.lef,$(TILE)/6_final.gds) \
+	  > $(TOP)/logs/6_final.gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final.gds.log; exit 1; }
+	tail -1 $(TOP)/logs/6_final.gds.log
+
+# Picture of the routed top, from the final DEF
+top-routed-picture: doc/tva_top_routed.png
+
+doc/tva_top_routed.png: $(TOP)/6_final.def flow/tva_top/picture.tcl
+	LEVEL=tva_top STAGE=6_final PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/tva_top/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/picture_routed.log; exit 1; }
 
 clean-top:
 	rm -rf $(TOP)

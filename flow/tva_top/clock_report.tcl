@@ -1,0 +1,57 @@
+# Clock arrivals of a saved top stage at one corner: top flops, tile pins and memories
+
+source flow/lib/setup.tcl
+set stage $::env(STAGE)
+load_design $stage
+set ::clock_tree_built 1
+read_constraints
+set_wire_models
+set spef $build/$stage.spef
+if {[file exists $spef]} {
+  read_spef -corner $corners $spef
+} elseif {[string match {[56]_*} $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# The tile's flops follow its pin by the view's insertion delay at 20 ps of slew
+set view [open $tile_view_dir/tva_tile_$corners.lib]
+regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]+)"} [read $view] found table
+close $view
+set tile_insertion [lindex [split $table ,] 3]
+
+proc spread {name pins offset} {
+  set late {}
+  set early {}
+  foreach pin $pins {
+    lappend late [expr {[get_property $pin arrival_max_rise] + $offset}]
+    lappend early [expr {[get_property $pin arrival_min_rise] + $offset}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  return [format "%-22s %6d  late %7.1f %7.1f %7.1f  early %7.1f %7.1f" $name [llength $pins] \
+    [tcl::mathfunc::min {*}$late] $mean [tcl::mathfunc::max {*}$late] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+}
+
+set lines [list [format "stage %s, corner %s, tile insertion %.1f ps" $stage $corners $tile_insertion] \
+  [format "%-22s %6s  %-5s %7s %7s %7s  %-5s %7s %7s" group pins "" min mean max "" min max]]
+foreach clock {clk_core clk_cfg} {
+  set flops {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell ne "tva_tile" && ![string match {fake*} $cell]} {
+      lappend flops $pin
+    }
+  }
+  lappend lines [spread "$clock flops" $flops 0.0]
+}
+set tile_pins [get_pins u_tile_*/clk_core]
+lappend lines [spread "tile pins" $tile_pins 0.0]
+lappend lines [spread "tile flops" $tile_pins $tile_insertion]
+lappend lines [spread "memory pins" [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "is_clock == 1"] 0.0]
+
+set report [open $build/reports/$stage.clock_$corners.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
