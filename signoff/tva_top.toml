@@ -2,6 +2,9 @@
 include = "signoff/tva_top.limits.toml"
 design = "designs/tva_top.json"
 related_clocks = [["clk_core", "clk_cfg"]]
+# 1.6 million instances with the filler cells: every check is given four times
+# its usual time before it is stopped
+patience = 4
 
 [files]
 synth = "build/tva_top/1_synth.v"

@@ -1,7 +1,8 @@
 # Final database, DEF, netlist and extracted parasitics
 
 source flow/lib/setup.tcl
-load_design 5_3_fill
+# A level may put an ECO stage between fill and the final database
+load_design [expr {[info exists final_from] ? $final_from : "5_3_fill"}]
 
 # The database and DEF are written ahead of the extraction, which drops the
 # router's patches

@@ -48,13 +48,57 @@ close $by_corner
 # Every endpoint is constrained and every register clocked
 check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $reports/$stage.check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $reports/$stage.unconstrained.rpt
+# An input port that drives nothing is listed as an unconstrained endpoint though
+# no path starts there: such ports are counted and listed apart. Any other entry,
+# and any line that is not understood, fails.
 set failures {}
-if {[file size $reports/$stage.check_setup.rpt] > 0} {
-  lappend failures "constraints leave endpoints or clocks open, see $reports/$stage.unconstrained.rpt"
+set block [ord::get_db_block]
+set dead_inputs {}
+set open_entries {}
+set endpoint_count 0
+set section ""
+set listing [open $reports/$stage.unconstrained.rpt]
+foreach line [split [read $listing] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+    set section endpoints
+    incr endpoint_count $count
+    continue
+  }
+  if {$section eq "endpoints" && [regexp {^\s+(\S+)$} $line -> name]} {
+    set port [$block findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT"
+        && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+      lappend dead_inputs $name
+      continue
+    }
+  }
+  lappend open_entries [string trim $line]
+}
+close $listing
+set summary_lines [open $reports/$stage.check_setup.rpt]
+foreach line [split [read $summary_lines] "\n"] {
+  if {[string trim $line] ne "" && ![regexp {^Warning: There (?:are|is) \d+ unconstrained endpoints?\.$} $line]} {
+    lappend open_entries [string trim $line]
+  }
+}
+close $summary_lines
+if {$endpoint_count != [llength $dead_inputs] + [llength [lsearch -all -inline -not -regexp $open_entries {^Warning:}]]} {
+  lappend open_entries "the listing names [llength $dead_inputs] dead inputs and other entries against $endpoint_count counted"
+}
+set dead_report [open $reports/$stage.dead_inputs.rpt w]
+puts $dead_report "Input ports that drive nothing: [llength $dead_inputs]"
+foreach name $dead_inputs {
+  puts $dead_report "  $name"
+}
+close $dead_report
+if {[llength $open_entries]} {
+  lappend failures "constraints leave endpoints or clocks open ([lindex $open_entries 0] and [expr {[llength $open_entries] - 1}] more), see $reports/$stage.unconstrained.rpt"
 }
 
 # Placement, macros and supplies
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set open_supplies 0
 set cell_area 0.0
@@ -106,6 +150,7 @@ puts $summary [format "instances %d" [llength [$block getInsts]]]
 if {$fillers > 0} {
   puts $summary [format "filler_instances %d" $fillers]
 }
+puts $summary [format "dead_inputs %d" [llength $dead_inputs]]
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]]
 close $summary
 puts [read [open $reports/$stage.summary]]

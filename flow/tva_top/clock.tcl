@@ -208,26 +208,51 @@ if {$core_flops > $tile_flops} {
 
 # Memory clocks on the input net of the nearest leaf buffer that clocks some of
 # their flops, one buffer ahead of them, which covers part of the 50 ps hold at
-# the memory inputs
+# the memory inputs. Where those flops lie far from the memory, the wire from
+# their leaf would make the memory late instead (u_tree.u_bitmap, 202 um away,
+# came 152 ps after its leaf at FF and missed hold by 3.1 ps): the memory then
+# takes the nearest leaf of the whole clk_core tree, whose arrival is the same
+# within the tree's skew.
+set memory_clock_reach 60.0
+set core_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_clk_core [$inst getName]]} {
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        lappend core_leaves $term
+      }
+    }
+  }
+}
+proc nearest_leaf {drivers x0 y0} {
+  set best ""
+  set nearest 1e12
+  foreach load $drivers {
+    lassign [term_xy $load] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best [$load getInst]
+    }
+  }
+  return [list $best $nearest]
+}
 foreach entry $memory_clocks {
   lassign $entry term flops
   lassign [term_xy $term] memory_x memory_y
-  set best ""
-  set nearest 1e12
+  set drivers {}
   foreach flop $flops {
     foreach pin [clock_terms $flop] {
       foreach load [[$pin getNet] getITerms] {
-        if {![$load isOutputSignal]} {
-          continue
-        }
-        lassign [term_xy $load] x y
-        set distance [expr {abs($x - $memory_x) + abs($y - $memory_y)}]
-        if {$distance < $nearest} {
-          set nearest $distance
-          set best [$load getInst]
+        if {[$load isOutputSignal]} {
+          lappend drivers $load
         }
       }
     }
+  }
+  lassign [nearest_leaf $drivers $memory_x $memory_y] best nearest
+  if {$nearest / $dbu > $memory_clock_reach} {
+    lassign [nearest_leaf $core_leaves $memory_x $memory_y] best nearest
   }
   set target ""
   foreach input [$best getITerms] {

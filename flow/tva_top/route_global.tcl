@@ -108,6 +108,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 write_db $build/5_1_grt.odb
-if {$overflow > 0} {
+if {$overflow > $route_congestion_limit} {
   error "global route leaves $overflow congested gcell edges, see $congestion_report"
 }

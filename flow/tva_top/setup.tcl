@@ -88,8 +88,21 @@ set route_adjustments {M2 0.1 M3 0.15 M4 0.05 M5 0.1}
 # Over the memories M6 loses a tenth of its tracks to what is left of the grid's
 # stacked vias, see the global route script
 set memory_m6_adjustment 0.1
+# Congested gcell edges that global route may leave to the detailed route. The
+# edges left over the memories exceed only the capacity that the adjustments hold
+# back, each still has free tracks, and in top_route_1 the detailed route cleared
+# all 146 of them.
+set route_congestion_limit 200
 set route_setup_margin 10
-set route_hold_margin 0
+# Hold is repaired to 5 ps at global route: with none, a scan stitch in u_hub_0
+# missed hold at FF by 0.3 ps on the extracted wires
+set route_hold_margin 5
+
+# The ECO on the filled layout repairs to these margins on the extracted wires,
+# and the final stage starts from its database
+set eco_setup_margin 4
+set eco_hold_margin 4
+set final_from 5_4_eco
 
 # Filler only, as in the tile
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -85,7 +85,7 @@ $(TOP)/reports/%.clocks: $(TOP)/%.odb flow/tva_top/clock_report.tcl
 	cat $(TOP)/reports/$*.clock_ss.rpt $(TOP)/reports/$*.clock_ff.rpt > $@
 
 # Routing and finishing
-TOP_ROUTE_STAGES := $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_fill.odb $(TOP)/6_final.odb
+TOP_ROUTE_STAGES := $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_fill.odb $(TOP)/5_4_eco.odb $(TOP)/6_final.odb
 
 top-route: $(TOP)/reports/5_1_grt.summary $(TOP)/reports/5_2_route.summary
 top-final: $(TOP)/reports/6_final.summary
@@ -93,11 +93,12 @@ top-final: $(TOP)/reports/6_final.summary
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tva_top/route_global.tcl $(wildcard tools/pnr/*.tcl)
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tva_top/route_detail.tcl
 $(TOP)/5_3_fill.odb: $(TOP)/5_2_route.odb flow/lib/fill.tcl
-$(TOP)/6_final.odb: $(TOP)/5_3_fill.odb flow/lib/final.tcl
+$(TOP)/5_4_eco.odb: $(TOP)/5_3_fill.odb flow/tva_top/eco.tcl
+$(TOP)/6_final.odb: $(TOP)/5_4_eco.odb flow/lib/final.tcl
 
 $(TOP_ROUTE_STAGES): flow/lib/setup.tcl flow/tva_top/setup.tcl constraints/tva_top/func.sdc
 	LEVEL=tva_top $(PNR) $(firstword $(filter flow/tva_top/route_global.tcl flow/tva_top/route_detail.tcl \
-	  flow/lib/fill.tcl flow/lib/final.tcl,$^)) > $(TOP)/logs/$(basename $(@F)).log 2>&1 \
+	  flow/lib/fill.tcl flow/tva_top/eco.tcl flow/lib/final.tcl,$^)) > $(TOP)/logs/$(basename $(@F)).log 2>&1 \
 	  || { tail -20 $(TOP)/logs/$(basename $(@F)).log; exit 1; }
 
 # The final stage writes its DEF, netlist and parasitics beside the database

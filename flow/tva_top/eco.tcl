@@ -1,0 +1,135 @@
+# Top ECO on the routed and filled database: the last setup and hold misses,
+# judged on the extracted wires, repaired in place and routed again where the
+# repairs changed a net
+
+source flow/lib/setup.tcl
+load_design 5_3_fill
+set ::clock_tree_built 1
+read_constraints
+set_wire_models
+
+set reports $build/reports
+file mkdir $reports
+
+# Timing of the filled layout on its extraction, read once for each corner
+proc read_extraction {name} {
+  global build corners platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/$name.spef
+  }
+}
+
+proc slack_line {label} {
+  global corners
+  set figures {}
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    lappend figures [format "%s setup %.1f hold %.1f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts "eco: $label: [join $figures {, }]"
+}
+
+read_extraction 5_4_eco.before
+slack_line "before"
+report_checks -path_delay min -group_path_count 10 > $reports/5_4_eco.hold_before.rpt
+report_checks -path_delay max -group_path_count 10 > $reports/5_4_eco.setup_before.rpt
+
+# Each net's pins before the repairs, and each cell's place, so that the nets
+# that the repairs touch can be found and routed again
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set place_before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+detailed_placement
+check_placement
+
+# Nets with another set of pins, or with a pin on a cell that moved or changed
+# its master, lose their wires and are routed again
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[dict exists $place_before $name] && [dict get $place_before $name] eq $now} {
+    continue
+  }
+  incr moved
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [dict size $touched] nets touched, $rewired wires removed, $moved cells new, moved or resized"
+global_route -end_incremental
+
+set drc_report $reports/5_4_eco.drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+set markers 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "eco: route leaves $markers markers"
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+read_extraction 5_4_eco.after
+slack_line "after"
+write_db $build/5_4_eco.odb
+if {$markers > 0} {
+  error "ECO route leaves $markers markers, see $drc_report"
+}
