@@ -126,6 +126,20 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+# A net that bears an instance's name stops some netlist readers
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set clashes {}
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  lappend failures "[llength $clashes] nets bear an instance's name: [lrange $clashes 0 4]"
+}
 if {$open_supplies > 0} {
   lappend failures "$open_supplies supply pins are on no net"
 }

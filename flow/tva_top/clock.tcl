@@ -46,7 +46,7 @@ proc delay_chain {loads name measure target} {
   global delay_buffer
   set before [eval $measure]
   for {set index 0} {$index < 40 && $before < $target} {incr index} {
-    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $loads -buffer_name $name -net_name $name]
+    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $loads -buffer_name $name -net_name ${name}_net]
     if {[catch {set buffer_name [$buffer getName]}]} {
       set buffer_name [get_full_name $buffer]
     }
@@ -131,7 +131,7 @@ proc trunk_buffer {name x y input} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach term [$inst getITerms] {
     switch [[$term getMTerm] getName] {

@@ -153,7 +153,7 @@ proc scan_stitch_top {} {
   # One tie cell in the west end holds the D inputs of the end flops low
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::tie_low] scan_chain_low]
   place_beside [list $tie] {scan_in[0]} $::end_window
-  set ::end_low [odb::dbNet_create $block scan_chain_low]
+  set ::end_low [odb::dbNet_create $block scan_chain_tie_low]
   [$tie findITerm L] connect $::end_low
 
   set core_flops {}
