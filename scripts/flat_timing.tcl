@@ -152,8 +152,55 @@ puts $report $messages
 
 # Constraints of the mode on the built tree. A warning here is most often a
 # name that matches nothing, so it fails the run.
+# The SDC places the port budgets at the mean clock arrival of the registers,
+# which the sign-off command's helper finds. At the top the tiles are hardened
+# blocks and their registers do not count; here they are leaf cells and would
+# pull the mean 40 ps later. The session reads a copy of the SDC whose budgets
+# take the mean of the top's own registers, as the top does.
+proc flat_top_arrival {clock} {
+  global tiles report
+  # {corner {pin latency}} of every register that the clock reaches
+  set found [::clock_arrival::sinks $clock]
+  if {![dict size $found]} {
+    error "flat: $clock has no propagated arrival"
+  }
+  set offsets [dict create]
+  dict for {corner pins} $found {
+    set kept [dict filter $pins script {pin time} {
+      set label [get_full_name $pin]
+      expr {[lsearch -exact [lmap tile $tiles {string match "$tile/*" $label}] 1] < 0}
+    }]
+    if {![dict size $kept]} {
+      error "flat: no register of the top on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $kept]] / [dict size $kept]}]
+    set all [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    puts $report [format "port budgets on %s at %s: mean of %d top registers %.1f ps, of all %d registers %.1f ps" \
+      $clock $corner [dict size $kept] $mean [dict size $pins] $all]
+    dict for {pin time} $kept {
+      dict lappend offsets $pin [expr {abs($time - $mean)}]
+    }
+  }
+  set ranked [lmap {pin gaps} $offsets {list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts $report [format "port budgets on %s: reference %s, %.1f ps from the mean" $clock $label $off]
+  return [list -clock $clock -reference_pin $pin]
+}
+set sdc_text [read [set sdc_file [open $sdc]]]
+close $sdc_file
+set budgets [regsub -all {\[at_mean_arrival } $sdc_text {[flat_top_arrival } sdc_text]
+if {$budgets == 0} {
+  lappend failures "$sdc sets no port budget at the mean arrival"
+  finish ""
+}
+set flat_sdc $out/${mode}_$corner.sdc
+set sdc_file [open $flat_sdc w]
+puts -nonewline $sdc_file $sdc_text
+close $sdc_file
+puts $report "constraints: $sdc, read as $flat_sdc with $budgets port budgets on the top's registers"
+
 set ::clock_tree_built 1
-with_output_to_variable messages {read_sdc $sdc}
+with_output_to_variable messages {read_sdc $flat_sdc}
 puts $report $messages
 set sdc_warnings [regexp -all -line {^\[WARNING} $messages]
 if {$sdc_warnings > 0} {
