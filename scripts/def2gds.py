@@ -3,6 +3,8 @@
 
 import argparse
 import fnmatch
+import os
+import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
@@ -40,7 +42,35 @@ if len(units) != 1:
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.dbu = units.pop()
-config.lef_files = args.lef
+# KLayout takes a relative LEF path from the DEF's folder, and a macro whose LEF
+# it does not find is placed with no size, so that a flipped copy lands one width
+# off: every path is made absolute and must exist
+lefs = [os.path.abspath(lef) for lef in args.lef]
+absent = [lef for lef in lefs if not os.path.isfile(lef)]
+if absent:
+    sys.exit(f"def2gds: no LEF at {' '.join(absent)}")
+config.lef_files = lefs
+
+# Every master that the DEF places must be a macro of those LEFs
+macros = set()
+for lef in lefs:
+    with open(lef) as lines:
+        macros.update(match.group(1) for match in map(re.compile(r"\s*MACRO\s+(\S+)").match, lines) if match)
+masters = set()
+with open(args.def_file) as lines:
+    inside = False
+    for line in lines:
+        if line.startswith("COMPONENTS "):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside:
+            match = re.match(r"\s*-\s+\S+\s+(\S+)", line)
+            if match:
+                masters.add(match.group(1))
+unknown = sorted(masters - macros)
+if unknown:
+    sys.exit(f"def2gds: no LEF macro for {len(unknown)} masters: {' '.join(unknown)}")
 config.read_lef_with_def = False
 config.layer_map = lefdef_layer_map(args.lyt)
 config.create_other_layers = False
