@@ -354,11 +354,24 @@ module tva_tile
     .out_data   (out_data)
   );
 
+  // Checks. Until its first reset the tile holds its power-up state, and in the
+  // top the reset reaches it some clock edges after the pin falls, so the checks
+  // start once the tile has been in reset.
+  logic checks_armed;
+  initial begin
+    checks_armed = 1'b0;
+  end
+  always @(posedge clk_core) begin
+    if (!reset_n_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // center rules
   // An op_first of cycle t - 1 is checked against the merges of cycles t - k.
   for (genvar b = 0; b < 2; b++) begin : g_check_bank
     for (genvar k = 1; k <= MRG_READ_LAT; k++) begin : g_check_cycle
-      first_after_merge: assert property (@(posedge clk_core) disable iff (!reset_n_q)
+      first_after_merge: assert property (@(posedge clk_core) disable iff (!reset_n_q || !checks_armed)
         $past(op_valid_q && op_pv_q && op_first_q && (op_bank_q == 1'(b)))
         |-> !$past(mrg_valid_q && (mrg_bank_q == 1'(b)), k));
     end

@@ -297,19 +297,32 @@ module tva_tile_merge
 
   assign out_data = out_entry[0];
 
+  // Checks. Until its first reset the tile holds its power-up state, and in the
+  // top the reset reaches it some clock edges after the pin falls, so the checks
+  // start once the unit has been in reset.
+  logic checks_armed;
+  initial begin
+    checks_armed = 1'b0;
+  end
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // center rules
   for (genvar k = 1; k < 4; k++) begin : g_check_spacing
-    merge_spacing: assert property (@(posedge clk_core) disable iff (!rst_n)
+    merge_spacing: assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
       mrg_valid |-> !$past(mrg_valid, k));
   end
 
-  output_room: assert property (@(posedge clk_core) disable iff (!rst_n)
+  output_room: assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
     write_valid |-> !kept[OUT_DEPTH-1]);
 
-  pop_when_valid: assert property (@(posedge clk_core) disable iff (!rst_n)
+  pop_when_valid: assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
     out_pop |-> out_full[0]);
 
-  dims_together: assert property (@(posedge clk_core) disable iff (!rst_n)
+  dims_together: assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
     dim_valid[0] == dim_valid[1]);
 
 endmodule
