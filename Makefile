@@ -10,7 +10,7 @@ TILE_FILES := $(call design_files,tva_tile)
 TILE_STAGES := $(TILE)/2_floorplan.odb $(TILE)/3_1_start.odb $(TILE)/3_2_global.odb $(TILE)/3_3_place.odb \
                $(TILE)/4_cts.odb
 
-.PHONY: all test lint tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-equiv tile-views \
+.PHONY: all test lint tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-equiv tile-views tile-picture \
         clean-tile
 
 all: tile-place
@@ -102,6 +102,14 @@ tile-gds: $(TILE)/6_final.gds
 $(TILE)/6_final.gds: $(TILE)/6_final.def scripts/def2gds.py
 	$(call def_to_gds,$<,$@) > $(TILE)/logs/6_final.gds.log 2>&1 || { tail -20 $(TILE)/logs/6_final.gds.log; exit 1; }
 	tail -1 $(TILE)/logs/6_final.gds.log
+
+# Picture of the routed tile, from its final DEF
+tile-picture: doc/tva_tile_routed.png
+
+doc/tva_tile_routed.png: $(TILE)/6_final.def flow/lib/picture.tcl
+	LEVEL=tva_tile STAGE=6_final PICTURE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TILE)/logs/picture.log 2>&1 \
+	  || { tail -20 $(TILE)/logs/picture.log; exit 1; }
 
 # Views of the routed tile for the top, one corner a session, and the hand-off files
 TILE_HANDOFF := $(addprefix $(TILE)/views/tva_tile,.lef _ss.lib _tt.lib _ff.lib .v .spef .gds _func.sdc _shift.sdc)

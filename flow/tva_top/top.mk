@@ -61,9 +61,9 @@ $(TOP)/reports/3_4_route.summary: $(TOP)/3_3_place.odb flow/tva_top/congestion.t
 # Picture of the placed top, from its DEF
 top-picture: doc/tva_top_placed.png
 
-doc/tva_top_placed.png: $(TOP)/reports/3_3_place.summary flow/tva_top/picture.tcl
+doc/tva_top_placed.png: $(TOP)/reports/3_3_place.summary flow/lib/picture.tcl
 	LEVEL=tva_top STAGE=3_3_place PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/tva_top/picture.tcl > $(TOP)/logs/picture.log 2>&1 \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TOP)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
 # Clock trees and the repairs behind them
@@ -118,9 +118,9 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds scripts/def2gds.py
 # Picture of the routed top, from the final DEF
 top-routed-picture: doc/tva_top_routed.png
 
-doc/tva_top_routed.png: $(TOP)/6_final.def flow/tva_top/picture.tcl
+doc/tva_top_routed.png: $(TOP)/6_final.def flow/lib/picture.tcl
 	LEVEL=tva_top STAGE=6_final PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/tva_top/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1 \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/picture_routed.log; exit 1; }
 
 clean-top:
