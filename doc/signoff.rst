@@ -89,13 +89,19 @@ so they are counted apart and pass without parasitics. Each tile's SPEF gives
 two entries for the three top nets that join the tile's own scan chains,
 because both of the tile's ports lie on one top net. The timer sums them, and
 the report counts them. Finally, the port budgets of the top's constraints
-count from the mean clock arrival at the registers. In a flat session the
-tiles' registers are registers too, so the reference pin is chosen over all of
-them. Once the top's tree is balanced to the tiles' insertion delay, the two
-means differ by a few picoseconds. Before that, the port registers of the top
-see their budgets shifted by the difference, so a port path that fails flat
-but passes the top's own sign-off points at tiles clocked apart from the
-top's registers, which the paths between them show too.
+count from the mean clock arrival at the registers, found by the sign-off
+command's helper that the constraints source. At the top the tiles are
+hardened blocks, whose registers the helper leaves out. In a flat session they
+are registers like the top's, and on the final layout of top_route_2 they
+pulled the SS mean from 551.1 to 599.1 ps, so the port paths failed by up to
+-49.5 ps setup and -38.1 ps hold against budgets that were not the top's. The
+session therefore reads a copy of the mode's constraints
+(``build/flat/MODE_CORNER.sdc``) in which each ``at_mean_arrival`` is replaced
+by the script's own ``flat_top_arrival``. That procedure takes the same
+helper's list of registers, keeps the top's own (none under a tile instance),
+and returns the register nearest their mean as the reference pin, as the
+helper does. The report gives both means and the chosen register. A copy with
+no budget to replace fails the session.
 
 For a test on other files, the inputs can be named in the environment
 (``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST``, ``FLAT_TOP_SPEF``,
