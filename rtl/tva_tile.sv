@@ -354,15 +354,22 @@ module tva_tile
     .out_data   (out_data)
   );
 
-  // Checks. Until its first reset the tile holds its power-up state, and in the
-  // top the reset reaches it some clock edges after the pin falls, so the checks
-  // start once the tile has been in reset.
-  logic checks_armed;
+  // Checks. Until its first reset the tile holds its power-up state. In the top
+  // the reset comes through flops without reset, whose power-up values can look
+  // like a short reset, so the checks start after eight reset cycles in a row.
+  logic [3:0] reset_cycles;
+  logic       checks_armed;
   initial begin
+    reset_cycles = '0;
     checks_armed = 1'b0;
   end
   always @(posedge clk_core) begin
-    if (!reset_n_q) begin
+    if (reset_n_q) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end
