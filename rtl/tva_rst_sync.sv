@@ -24,6 +24,18 @@ module tva_rst_sync (
     delay_q <= {delay_q[0], sync_q[1]};
   end
 
-  assign rst_out_n = scan_mode ? rst_in_n : delay_q[1];
+  // Scan bypass in the kit's AND-OR cell. A mapped mux would carry the pin into
+  // its consensus term, where a low scan_mode does not block it.
+  logic scan_mode_n;
+
+  assign scan_mode_n = ~scan_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(scan_mode),
+    .A2(rst_in_n),
+    .B1(scan_mode_n),
+    .B2(delay_q[1]),
+    .Y (rst_out_n)
+  );
 
 endmodule

@@ -12,7 +12,7 @@ declare -A files
 files[tva_hub_tb]="$rtl/tva_pkg.sv $rtl/tva_prefix_add.sv $rtl/tva_add4.sv $rtl/tva_hub.sv $rtl/tva_sram_64x256.sv $rtl/models/fakeram7_64x256.sv"
 files[tva_tree_tb]="$rtl/tva_pkg.sv $rtl/tva_tree.sv $rtl/tva_sram_64x28.sv $rtl/tva_rf_64x64.sv $rtl/models/fakeram7_64x28.sv $rtl/models/fakeregfile_64x64.sv"
 files[tva_cfg_tb]="$rtl/tva_pkg.sv $rtl/tva_cfg.sv"
-files[tva_link_tb]="$rtl/tva_skid.sv $rtl/tva_rst_sync.sv"
+files[tva_link_tb]="$rtl/tva_skid.sv $rtl/tva_rst_sync.sv $root/tb/AO22x1_ASAP7_75t_L.sv"
 
 status=0
 for bench in tva_hub_tb tva_tree_tb tva_cfg_tb tva_link_tb; do
