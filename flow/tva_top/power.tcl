@@ -19,17 +19,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Cuts of the stacked vias through V6 and of V8 keep the spacing that the rule
 # deck wants, which the default via arrays break
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Memories: M5 straps across their M4 pins, joined up to M8
 define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 
 # Tiles: their own M5 straps join the M8 straps above them
 define_pdn_grid -name tiles -macro -cells tva_tile -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 
 pdngen

@@ -99,9 +99,10 @@ set route_setup_margin 10
 set route_hold_margin 5
 
 # The ECO on the filled layout repairs to these margins on the extracted wires,
-# and the final stage starts from its database
+# and the final stage starts from its database. Sign-off read a hub-to-tile hold
+# path 7.6 ps worse than the flow did (top_signoff_1), so hold gets 10 ps.
 set eco_setup_margin 4
-set eco_hold_margin 4
+set eco_hold_margin 10
 set final_from 5_4_eco
 
 # Filler only, as in the tile
