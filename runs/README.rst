@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run of the flow that decided something has a record of its own, under
-the run's name. Timing is at SS by the placement or global-route estimate, with
-ideal clocks, so hold before the clock tree is only indicative. Area is the
-die.
+the run's name. Up to placement, timing is at SS by the placement or
+global-route estimate, with ideal clocks, so hold there is only indicative.
+Routed runs give the flow's extracted figures (hold at FF), and sign-off runs
+the command's own. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +181,51 @@ die.
      - 0
      - 0 judged
      - 0.00884
+   * - top_cts_1
+     - top
+     - clock trees
+     - -47.5
+     - -1.03
+     - +17.3 SS, +0.4 FF
+     - not run
+     - not run
+     - 0.228
+   * - top_route_1
+     - top
+     - routed to GDS, extracted
+     - -57.2
+     - -1.36
+     - +8.9
+     - 146 edges left to detailed route
+     - 0 router markers
+     - 0.228
+   * - top_route_2
+     - top
+     - rebuilt clean, ECO, GDS
+     - 0 (+7.1 flow extraction)
+     - 0
+     - +6.6
+     - 146 edges left to detailed route
+     - 0 router markers
+     - 0.228
+   * - tile_signoff_2
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - 0 (+31.1)
+     - 0
+     - +7.1
+     - 0
+     - 0 judged
+     - 0.00884
+   * - top_signoff_1
+     - top
+     - whole sign-off, SIGNOFF FAIL
+     - 0 (+6.4)
+     - 0
+     - -0.96
+     - 0
+     - 3,135 judged (M6.W.2)
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
