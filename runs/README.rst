@@ -210,7 +210,7 @@ the command's own. Area is the die.
      - 0.228
    * - tile_signoff_2
      - tile
-     - whole sign-off, SIGNOFF PASS
+     - whole sign-off on the frozen RTL, SIGNOFF PASS
      - 0 (+31.1)
      - 0
      - +7.1
