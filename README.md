@@ -7,41 +7,55 @@ prefix-cache partial and streams out one BF16 row and one FP32 log-sum-exp per n
 At the end of the step it returns the longest accepted path. It is one hard macro in
 ASAP7 at 943 ps (SS, 0.63 V, 100 C): 16 hardened tiles and a top with 12 SRAM macros.
 
-![Placed top, run top_place_14](doc/tva_top_placed.png)
+![Routed top, run top_route_2](doc/tva_top_routed.png)
 
 The design is specified in `doc/plan.rst` (units, pipeline, budgets, floorplan, clocks,
 resets, scan) and `doc/interface.rst` (ports, packets, registers and the outcome where
 requests meet). `doc/design_review.rst` holds the review findings and what covers
-them, `doc/model.rst` the reference model and its accuracy, and `runs/` the record of
-every layout run that decided something.
+them, `doc/model.rst` the reference model and its accuracy, `doc/signoff.rst` how the
+design is signed off, and `runs/` the record of every layout and sign-off run that
+decided something. The routed tile is in `doc/tva_tile_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and passes every testbench run
-bit-exact against the model, and both levels are synthesized and placed on the
-designed floorplan. The tile meets 943 ps after placement and after its clock tree,
-and the top is within the placement goal (WNS -43.2 ps against -47 ps). Clock tree at
-the top, routing, GDS and the whole sign-off run have not been done yet. Open items are in `signoff/pending`.
+The design is **not signed off**. Both levels are laid out to GDS from a clean
+checkout. The tile is signed off (SIGNOFF PASS, run tile_signoff_2). The top's first
+whole sign-off (top_signoff_1) failed in six checks. Gate-level simulation, reset
+crossings, DRC and hold were mended (commits 0125bca, 3b566c0, dafe972, see
+`runs/top_signoff_1.rst`). The static IR drop of the top (6.0% against 2.0%) is open,
+and so was one pin 0.4 ps over the slew limit, on a layout since rebuilt. The second whole run on the mended layout is
+top_signoff_2. Open items, each with its figure and cause, are in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit 3b566c0. From here on an RTL change needs a
+reason from a report, a review or a failing test. At that commit the tile's
+synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's die is
+105.570 x 83.700 um (8,836.2 um2). The top's outline is 1,262.604 x 180.372 um, exactly
+7:1, or 227,738 um2 (0.228 mm2).
 
 | target (statement of work) | limit | measured | run (commit) |
 |---|---|---|---|
-| clk_core at SS with 5% OCV, tile | 943 ps | met: +56.1 ps placed, +22.6 ps after the clock tree | tile_cts_1 (1cb1ccb) |
-| clk_core at SS with 5% OCV, top | 943 ps (goal at placement: WNS >= -47 ps) | WNS -43.2 ps, TNS -1.03 ns placed, hold -34.0 ps before the clock tree | top_place_14 (ee3f022) |
-| throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 | sign-off bench, `make test` step top-function (16a2976) |
-| throughput, random depth-8 tree | (second run) | 481 | sign-off bench, `make test` step top-function (16a2976) |
-| score latency, tile partial to score | at most 5 cycles | 5 | `tb/tva_latency_tb.sv`, `tb/run.sh latency` (16a2976) |
-| outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1 | top_place_14 (ee3f022) |
-| channels between tiles | at most 10 um | 8.652 um widest | top_place_14 (ee3f022) |
-| tile utilization | 58% | 58% at the floorplan, 61.6% placed, 66.5% after the clock tree | tile_cts_1 (1cb1ccb) |
-| layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow and held by `scripts/check_layout.py` (both levels) | `make test` step tile-layout (16a2976), `make top-check` on top_place_14 |
-| SLVT share | at most 35% a level | tile 19.1% placed, top 9.3% placed | tile_cts_1 (1cb1ccb), top_place_14 (ee3f022) |
-| static IR drop | 1.0% tile, 2.0% top | not measured yet | none |
-| cells | about 24,000 a tile, 20,000 top, 404,000 placed | 29,166 a tile and 67,784 top synthesized, 544,440 in all | `make test` step tile-place (16a2976), top_place_14 (ee3f022) |
-| bit-exact results | model | every egress and path bit of 12 top runs | sign-off bench, `make test` (16a2976) |
+| clk_core at SS with 5% OCV, tile | 943 ps | met: setup +31.1 ps, hold +7.1 ps (sign-off) | tile_signoff_2 (0125bca) |
+| clk_core at SS with 5% OCV, top | 943 ps | setup +6.4 ps, hold -0.96 ps at FF on one endpoint (sign-off); +5.2 ps and +10.2 ps by the flow on the mended layout | top_signoff_1 (90cf817), top_route_3 (dafe972) |
+| flat timing across both levels | no negative slack, SS and FF, both modes | met: func SS setup +7.8 ps, hold +22.6 ps; FF hold +7.3 ps | top_route_3 (dafe972), `make flat-timing` |
+| throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 | top_signoff_1, bench |
+| throughput, random depth-8 tree | (second run) | 481 | top_signoff_1, bench |
+| score latency, tile partial to score | at most 5 cycles | 5, on RTL and on the final netlists | top_route_3, `make check-final` |
+| outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1 | top_route_3, `make check-targets` |
+| channels between tiles | at most 10 um | 8.652 um widest | top_route_3, `make check-targets` |
+| tile utilization | 58% | 58.0% at synthesis sizing, 67.5% routed with taps | tile_signoff_2, `make check-targets` |
+| layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow; routing checks pass at both levels | tile_signoff_2, top_signoff_1 |
+| SLVT share | at most 35% a level | tile 21.8%, top 5.5% | top_route_3, `make check-targets` |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.155%; top 6.03%, **open** | tile_signoff_2, top_signoff_1 |
+| power at TT | (reported) | tile 5.12 mW, whole macro 197.9 mW | tile_signoff_2, top_signoff_1 |
+| coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.8% | tile_signoff_2, top_signoff_1 |
+| cells | about 24,000 a tile, 20,000 top, 404,000 placed | 28,931 a tile and 67,944 top synthesized; 107,391 top cells placed | tile_signoff_2, top_signoff_1 |
+| bit-exact results | model | every egress and path bit of 12 top runs, on RTL and on both netlists | top_signoff_2, bench and gatesim |
 
 The cell count is 35% over the estimate. The two merge units of each tile (about 3,900
 cells each), the center core (about 33,000 cells with its 16-entry store queues and
-the log-sum-exp unit) and the top's kept prefix adders account for most of it. QN stays at 4, see `doc/plan.rst`.
+the log-sum-exp unit) and the top's kept prefix adders account for most of it. QN stays
+at 4, see `doc/plan.rst`. The top's synthesized size (67,854 logic cells against at
+most 60,000) is open.
 
 ## Tests
 
@@ -51,16 +65,33 @@ The checks of every landing run from the project's root:
 make test
 ```
 
-It runs the sign-off command's lock, design, bench and mutants checks on both levels, takes the tile through synthesis and
-global placement, checks the placed tile against its floorplan and scan targets (and
-sees that check fail on a planted fault), proves the placed netlist equal to the RTL,
-and holds the constraints of both levels to their limits (`signoff run --early`). It
-ends with a line `N passed, M failed` and takes about 31 minutes on 15 cores, most of it the top's mutants (19 minutes). CI calls
-it through `.ci/run`, which installs what it needs first.
+It runs the sign-off command's lock, design, bench and coverage checks on both levels
+(90% of lines and branches), the mutants of both levels, takes the tile through
+synthesis and global placement, checks the placed tile against its floorplan and scan
+targets (and sees that check fail on a planted fault), proves the placed netlist equal
+to the RTL, shifts the placed tile's scan chains (and sees a planted swap fail), holds
+the constraints of both levels to their limits (`signoff run --early`), and runs the
+four-state reset and score latency simulations on the synthesized netlists. It ends
+with a line `N passed, M failed`. CI calls it through `.ci/run`, which installs what
+it needs first.
+
+The whole sign-off is
+
+```
+make signoff
+```
+
+It builds both levels to GDS from a clean checkout, runs the sign-off command on
+each level, flat timing at SS and FF in both modes, the target checks
+(`scripts/check_targets.py`) and the netlist simulations (reset, scan, latency), and
+ends with one table of all steps (`doc/signoff.rst`). Only SIGNOFF PASS at both levels
+signs the design off. On 15 cores the layouts take about 7 minutes, the tile's
+sign-off 15 minutes and the top's about two hours, most of it in DRC and timing.
 
 `tb/run.sh` runs the testbenches alone, `python3 model/gen_cases.py` rewrites the test
-vectors in `tests/cases/`, and `make tile-place`, `make tile-cts`, `make top-place`
-drive the layout stages (one database a stage under `build/`).
+vectors in `tests/cases/`, and the layout stages have their own targets (`make
+tile-place`, `tile-final`, `tile-gds`, `tile-views`, `top-place`, `top-final`,
+`top-gds`), one database a stage under `build/`.
 
 ## Tools
 
