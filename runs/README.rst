@@ -226,6 +226,24 @@ the command's own. Area is the die.
      - 0
      - 3,135 judged (M6.W.2)
      - 0.228
+   * - top_route_3
+     - top
+     - rebuilt with the fixes of top_signoff_1
+     - 0 (+5.2 flow extraction)
+     - 0
+     - +10.2
+     - 133 edges left to detailed route
+     - 0 router markers
+     - 0.228
+   * - top_signoff_2
+     - top
+     - whole sign-off, still running when recorded
+     - -41.2
+     - -1.17
+     - -6.6
+     - 0
+     - 0 judged
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head

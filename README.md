@@ -21,10 +21,12 @@ decided something. The routed tile is in `doc/tva_tile_routed.png`.
 The design is **not signed off**. Both levels are laid out to GDS from a clean
 checkout. The tile is signed off (SIGNOFF PASS, run tile_signoff_2). The top's first
 whole sign-off (top_signoff_1) failed in six checks. Gate-level simulation, reset
-crossings, DRC and hold were mended (commits 0125bca, 3b566c0, dafe972, see
-`runs/top_signoff_1.rst`). The static IR drop of the top (6.0% against 2.0%) is open,
-and so was one pin 0.4 ps over the slew limit, on a layout since rebuilt. The second whole run on the mended layout is
-top_signoff_2. Open items, each with its figure and cause, are in `signoff/pending`.
+crossings and DRC were mended (commits 0125bca, 3b566c0, dafe972) and pass in the
+second run (top_signoff_2), see `runs/`. On the rebuilt layout the top misses setup
+by 41.2 ps and hold by 6.6 ps at sign-off, where the flow's extraction read +5.2 and
++10.2 ps, 233 pins exceed the slew limit, and the static IR drop is 11.7% against
+2.0%. These and the top's synthesized size are open, each with its figure and cause,
+in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 3b566c0. From here on an RTL change needs a
 reason from a report, a review or a failing test. At that commit the tile's
@@ -35,7 +37,7 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | target (statement of work) | limit | measured | run (commit) |
 |---|---|---|---|
 | clk_core at SS with 5% OCV, tile | 943 ps | met: setup +31.1 ps, hold +7.1 ps (sign-off) | tile_signoff_2 (0125bca) |
-| clk_core at SS with 5% OCV, top | 943 ps | setup +6.4 ps, hold -0.96 ps at FF on one endpoint (sign-off); +5.2 ps and +10.2 ps by the flow on the mended layout | top_signoff_1 (90cf817), top_route_3 (dafe972) |
+| clk_core at SS with 5% OCV, top | 943 ps | **open**: setup -41.2 ps, hold -6.6 ps at FF (sign-off); +5.2 ps and +10.2 ps by the flow's extraction | top_signoff_2 (dafe972), top_route_3 |
 | flat timing across both levels | no negative slack, SS and FF, both modes | met: func SS setup +7.8 ps, hold +22.6 ps; FF hold +7.3 ps | top_route_3 (dafe972), `make flat-timing` |
 | throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 | top_signoff_1, bench |
 | throughput, random depth-8 tree | (second run) | 481 | top_signoff_1, bench |
@@ -45,7 +47,7 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | tile utilization | 58% | 58.0% at synthesis sizing, 67.5% routed with taps | tile_signoff_2, `make check-targets` |
 | layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow; routing checks pass at both levels | tile_signoff_2, top_signoff_1 |
 | SLVT share | at most 35% a level | tile 21.8%, top 5.5% | top_route_3, `make check-targets` |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.155%; top 6.03%, **open** | tile_signoff_2, top_signoff_1 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.155%; top 11.7%, **open** (6.0% in top_signoff_1) | tile_signoff_2, top_signoff_2 |
 | power at TT | (reported) | tile 5.12 mW, whole macro 197.9 mW | tile_signoff_2, top_signoff_1 |
 | coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.8% | tile_signoff_2, top_signoff_1 |
 | cells | about 24,000 a tile, 20,000 top, 404,000 placed | 28,931 a tile and 67,944 top synthesized; 107,391 top cells placed | tile_signoff_2, top_signoff_1 |
