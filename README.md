@@ -37,21 +37,22 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | target (statement of work) | limit | measured | run (commit) |
 |---|---|---|---|
 | clk_core at SS with 5% OCV, tile | 943 ps | met: setup +31.1 ps, hold +7.1 ps (sign-off) | tile_signoff_2 (0125bca) |
-| clk_core at SS with 5% OCV, top | 943 ps | **open**: setup -41.2 ps, hold -6.6 ps at FF (sign-off); +5.2 ps and +10.2 ps by the flow's extraction | top_signoff_2 (dafe972), top_route_3 |
+| clk_core at SS with 5% OCV, top | 943 ps | **open**: setup -41.2 ps, hold -6.6 ps at FF (sign-off); +5.2 ps and +10.2 ps by the flow's extraction | top_signoff_2, top_route_3 (dafe972) |
 | flat timing across both levels | no negative slack, SS and FF, both modes | met: func SS setup +7.8 ps, hold +22.6 ps; FF hold +7.3 ps | top_route_3 (dafe972), `make flat-timing` |
-| throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 | top_signoff_1, bench |
-| throughput, random depth-8 tree | (second run) | 481 | top_signoff_1, bench |
-| score latency, tile partial to score | at most 5 cycles | 5, on RTL and on the final netlists | top_route_3, `make check-final` |
-| outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1 | top_route_3, `make check-targets` |
-| channels between tiles | at most 10 um | 8.652 um widest | top_route_3, `make check-targets` |
-| tile utilization | 58% | 58.0% at synthesis sizing, 67.5% routed with taps | tile_signoff_2, `make check-targets` |
-| layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow; routing checks pass at both levels | tile_signoff_2, top_signoff_1 |
-| SLVT share | at most 35% a level | tile 21.8%, top 5.5% | top_route_3, `make check-targets` |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.155%; top 11.7%, **open** (6.0% in top_signoff_1) | tile_signoff_2, top_signoff_2 |
-| power at TT | (reported) | tile 5.12 mW, whole macro 197.9 mW | tile_signoff_2, top_signoff_1 |
-| coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.8% | tile_signoff_2, top_signoff_1 |
-| cells | about 24,000 a tile, 20,000 top, 404,000 placed | 28,931 a tile and 67,944 top synthesized; 107,391 top cells placed | tile_signoff_2, top_signoff_1 |
-| bit-exact results | model | every egress and path bit of 12 top runs, on RTL and on both netlists | top_signoff_2, bench and gatesim |
+| throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 | top_signoff_1 (90cf817), bench |
+| throughput, random depth-8 tree | (second run) | 481 | top_signoff_1 (90cf817), bench |
+| score latency, tile partial to score | at most 5 cycles | 5, on RTL and on the final netlists | top_route_3 (dafe972), `make check-final` |
+| outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1 | top_route_3 (dafe972), `make check-targets` |
+| channels between tiles | at most 10 um | 8.652 um widest | top_route_3 (dafe972), `make check-targets` |
+| tile utilization | 58% | 58.0% at synthesis sizing, 67.5% routed with taps | tile_signoff_2 (0125bca), `make check-targets` |
+| layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow; routing checks pass at both levels | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
+| SLVT share | at most 35% a level | tile 21.8%, top 5.5% | top_route_3 (dafe972), `make check-targets` |
+| slew and capacitance | Liberty's and the SDC's limits (slew 320 ps) | tile met; top **open**: 233 pins over at SS, worst 415.8 ps | tile_signoff_2 (0125bca), top_signoff_2 (dafe972) |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.155%; top 11.7%, **open** (6.0% in top_signoff_1) | tile_signoff_2 (0125bca), top_signoff_2 (dafe972) |
+| power at TT | (reported) | tile 5.12 mW, whole macro 197.9 mW | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
+| coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.8% | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
+| cells | about 24,000 a tile, 20,000 top, 404,000 placed | 28,931 a tile and 67,944 top synthesized (top over its limit of 60,000 logic cells, **open**); 107,391 top cells placed | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
+| bit-exact results | model | every egress and path bit of 12 top runs, on RTL and on both netlists | top_signoff_2 (dafe972), bench and gatesim |
 
 The cell count is 35% over the estimate. The two merge units of each tile (about 3,900
 cells each), the center core (about 33,000 cells with its 16-entry store queues and
