@@ -237,7 +237,7 @@ the command's own. Area is the die.
      - 0.228
    * - top_signoff_2
      - top
-     - whole sign-off, still running when recorded
+     - whole sign-off, SIGNOFF FAIL
      - -41.2
      - -1.17
      - -6.6

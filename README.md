@@ -24,8 +24,8 @@ whole sign-off (top_signoff_1) failed in six checks. Gate-level simulation, rese
 crossings and DRC were mended (commits 0125bca, 3b566c0, dafe972) and pass in the
 second run (top_signoff_2), see `runs/`. On the rebuilt layout the top misses setup
 by 41.2 ps and hold by 6.6 ps at sign-off, where the flow's extraction read +5.2 and
-+10.2 ps, 233 pins exceed the slew limit, and the static IR drop is 11.7% against
-2.0%. These and the top's synthesized size are open, each with its figure and cause,
++10.2 ps, 233 pins exceed the slew limit, 74 port registers miss the clock skew
+limit (54.7 ps against 47.15 ps), and the static IR drop is 11.7% against 2.0%. These and the top's synthesized size are open, each with its figure and cause,
 in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 3b566c0. From here on an RTL change needs a
@@ -51,13 +51,13 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | static IR drop | 1.0% tile, 2.0% top | tile 0.155%; top 11.7%, **open** (6.0% in top_signoff_1) | tile_signoff_2 (0125bca), top_signoff_2 (dafe972) |
 | power at TT | (reported) | tile 5.12 mW, whole macro 197.9 mW | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
 | coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.8% | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
-| cells | about 24,000 a tile, 20,000 top, 404,000 placed | 28,931 a tile and 67,944 top synthesized (top over its limit of 60,000 logic cells, **open**); 107,391 top cells placed | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
+| cells | about 24,000 a tile, 20,000 top, 404,000 placed | 28,931 a tile and 65,684 top synthesized (top over its limit of 60,000 logic cells, **open**); 107,391 top cells placed in top_signoff_1 | tile_signoff_2 (0125bca), top_signoff_2 (dafe972) |
 | bit-exact results | model | every egress and path bit of 12 top runs, on RTL and on both netlists | top_signoff_2 (dafe972), bench and gatesim |
 
 The cell count is 35% over the estimate. The two merge units of each tile (about 3,900
 cells each), the center core (about 33,000 cells with its 16-entry store queues and
 the log-sum-exp unit) and the top's kept prefix adders account for most of it. QN stays
-at 4, see `doc/plan.rst`. The top's synthesized size (67,854 logic cells against at
+at 4, see `doc/plan.rst`. The top's synthesized size (65,568 logic cells against at
 most 60,000) is open.
 
 ## Tests
