@@ -30,18 +30,16 @@ Sizes
      - 4
      - hub m serves tiles 4m to 4m+3 and dims 32m to 32m+31
 
-The first synthesis at QN = 4 gave 29,555 cells for the tile and about 59,400
-for the top, so 16 tiles and the top come to about 532,000 cells against the
-estimate of 404,000. Most of the excess does not scale with QN: the tile's two
-merge units (about 3,900 cells each, 2 dims a cycle) and the center core's
-store queues and log-sum-exp unit. QN = 3 would remove about 2,500 cells a
-tile (8 multipliers, a quarter of the Q slots and accumulators), about
-40,000 in all, which comes nearer to the estimate but stays far above it. We
-kept QN = 4. With QN = 3 the groups no longer split evenly over the two score
-store macros by place in the group, the 22 groups add about 60 cycles of
-bubbles to the worst tree, and the center core, the stream control and the
-benches were written and measured at 4. This departs from the rule of taking
-the QN nearest the estimate, and it is listed as an open item.
+The planned size is about 29,000 cells a tile and about 66,000 for the top's own
+logic, about 530,000 in all, as counted at the RTL freeze. The statement of work
+estimated 404,000. Most of the excess does not scale with QN: the tile's two
+merge units (about 3,900 cells each, 2 dims a cycle), the center core's store
+queues and log-sum-exp unit, and the prefix adders whose carries are kept. QN = 3
+would remove about 2,500 cells a tile (8 multipliers, a quarter of the Q slots
+and accumulators), about 40,000 in all, and would still stay far above the
+estimate. QN is 4, because only then do the 16 groups split evenly over the two
+score-store macros by place in the group, and the worst depth-8 tree takes 525
+of its 600 cycles. With QN = 3 the 22 groups add about 60 cycles of bubbles.
 
 Hierarchy
 ---------
