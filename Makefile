@@ -3,6 +3,9 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+# Parasitics in a session of the open tools, from a level's DEF
+EXTRACT = openroad -threads $(THREADS) -no_init -no_splash -exit flow/lib/extract.tcl
+
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
 TILE := build/tva_tile
@@ -41,7 +44,7 @@ $(TILE)/3_2_global.odb: $(TILE)/3_1_start.odb flow/lib/place_global.tcl
 $(TILE)/3_3_place.odb: $(TILE)/3_2_global.odb flow/lib/place_detail.tcl
 $(TILE)/4_cts.odb: $(TILE)/3_3_place.odb flow/lib/cts.tcl flow/tva_tile/clock.tcl
 
-$(TILE_STAGES): flow/lib/setup.tcl constraints/tva_tile/func.sdc $(wildcard tools/pnr/*.tcl)
+$(TILE_STAGES): flow/lib/setup.tcl flow/lib/technology.tcl constraints/tva_tile/func.sdc $(wildcard tools/pnr/*.tcl)
 	mkdir -p $(TILE)/logs
 	LEVEL=tva_tile $(PNR) $(firstword $(filter flow/lib/floorplan.tcl flow/lib/place_%.tcl flow/lib/cts.tcl,$^)) \
 	  > $(TILE)/logs/$(basename $(@F)).log 2>&1 || { tail -20 $(TILE)/logs/$(basename $(@F)).log; exit 1; }
@@ -57,15 +60,20 @@ $(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/lib/route_detail.tcl
 $(TILE)/5_3_fill.odb: $(TILE)/5_2_route.odb flow/lib/fill.tcl
 $(TILE)/6_final.odb: $(TILE)/5_3_fill.odb flow/lib/final.tcl
 
-$(TILE_ROUTE_STAGES): flow/lib/setup.tcl flow/tva_tile/setup.tcl constraints/tva_tile/func.sdc $(wildcard tools/pnr/*.tcl)
+$(TILE_ROUTE_STAGES): flow/lib/setup.tcl flow/lib/technology.tcl flow/tva_tile/setup.tcl constraints/tva_tile/func.sdc $(wildcard tools/pnr/*.tcl)
 	mkdir -p $(TILE)/logs
 	LEVEL=tva_tile $(PNR) $(firstword $(filter flow/lib/route_%.tcl flow/lib/fill.tcl flow/lib/final.tcl,$^)) \
 	  > $(TILE)/logs/$(basename $(@F)).log 2>&1 || { tail -20 $(TILE)/logs/$(basename $(@F)).log; exit 1; }
 
-# The final stage writes its DEF, netlist and parasitics beside the database,
-# and its report writes the DEF and netlist again
-$(TILE)/6_final.spef: $(TILE)/6_final.odb
+# The final stage writes its DEF and netlist beside the database, and its report
+# writes them again. The parasitics come from the DEF in a session of the open
+# tools, because the router's own extraction read the top's wires 47 ps more
+# optimistic than sign-off (see the timing record of the top).
 $(TILE)/6_final.def $(TILE)/6_final.v: $(TILE)/reports/6_final.summary
+$(TILE)/6_final.spef: $(TILE)/6_final.odb flow/lib/extract.tcl flow/lib/technology.tcl
+	LEVEL=tva_tile DEF=$(TILE)/6_final.def SPEF=$@ $(EXTRACT) > $(TILE)/logs/6_final.extract.log 2>&1 \
+	  || { tail -20 $(TILE)/logs/6_final.extract.log; exit 1; }
+$(TILE)/reports/6_final.summary: $(TILE)/6_final.spef
 
 $(TILE)/reports/%.summary: $(TILE)/%.odb flow/lib/report.tcl
 	LEVEL=tva_tile STAGE=$* $(PNR) flow/lib/report.tcl > $(TILE)/logs/$*.report.log 2>&1 \

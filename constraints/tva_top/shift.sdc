@@ -7,8 +7,7 @@ create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan shift holds the enable and the test mode
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds the test mode for the whole test
 set_case_analysis 1 [get_ports scan_mode]
 
 # On-chip variation
@@ -72,6 +71,10 @@ set_input_delay {*}$cfg -max 500 $scan_cfg_in
 set_input_delay {*}$cfg -min 0 $scan_cfg_in
 set_output_delay {*}$cfg -max 500 $scan_cfg_out
 set_output_delay {*}$cfg -min 0 $scan_cfg_out
+# scan_en switches between shift and capture, so its paths to every scan flop and
+# clock gate are timed here, on the budget of the other scan pins
+set_input_delay {*}$core -max 500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # West edge: AXI4-Lite on clk_cfg
 set axi_in [get_ports {cfg_awvalid cfg_awaddr* cfg_awprot* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready

@@ -45,6 +45,12 @@ foreach corner $corners {
 }
 close $by_corner
 
+# Slew, capacitance and fanout of every net, at both corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
+set listing [open $reports/$stage.electrical.rpt]
+set electrical_misses [regexp -all {\(VIOLATED\)} [read $listing]]
+close $listing
+
 # Every endpoint is constrained and every register clocked
 check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $reports/$stage.check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $reports/$stage.unconstrained.rpt
@@ -148,6 +154,9 @@ foreach net {VDD VSS} {
     lappend failures "grid of $net: $message"
   }
 }
+if {$stage eq "6_final" && $electrical_misses > 0} {
+  lappend failures "$electrical_misses pins over their slew, capacitance or fanout limit, see $reports/$stage.electrical.rpt"
+}
 if {[catch {check_placement} message]} {
   lappend failures "placement: $message"
 }
@@ -165,6 +174,7 @@ if {$fillers > 0} {
   puts $summary [format "filler_instances %d" $fillers]
 }
 puts $summary [format "dead_inputs %d" [llength $dead_inputs]]
+puts $summary [format "electrical_misses %d" $electrical_misses]
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]]
 close $summary
 puts [read [open $reports/$stage.summary]]

@@ -11,11 +11,13 @@ set_wire_models
 set reports $build/reports
 file mkdir $reports
 
-# Timing of the filled layout on its extraction, read once for each corner
+# Timing of the filled layout on the parasitics that sign-off would extract from
+# its DEF, read once for each corner
 proc read_extraction {name} {
-  global build corners platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$name.spef
+  global build corners
+  write_def $build/$name.def
+  exec env LEVEL=tva_top DEF=$build/$name.def SPEF=$build/$name.spef \
+    openroad -threads $::env(THREADS) -no_init -no_splash -exit flow/lib/extract.tcl > $build/logs/$name.extract.log 2>@1
   foreach corner $corners {
     read_spef -corner $corner $build/$name.spef
   }
@@ -34,6 +36,48 @@ proc slack_line {label} {
 
 read_extraction 5_4_eco.before
 slack_line "before"
+
+# The trunk to the tiles came out later on the extracted wires than its estimate
+# when the trees were built, about 60 ps at both corners (top_timing_1), which
+# leaves the tiles' flops late against the top's and the hub-to-tile paths short
+# of hold at FF. The top's register trees are delayed at their roots until the
+# two meet again at SS. A tile's flops follow its pin by the view's insertion
+# delay.
+set view [open $tile_view_dir/tva_tile_ss.lib]
+regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]+)"} [read $view] found table
+close $view
+set tile_insertion [lindex [split $table ,] 3]
+proc mean_late {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set top_flops {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {![string match {tva_tile} [get_property [get_cells -of_objects $pin] ref_name]]
+      && ![string match {fake*} [get_property [get_cells -of_objects $pin] ref_name]]
+      && ![string match {ICG*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend top_flops $pin
+  }
+}
+set tile_pins [get_pins u_tile_*/clk_core]
+set added 0
+for {set step 0} {$step < 12} {incr step} {
+  set gap [expr {[mean_late $tile_pins] + $tile_insertion - [mean_late $top_flops]}]
+  if {$gap < $eco_clock_step / 2} {
+    break
+  }
+  foreach root {clkbuf_0_clk_core clkbuf_0_clk_cfg} {
+    insert_buffer -buffer_cell $eco_clock_buffer -load_pins [get_pins $root/A] \
+      -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+  }
+  incr added
+}
+puts [format "eco: %d delay buffers ahead of each register tree, tiles' flops %.1f ps after the top's at SS" \
+  $added [expr {[mean_late $tile_pins] + $tile_insertion - [mean_late $top_flops]}]]
+slack_line "clocks balanced"
 report_checks -path_delay min -group_path_count 10 > $reports/5_4_eco.hold_before.rpt
 report_checks -path_delay max -group_path_count 10 > $reports/5_4_eco.setup_before.rpt
 

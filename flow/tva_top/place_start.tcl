@@ -12,6 +12,7 @@ source flow/tva_top/anchors.tcl
 global_placement -density $place_density
 
 scan_stitch_top
+scan_enable_groups
 global_connect
 
 write_db $build/3_1_start.odb

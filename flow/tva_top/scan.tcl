@@ -201,3 +201,44 @@ proc scan_stitch_top {} {
   domain_chains $core_flops $::core_chains clk_core
   domain_chains $cfg_flops $::cfg_chains clk_cfg
 }
+
+# scan_en: a buffer for each hub with its four tiles and one for the center and
+# the rest, each at the middle of its loads. The repairs build the tree below
+# each, since the flow leaves scan_en free.
+proc scan_enable_groups {} {
+  global block
+  set enable [$block findNet $::scan_enable]
+  set master [[ord::get_db] findMaster $::scan_group_buffer]
+  foreach term [$enable getITerms] {
+    set name [[$term getInst] getName]
+    if {[regexp {^u_hub_(\d+)[./]} $name -> hub]} {
+      set group hub_$hub
+    } elseif {[regexp {^u_tile_(\d+)$} $name -> tile]} {
+      set group hub_[expr {$tile / 4}]
+    } else {
+      set group center
+    }
+    lappend loads($group) $term
+  }
+  foreach group [lsort [array names loads]] {
+    set total_x 0
+    set total_y 0
+    foreach term $loads($group) {
+      lassign [[$term getInst] getLocation] x y
+      incr total_x $x
+      incr total_y $y
+    }
+    set count [llength $loads($group)]
+    set buffer [odb::dbInst_create $block $master scan_enable_$group]
+    $buffer setLocation [expr {$total_x / $count}] [expr {$total_y / $count}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_enable_${group}_net]
+    [$buffer findITerm A] connect $enable
+    [$buffer findITerm Y] connect $net
+    foreach term $loads($group) {
+      $term disconnect
+      $term connect $net
+    }
+    puts "scan: scan_en group $group drives $count pins"
+  }
+}

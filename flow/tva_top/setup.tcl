@@ -1,7 +1,8 @@
 # Top settings, by stage
 
 set top tva_top
-set sdc_func constraints/tva_top/func.sdc
+# The layout reads the functional constraints with scan_en free
+set sdc_func constraints/tva_top/flow.sdc
 
 # Memories from the kit, the tile from the views of its own run
 set memory_masters {fakeram7_64x256 fakeram7_256x32 fakeram7_64x28 fakeregfile_64x64}
@@ -73,6 +74,7 @@ set core_chains {16 17 18 19 20 21}
 set cfg_chains {22 23}
 set chain_limit 4000
 set scan_end_flop SDFHx1_ASAP7_75t_L
+set scan_group_buffer BUFx12f_ASAP7_75t_L
 set end_window 10.0
 # Tiles further than this from the west end get a relay flop halfway each way
 set relay_reach 600.0
@@ -103,6 +105,9 @@ set route_hold_margin 5
 # path 7.6 ps worse than the flow did (top_signoff_1), so hold gets 10 ps.
 set eco_setup_margin 4
 set eco_hold_margin 10
+# A BUFx4 on a short net adds about 15 ps at SS
+set eco_clock_buffer BUFx4_ASAP7_75t_L
+set eco_clock_step 15.0
 set final_from 5_4_eco
 
 # Filler only, as in the tile

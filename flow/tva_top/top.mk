@@ -35,7 +35,7 @@ $(TOP)/3_1_start.odb: $(TOP)/2_floorplan.odb flow/tva_top/place_start.tcl flow/t
 $(TOP)/3_2_global.odb: $(TOP)/3_1_start.odb flow/lib/place_global.tcl
 $(TOP)/3_3_place.odb: $(TOP)/3_2_global.odb flow/lib/place_detail.tcl
 
-$(TOP_STAGES): flow/lib/setup.tcl flow/tva_top/setup.tcl constraints/tva_top/func.sdc $(TILE_VIEW_FILES)
+$(TOP_STAGES): flow/lib/setup.tcl flow/lib/technology.tcl flow/tva_top/setup.tcl constraints/tva_top/func.sdc constraints/tva_top/flow.sdc $(TILE_VIEW_FILES)
 	mkdir -p $(TOP)/logs
 	LEVEL=tva_top $(PNR) $(firstword $(filter flow/tva_top/floorplan.tcl flow/tva_top/place_start.tcl \
 	  flow/lib/place_%.tcl,$^)) > $(TOP)/logs/$(basename $(@F)).log 2>&1 \
@@ -69,8 +69,8 @@ doc/tva_top_placed.png: $(TOP)/reports/3_3_place.summary flow/lib/picture.tcl
 # Clock trees and the repairs behind them
 top-cts: $(TOP)/reports/4_cts.summary
 
-$(TOP)/4_cts.odb: $(TOP)/3_3_place.odb flow/tva_top/cts.tcl flow/tva_top/clock.tcl flow/lib/setup.tcl \
-                  flow/tva_top/setup.tcl constraints/tva_top/func.sdc
+$(TOP)/4_cts.odb: $(TOP)/3_3_place.odb flow/tva_top/cts.tcl flow/tva_top/clock.tcl flow/lib/setup.tcl flow/lib/technology.tcl \
+                  flow/tva_top/setup.tcl constraints/tva_top/func.sdc constraints/tva_top/flow.sdc
 	LEVEL=tva_top $(PNR) flow/tva_top/cts.tcl > $(TOP)/logs/4_cts.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/4_cts.log; exit 1; }
 
@@ -93,16 +93,21 @@ top-final: $(TOP)/reports/6_final.summary
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tva_top/route_global.tcl $(wildcard tools/pnr/*.tcl)
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tva_top/route_detail.tcl
 $(TOP)/5_3_fill.odb: $(TOP)/5_2_route.odb flow/lib/fill.tcl
-$(TOP)/5_4_eco.odb: $(TOP)/5_3_fill.odb flow/tva_top/eco.tcl
+$(TOP)/5_4_eco.odb: $(TOP)/5_3_fill.odb flow/tva_top/eco.tcl flow/lib/extract.tcl
 $(TOP)/6_final.odb: $(TOP)/5_4_eco.odb flow/lib/final.tcl
 
-$(TOP_ROUTE_STAGES): flow/lib/setup.tcl flow/tva_top/setup.tcl constraints/tva_top/func.sdc
+$(TOP_ROUTE_STAGES): flow/lib/setup.tcl flow/lib/technology.tcl flow/tva_top/setup.tcl constraints/tva_top/func.sdc constraints/tva_top/flow.sdc
 	LEVEL=tva_top $(PNR) $(firstword $(filter flow/tva_top/route_global.tcl flow/tva_top/route_detail.tcl \
 	  flow/lib/fill.tcl flow/tva_top/eco.tcl flow/lib/final.tcl,$^)) > $(TOP)/logs/$(basename $(@F)).log 2>&1 \
 	  || { tail -20 $(TOP)/logs/$(basename $(@F)).log; exit 1; }
 
-# The final stage writes its DEF, netlist and parasitics beside the database
-$(TOP)/6_final.spef $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+# The final stage writes its DEF and netlist beside the database, and the
+# parasitics come from the DEF, as for the tile
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+$(TOP)/6_final.spef: $(TOP)/6_final.odb flow/lib/extract.tcl flow/lib/technology.tcl
+	LEVEL=tva_top DEF=$(TOP)/6_final.def SPEF=$@ $(EXTRACT) > $(TOP)/logs/6_final.extract.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/6_final.extract.log; exit 1; }
+$(TOP)/reports/6_final.summary: $(TOP)/6_final.spef
 
 # GDS with the routed tile's own layout. The memories have none in the kit and stay
 # empty cells.
