@@ -47,13 +47,15 @@ module tva_center
   output logic [WEIGHT_W-1:0]           mc_wacc,
   output logic [WEIGHT_W-1:0]           mc_wpfx,
 
-  // egress control
+  // egress control, hub m's lane stage at egr_lanes[m*128 +: 128]
   output logic                          egr_tvalid,
   input  logic                          egr_tready,
+  output logic [511:0]                  egr_tdata,
   output logic [EGR_USER_W-1:0]         egr_tuser,
   output logic                          egr_tlast,
   output logic                          ec_push,
   output logic [1:0]                    ec_beat,
+  input  logic [HUBS*128-1:0]           egr_lanes,
 
   // tree unit
   output logic                          tree_start,
@@ -130,10 +132,12 @@ module tva_center
     .pc_beat        (pc_beat),
     .egr_tvalid     (egr_tvalid),
     .egr_tready     (egr_tready),
+    .egr_tdata      (egr_tdata),
     .egr_tuser      (egr_tuser),
     .egr_tlast      (egr_tlast),
     .ec_push        (ec_push),
     .ec_beat        (ec_beat),
+    .egr_lanes      (egr_lanes),
     .tree_start     (tree_start),
     .tb_valid       (tb_valid),
     .tb_last        (tb_last),

@@ -38,10 +38,12 @@ module tva_center_io
   // egress control
   output logic                          egr_tvalid,
   input  logic                          egr_tready,
+  output logic [511:0]                  egr_tdata,
   output logic [EGR_USER_W-1:0]         egr_tuser,
   output logic                          egr_tlast,
   output logic                          ec_push,
   output logic [1:0]                    ec_beat,
+  input  logic [HUBS*128-1:0]           egr_lanes,
 
   // tree unit
   output logic                          tree_start,
@@ -112,6 +114,7 @@ module tva_center_io
   logic                   egress_malformed;
   logic                   egress_tree_ok;
   logic                   egress_advance;
+  logic                   egress_busy;
   logic                   heads_full;
   logic                   heads_empty;
   logic                   heads_idle;
@@ -126,7 +129,7 @@ module tva_center_io
 
   assign ing_load = ing_tready;
   assign pfx_load = pfx_ready;
-  assign heads_idle = heads_empty && !egr_tvalid;
+  assign heads_idle = heads_empty && !egress_busy;
 
   // ingress parser
   tva_io_ingress u_ingress (
@@ -237,10 +240,13 @@ module tva_center_io
     .mg_allow         (mg_allow),
     .ec_push          (ec_push),
     .ec_beat          (ec_beat),
+    .egr_lanes        (egr_lanes),
     .egr_tvalid       (egr_tvalid),
     .egr_tready       (egr_tready),
+    .egr_tdata        (egr_tdata),
     .egr_tuser        (egr_tuser),
     .egr_tlast        (egr_tlast),
+    .egress_busy      (egress_busy),
     .egress_head      (egress_head),
     .egress_nodes     (egress_nodes),
     .egress_malformed (egress_malformed),

@@ -51,10 +51,9 @@ module tva_hub
   input  logic [WEIGHT_W-1:0]         mc_wpfx,
 
   // egress lane
-  input  logic                        egr_tready,
   input  logic                        ec_push,
   input  logic [1:0]                  ec_beat,
-  output logic [127:0]                egr_data,
+  output logic [127:0]                egr_lane,
 
   // tiles 4*hub+b, b = 0..3
   output logic                        t_rst_n,
@@ -90,12 +89,6 @@ module tva_hub
   logic                     k_read;
   logic                     v_read;
   logic [127:0]             pfx_lane;
-  logic [127:0]             egr_head;
-  logic [127:0]             egr_tail;
-  logic                     egr_head_valid;
-  logic                     egr_tail_valid;
-  logic                     egr_push;
-  logic [127:0]             egr_slice;
   logic [QN*HUB_SUM_W-1:0]  sum_next;
 
   // tile reset
@@ -234,9 +227,11 @@ module tva_hub
     end
   end
 
-  // egress FIFO, head register drives the pins
-  assign egr_push = ec_push;
-  assign egr_slice = t_out_data[ec_beat*128 +: 128];
+  // egress lane stage toward the center
+  // It loads in every cycle, because the center reads it only in the cycle after a push.
+  always_ff @(posedge clk_core) begin
+    egr_lane <= t_out_data[ec_beat*128 +: 128];
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -246,47 +241,7 @@ module tva_hub
     end
   end
 
-  // Both next states are formed from our own registers, and egr_tready only selects
-  // between them, because it arrives late from the north pins.
-  logic                     ready_head_valid;
-  logic                     ready_tail_valid;
-  logic [127:0]             ready_head;
-  logic                     hold_head_valid;
-  logic                     hold_tail_valid;
-  logic [127:0]             hold_head;
-  logic [127:0]             hold_tail;
-
-  // popped if valid
-  assign ready_head_valid = egr_head_valid ? (egr_tail_valid || egr_push) : egr_push;
-  assign ready_tail_valid = !egr_head_valid && egr_tail_valid;
-  assign ready_head = (egr_head_valid && egr_tail_valid) ? egr_tail
-                      : (egr_push ? egr_slice : egr_head);
-
-  // not popped
-  assign hold_head_valid = egr_head_valid || egr_push;
-  assign hold_tail_valid = egr_tail_valid || (egr_head_valid && egr_push);
-  assign hold_head = (egr_push && !egr_head_valid) ? egr_slice : egr_head;
-  assign hold_tail = (egr_push && egr_head_valid) ? egr_slice : egr_tail;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      egr_head_valid <= 1'b0;
-      egr_tail_valid <= 1'b0;
-    end else begin
-      egr_head_valid <= egr_tready ? ready_head_valid : hold_head_valid;
-      egr_tail_valid <= egr_tready ? ready_tail_valid : hold_tail_valid;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    egr_head <= egr_tready ? ready_head : hold_head;
-    egr_tail <= egr_tready ? egr_tail : hold_tail;
-  end
-
-  assign egr_data = egr_head;
-
   // center rules
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(egr_push && egr_tail_valid));
   assert property (@(posedge clk_core) disable iff (!rst_n) !(ic_k && k_read));
   assert property (@(posedge clk_core) disable iff (!rst_n) !(ic_v && v_read));
   assert property (@(posedge clk_core) disable iff (!rst_n) !ec_push || t_out_valid[ec_beat]);

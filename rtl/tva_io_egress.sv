@@ -1,10 +1,11 @@
-// Lacombe-TVA egress control: merged slices into the hubs' egress FIFOs and the stream sideband
+// Lacombe-TVA egress control: merged slices into the egress FIFO beside the pins
 //
 // Every merge the core issues is remembered with its LSE and error flag, and its four slices
-// are pushed beat by beat once the tiles' merge lanes have produced them. Our two-entry
-// sideband FIFO is pushed and popped in the same cycles as the hubs' data FIFOs. We push only
-// while it holds fewer than two beats, so egr_tready reaches nothing but the pop, and the pop
-// only selects between next states formed from our registers.
+// are pushed beat by beat once the tiles' merge lanes have produced them. A push registers
+// the beat's slices in the hubs' lane stages and its sideband in ours, and the next cycle
+// writes the whole beat into our FIFO, whose head drives the egress pins. We count every beat
+// from its push to its pop and push only while fewer than three are in flight, which covers
+// the round trip at one beat a cycle and keeps egr_tready inside the center.
 module tva_io_egress
   import tva_pkg::*;
 (
@@ -18,15 +19,18 @@ module tva_io_egress
   input  logic                    mg_err,
   output logic                    mg_allow,
 
-  // hub egress FIFOs
+  // hub lane stages
   output logic                    ec_push,
   output logic [1:0]              ec_beat,
+  input  logic [HUBS*128-1:0]     egr_lanes,
 
   // egress port
   output logic                    egr_tvalid,
   input  logic                    egr_tready,
+  output logic [511:0]            egr_tdata,
   output logic [EGR_USER_W-1:0]   egr_tuser,
   output logic                    egr_tlast,
+  output logic                    egress_busy,
 
   // head at the egress
   input  logic [HEAD_W-1:0]       egress_head,
@@ -75,12 +79,12 @@ module tva_io_egress
   logic [2:0]           ready_count;
   logic [2:0]           ready_next;
   logic                 egress_ready;
-  logic                 side_full;
+  logic [1:0]           in_flight;
   logic [1:0]           beat;
   logic                 node_pushed;
   logic                 head_error;
 
-  assign ec_push = egress_ready && !side_full;
+  assign ec_push = egress_ready && in_flight != 2'd3;
   assign ec_beat = beat;
   assign node_pushed = ec_push && beat == 2'd3;
   assign outstanding_next = outstanding + 3'(mg_valid) - 3'(node_pushed);
@@ -121,74 +125,108 @@ module tva_io_egress
   assign push_user = {beat_final && (egress_malformed || !egress_tree_ok || head_error || merged_err[merge_rd]),
                       merged_err[merge_rd], merged_node[merge_rd], egress_head, merged_lse[merge_rd]};
 
-  // sideband FIFO, head entry drives the port
-  logic [EGR_USER_W-1:0] second_user;
-  logic                 second_last;
+  // beats in flight, from push to pop
+  logic [1:0]           flight_hold;
+  logic [1:0]           flight_ready;
+
+  assign flight_hold = in_flight + 2'(ec_push);
+  assign flight_ready = flight_hold - 2'(egr_tvalid);
+  assign egress_busy = in_flight != '0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= egr_tready ? flight_ready : flight_hold;
+    end
+  end
+
+  // sideband lane stage, in step with the hubs'
+  logic                 lane_valid;
+  logic [EGR_USER_W-1:0] lane_user;
+  logic                 lane_last;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+      lane_last <= 1'b0;
+    end else begin
+      lane_valid <= ec_push;
+      lane_last <= ec_push && beat_final;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    lane_user <= push_user;
+  end
+
+  // FIFO: the port registers and two entries behind them
+  localparam int ENTRY_W = 1 + EGR_USER_W + 512;
+
+  logic [ENTRY_W-1:0]   lane_entry;
+  logic [ENTRY_W-1:0]   queue [2];
+  logic                 queue_write;
+  logic                 queue_read;
+  logic [1:0]           queue_count;
+  logic                 queued;
+
+  assign lane_entry = {lane_last, lane_user, egr_lanes};
+  assign queued = queue_count != '0;
+
+  always_ff @(posedge clk_core) begin
+    if (lane_valid) begin
+      queue[queue_write] <= lane_entry;
+    end
+  end
+
+  // pops
   logic                 pop;
-  logic [1:0]           count;
-  logic [1:0]           count_hold;
-  logic [1:0]           count_ready;
   logic [1:0]           pop_beat;
 
   assign pop = egr_tvalid && egr_tready;
-  assign count = {side_full, egr_tvalid && !side_full};
-  assign count_hold = count + 2'(ec_push);
-  assign count_ready = count_hold - 2'(egr_tvalid);
+
+  // Every next state is formed from our registers and the lane stages, and egr_tready
+  // only selects between the popped and the held one. A beat goes into the queue unless
+  // the port registers take it, and the queue is never filled while they are empty.
+  logic                 ready_write;
+  logic                 hold_write;
+  logic [1:0]           ready_queued;
+  logic [1:0]           hold_queued;
+  logic [ENTRY_W-1:0]   ready_entry;
+  logic [ENTRY_W-1:0]   hold_entry;
+
+  assign ready_write = lane_valid && queued;
+  assign hold_write = lane_valid && egr_tvalid;
+  assign ready_queued = queue_count + 2'(ready_write) - 2'(queued);
+  assign hold_queued = queue_count + 2'(hold_write);
+  assign ready_entry = queued ? queue[queue_read] : lane_entry;
+  assign hold_entry = egr_tvalid ? {egr_tlast, egr_tuser, egr_tdata} : lane_entry;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       egr_tvalid <= 1'b0;
-      side_full <= 1'b0;
+      egr_tlast <= 1'b0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+      queue_count <= '0;
       pop_beat <= '0;
     end else begin
-      egr_tvalid <= egr_tready ? (count_ready != '0) : (count_hold != '0);
-      side_full <= egr_tready ? (count_ready == 2'd2) : (count_hold == 2'd2);
+      egr_tvalid <= egr_tready ? (queued || lane_valid) : (egr_tvalid || lane_valid);
+      egr_tlast <= egr_tready ? ready_entry[ENTRY_W-1] : hold_entry[ENTRY_W-1];
+      queue_write <= queue_write ^ (egr_tready ? ready_write : hold_write);
+      queue_read <= queue_read ^ (egr_tready && queued);
+      queue_count <= egr_tready ? ready_queued : hold_queued;
       pop_beat <= pop_beat + 2'(pop);
     end
   end
 
-  // head entry if popped (taken only when valid) and if held
-  logic [EGR_USER_W-1:0] ready_user;
-  logic                 ready_last;
-  logic [EGR_USER_W-1:0] hold_user;
-  logic                 hold_last;
-  logic                 load_empty;
-
-  assign load_empty = ec_push && !egr_tvalid;
-
-  always_comb begin
-    hold_user = load_empty ? push_user : egr_tuser;
-    hold_last = load_empty ? beat_final : egr_tlast;
-    if (!egr_tvalid) begin
-      ready_user = hold_user;
-      ready_last = hold_last;
-    end else if (side_full) begin
-      ready_user = second_user;
-      ready_last = second_last;
-    end else if (ec_push) begin
-      ready_user = push_user;
-      ready_last = beat_final;
-    end else begin
-      ready_user = egr_tuser;
-      ready_last = egr_tlast;
-    end
-  end
-
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      egr_tlast <= 1'b0;
-    end else begin
-      egr_tlast <= egr_tready ? ready_last : hold_last;
-    end
+    {egr_tuser, egr_tdata} <= egr_tready ? ready_entry[ENTRY_W-2:0] : hold_entry[ENTRY_W-2:0];
   end
 
-  always_ff @(posedge clk_core) begin
-    egr_tuser <= egr_tready ? ready_user : hold_user;
-    if (ec_push) begin
-      second_user <= push_user;
-      second_last <= beat_final;
-    end
-  end
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+                   in_flight == 2'(lane_valid) + 2'(egr_tvalid) + queue_count);
+  assert property (@(posedge clk_core) disable iff (!rst_n) !queued || egr_tvalid);
 
   assign node_out = pop && pop_beat == 2'd3;
   assign head_out = pop && egr_tlast;

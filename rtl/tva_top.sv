@@ -1,9 +1,10 @@
 // Lacombe-TVA: token-tree verification attention unit of one attention core
 //
 // The top holds the reset synchronizers, the registered core reset, the sampler
-// links and the wiring of the lanes. Ingress, egress and prefix lane m belong to
-// hub m, and tile 4m+b hangs on port b of hub m. Every output comes from a flop
-// of a unit or of a link, except scan_out, which the layout stitches.
+// links and the wiring of the lanes. Ingress and prefix lane m belong to hub m,
+// egress lane m leaves hub m's lane stage for the center's egress FIFO, and tile
+// 4m+b hangs on port b of hub m. Every output comes from a flop of a unit or of a
+// link, except scan_out, which the layout stitches.
 module tva_top
   import tva_pkg::*;
 (
@@ -111,6 +112,7 @@ module tva_top
   logic [WEIGHT_W-1:0]           mc_wpfx;
   logic                          ec_push;
   logic [1:0]                    ec_beat;
+  logic [127:0]                  egr_lane [HUBS];
   logic [255:0]                  ing_lane [HUBS];
 
   // hubs and tiles
@@ -246,10 +248,12 @@ module tva_top
     .mc_wpfx         (mc_wpfx),
     .egr_tvalid      (egr_tvalid),
     .egr_tready      (egr_tready),
+    .egr_tdata       (egr_tdata),
     .egr_tuser       (egr_tuser),
     .egr_tlast       (egr_tlast),
     .ec_push         (ec_push),
     .ec_beat         (ec_beat),
+    .egr_lanes       ({egr_lane[3], egr_lane[2], egr_lane[1], egr_lane[0]}),
     .tree_start      (tree_start),
     .tb_valid        (tb_valid),
     .tb_last         (tb_last),
@@ -305,10 +309,9 @@ module tva_top
     .mc_node       (mc_node),
     .mc_wacc       (mc_wacc),
     .mc_wpfx       (mc_wpfx),
-    .egr_tready    (egr_tready),
     .ec_push       (ec_push),
     .ec_beat       (ec_beat),
-    .egr_data      (egr_tdata[127:0]),
+    .egr_lane      (egr_lane[0]),
     .t_rst_n       (t_rst_n[0]),
     .t_q_wr        (t_q_wr[0]),
     .t_q_bank      (t_q_bank[0]),
@@ -485,10 +488,9 @@ module tva_top
     .mc_node       (mc_node),
     .mc_wacc       (mc_wacc),
     .mc_wpfx       (mc_wpfx),
-    .egr_tready    (egr_tready),
     .ec_push       (ec_push),
     .ec_beat       (ec_beat),
-    .egr_data      (egr_tdata[255:128]),
+    .egr_lane      (egr_lane[1]),
     .t_rst_n       (t_rst_n[1]),
     .t_q_wr        (t_q_wr[1]),
     .t_q_bank      (t_q_bank[1]),
@@ -665,10 +667,9 @@ module tva_top
     .mc_node       (mc_node),
     .mc_wacc       (mc_wacc),
     .mc_wpfx       (mc_wpfx),
-    .egr_tready    (egr_tready),
     .ec_push       (ec_push),
     .ec_beat       (ec_beat),
-    .egr_data      (egr_tdata[383:256]),
+    .egr_lane      (egr_lane[2]),
     .t_rst_n       (t_rst_n[2]),
     .t_q_wr        (t_q_wr[2]),
     .t_q_bank      (t_q_bank[2]),
@@ -845,10 +846,9 @@ module tva_top
     .mc_node       (mc_node),
     .mc_wacc       (mc_wacc),
     .mc_wpfx       (mc_wpfx),
-    .egr_tready    (egr_tready),
     .ec_push       (ec_push),
     .ec_beat       (ec_beat),
-    .egr_data      (egr_tdata[511:384]),
+    .egr_lane      (egr_lane[3]),
     .t_rst_n       (t_rst_n[3]),
     .t_q_wr        (t_q_wr[3]),
     .t_q_bank      (t_q_bank[3]),

@@ -43,10 +43,12 @@ module tb_center_io;
   logic [1:0]                   pc_beat;
   logic                         egr_tvalid;
   logic                         egr_tready = 1'b0;
+  logic [511:0]                 egr_tdata;
   logic [EGR_USER_W-1:0]        egr_tuser;
   logic                         egr_tlast;
   logic                         ec_push;
   logic [1:0]                   ec_beat;
+  logic [HUBS*128-1:0]          egr_lanes = '0;
   logic                         tree_start;
   logic                         tb_valid;
   logic                         tb_last;
@@ -646,7 +648,7 @@ module tb_center_io;
   end
 
   // ---------------------------------------------------------------------------
-  // merges, hub egress FIFO and sink
+  // merges, hub lane stages and sink
 
   typedef struct {
     logic [HEAD_W-1:0]  head;
@@ -660,7 +662,7 @@ module tb_center_io;
   } expect_beat_t;
 
   merge_t         merges [$];
-  logic [511:0]   hub_fifo [$];
+  int             in_flight = 0;
   expect_beat_t   expected_beats [$];
   int             merges_seen = 0;
   int             merge_head_index = 0;
@@ -670,11 +672,12 @@ module tb_center_io;
   int             nodes_out = 0;
 
   always @(posedge clk_core) begin
-    int fifo_size;
-    fifo_size = hub_fifo.size();
+    int flight;
+    flight = in_flight;
+    egr_lanes <= {16{$urandom}};
     if (!rst_n) begin
       merges.delete();
-      hub_fifo.delete();
+      in_flight <= 0;
       expected_beats.delete();
       merges_seen <= 0;
       merge_head_index <= 0;
@@ -709,20 +712,17 @@ module tb_center_io;
         merges_seen <= merges_seen + 1;
       end
 
-      // hub FIFO in step with the sideband FIFO
-      if (egr_tvalid != (hub_fifo.size() != 0)) begin
-        fail("egr_tvalid out of step with the hub FIFO");
-      end
+      // pops against their sideband and data
       if (egr_tvalid && egr_tready) begin
         expect_beat_t want;
         want = expected_beats.pop_front();
+        flight--;
         if (egr_tuser !== want.user || egr_tlast !== want.last) begin
           fail($sformatf("egress beat user %h last %0d, expected %h %0d", egr_tuser, egr_tlast, want.user, want.last));
         end
-        if (hub_fifo[0] !== egress_data(egr_tuser[39:32], egr_tuser[45:40], egress_beat)) begin
+        if (egr_tdata !== egress_data(egr_tuser[39:32], egr_tuser[45:40], egress_beat)) begin
           fail("egress data out of step with its sideband");
         end
-        void'(hub_fifo.pop_front());
         egress_beat <= (egress_beat + 1) % 4;
         if (egress_beat == 3) begin
           nodes_out <= nodes_out + 1;
@@ -731,6 +731,7 @@ module tb_center_io;
           heads_out <= heads_out + 1;
         end
       end
+      // pushes, at most three beats from push to pop, played into the lane stages
       if (ec_push) begin
         if (merges.size() == 0) begin
           fail("egress push without a merged node");
@@ -738,15 +739,17 @@ module tb_center_io;
           if (cycle < merges[0].ready) begin
             fail("egress push before the merge lane output");
           end
-          if (fifo_size >= 2) begin
-            fail("egress push into a full FIFO");
+          if (in_flight >= 3) begin
+            fail("egress push with three beats in flight");
           end
-          hub_fifo.push_back(egress_data(merges[0].head, merges[0].node, int'(ec_beat)));
+          flight++;
+          egr_lanes <= egress_data(merges[0].head, merges[0].node, int'(ec_beat));
           if (ec_beat == 2'd3) begin
             void'(merges.pop_front());
           end
         end
       end
+      in_flight <= flight;
     end
   end
 

@@ -31,10 +31,9 @@ module tva_hub_tb;
   logic [QW-1:0]               mc_node = '0;
   logic [WEIGHT_W-1:0]         mc_wacc = '0;
   logic [WEIGHT_W-1:0]         mc_wpfx = '0;
-  logic                        egr_tready = 1'b0;
   logic                        ec_push = 1'b0;
   logic [1:0]                  ec_beat = '0;
-  logic [127:0]                egr_data;
+  logic [127:0]                egr_lane;
   logic                        t_rst_n;
   logic                        t_q_wr;
   logic                        t_q_bank;
@@ -101,7 +100,6 @@ module tva_hub_tb;
   logic [255:0] k_rows [64];
   logic [255:0] v_rows [64];
   logic [127:0] pfx_copy;
-  logic [127:0] egress [$];
 
   // expectations for the next falling edge
   bit            want_reset;
@@ -127,6 +125,8 @@ module tva_hub_tb;
   logic [WEIGHT_W-1:0] want_mrg_wacc;
   logic [WEIGHT_W-1:0] want_mrg_wpfx;
   logic [3:0]    want_out_pop = '0;
+  logic          want_egress = 1'b0;
+  logic [127:0]  want_egress_lane;
 
   task automatic check_outputs(bit started);
     if (t_rst_n !== want_t_rst_n) fail("t_rst_n");
@@ -147,7 +147,7 @@ module tva_hub_tb;
     if (t_mrg_valid !== want_mrg_valid) fail("t_mrg_valid");
     if (want_mrg_valid && (t_mrg_bank !== want_mrg_bank || t_mrg_node !== want_mrg_node
         || t_mrg_wacc !== want_mrg_wacc || t_mrg_wpfx !== want_mrg_wpfx)) fail("merge command");
-    if (egress.size() != 0 && egr_data !== egress[0]) fail("egress head");
+    if (want_egress && egr_lane !== want_egress_lane) fail("egress lane");
     if (t_out_pop !== want_out_pop) fail("t_out_pop");
   endtask
 
@@ -174,7 +174,6 @@ module tva_hub_tb;
       // reset now and then, in mid-traffic
       rst_n = !(cycle >= 9000 && cycle < 9006);
       want_t_rst_n = rst_n;
-      if (!rst_n) egress.delete();
 
       // ingress lane and K, V writes, all rows first
       ing_load = (cycle < 130) ? 1'b1 : ($urandom % 3 == 0);
@@ -250,18 +249,15 @@ module tva_hub_tb;
       want_mrg_wacc = mc_wacc;
       want_mrg_wpfx = mc_wpfx;
 
-      // egress, pushed as the center does: only below two beats
-      egr_tready = $urandom % 3 != 0;
-      ec_push = rst_n && egress.size() < 2 && $urandom % 2 == 0;
+      // egress pushes
+      ec_push = rst_n && $urandom % 2 == 0;
       ec_beat = 2'($urandom);
       // as from the center, never the tile whose pop is still on its way
       if (want_out_pop[ec_beat]) ec_beat = ec_beat + 2'd1;
       want_out_pop = (ec_push && rst_n) ? 4'(1) << ec_beat : 4'd0;
       #1;
-      if (rst_n && egr_tready && egress.size() != 0) void'(egress.pop_front());
-      if (ec_push) begin
-        egress.push_back(t_out_data[128*ec_beat +: 128]);
-      end
+      want_egress = ec_push;
+      want_egress_lane = t_out_data[128*ec_beat +: 128];
 
       started = cycle >= 1 && rst_n;
     end
