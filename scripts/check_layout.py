@@ -36,8 +36,8 @@ TARGETS = {
         "pin_edges": [("ing_", "north"), ("egr_", "north"), ("pfx_", "south"), ("clk_core", "south"),
                       ("rst_core_n", "south"), ("cfg_", "west"), ("smp_", "west"), ("scan_", "west"),
                       ("clk_cfg", "west"), ("rst_cfg_n", "west")],
-        "lanes": [("ing_tdata", 256), ("egr_tdata", 128), ("pfx_data", 128)],
-        "center_pins": r"(ing|egr)_t(valid|ready|user|last)|pfx_(valid|ready|user|last)|clk_core|rst_core_n",
+        "lanes": [("ing_tdata", 256), ("pfx_data", 128)],
+        "center_pins": r"(ing|egr)_t(valid|ready|user|last)|egr_tdata|pfx_(valid|ready|user|last)|clk_core|rst_core_n",
         "chains": 24,
         "tile_chains": 4,
         "chain_clocks": {"clk_core": range(0, 22), "clk_cfg": range(22, 24)},
@@ -601,7 +601,7 @@ def check_top_pins(check, design, sizes, targets, limits):
     west, east = boxes[7][2], boxes[8][0]
     central = [name for name in signal if re.fullmatch(targets["center_pins"] + r"(\[\d+\])?", name)]
     astray = [name for name in central if not west <= signal[name]["x"] <= east]
-    check.expect(central and not astray, "stream control, clk_core and rst_core_n over the center column "
+    check.expect(central and not astray, "stream control, egress lanes, clk_core and rst_core_n over the center column "
                  "(%d of %d elsewhere%s)" % (len(astray), len(central), ", such as " + astray[0] if astray else ""))
 
     top = LAYERS.index(limits["routing"]["top_layer"])

@@ -12,21 +12,26 @@ proc span {x1 x2} {
   return [format "%.3f-%.3f" [expr {double($x1) / $::dbu}] [expr {double($x2) / $::dbu}]]
 }
 
-# Lanes. Ingress lane m lies over the logic strip of hub m and egress lane m over
-# its memories, prefix lane m on the south edge below the hub column.
+# Lanes. Ingress lane m lies over the logic strip of hub m, prefix lane m on the
+# south edge below the hub column.
 foreach group {0 1 2 3} {
   set west [expr {$hub_x($group) - [dbu $pin_channel]}]
   set east [expr {$hub_x($group) + [dbu $hub_width] + [dbu $pin_channel]}]
   set split [expr {$west + ($east - $west) * 2 / 3}]
   set ingress [bus_bits ing_tdata [expr {256 * $group}] [expr {256 * $group + 255}]]
-  set egress [bus_bits egr_tdata [expr {128 * $group}] [expr {128 * $group + 127}]]
   set prefix [bus_bits pfx_data [expr {128 * $group}] [expr {128 * $group + 127}]]
   set_io_pin_constraint -pin_names $ingress -region top:[span $west $split]
-  set_io_pin_constraint -pin_names $egress -region top:[span $split $east]
   set_io_pin_constraint -pin_names $prefix -region bottom:[span $west $east]
   set_io_pin_constraint -pin_names $ingress -group -order
-  set_io_pin_constraint -pin_names $egress -group -order
   set_io_pin_constraint -pin_names $prefix -group -order
+}
+
+# The egress lanes stay beside egr_tready over the center column, because the
+# registers that drive them must see egr_tready in the same cycle.
+foreach group {0 1 2 3} {
+  set egress [bus_bits egr_tdata [expr {128 * $group}] [expr {128 * $group + 127}]]
+  set_io_pin_constraint -pin_names $egress -region top:[span $center_x $center_east]
+  set_io_pin_constraint -pin_names $egress -group -order
 }
 
 # Stream control and sidebands next to the center
