@@ -51,17 +51,17 @@ Inputs and outputs are registered at the boundary. The budgets of the
 specification are met from the mean clock arrival at the port registers:
 330 ps north (``ing_``, ``egr_``), 380 ps south (``pfx_``), 500 ps west
 (``smp_``, ``scan_``) and 940 ps for ``cfg_`` on ``clk_cfg``. Every port is
-timed with a BUFx4_ASAP7_75t_L driver and a 5 fF load. ``egr_tready`` fans
-out across the strip to all four hubs within its cycle, so its 330 ps budget
-has little slack after placement.
+timed with a BUFx4_ASAP7_75t_L driver and a 5 fF load. The egress FIFO
+that ``egr_tready`` steers and that drives the egress lanes lies in the center
+column below the egress pins, so their paths stay short.
 
 Pins
 ----
 
-Ingress lane m and egress lane m sit on the north edge over hub m's group,
-prefix lane m on the south edge below it, the stream control signals over the
-center column, ``clk_core`` and ``rst_core_n`` at the middle of the south
-edge, and the configuration, sampler and scan pins on the west edge. The
+Ingress lane m sits on the north edge over hub m's group and prefix lane m on
+the south edge below it. The four egress lanes and the stream control signals
+sit over the center column, ``clk_core`` and ``rst_core_n`` at the middle of
+the south edge, and the configuration, sampler and scan pins on the west edge. The
 exact positions are written by ``flow/tva_top/pins.tcl``.
 
 Test

@@ -237,24 +237,19 @@ Hub
    * - ``mc_valid``
      - registered and forwarded to all four tiles (``t_mrg_valid`` in t+1)
    * - ``ec_push``
-     - pushes the output slice of tile ``ec_beat`` into the two-entry egress
-       FIFO and pops it from the tile a cycle later (``t_out_pop`` is a
-       register). ``egr_data`` is the FIFO head, which
-       is popped in any cycle with ``egr_tready`` high and the FIFO not
-       empty.
+     - registers the output slice of tile ``ec_beat`` in the lane stage
+       ``egr_lane`` at the end of t and pops it from the tile a cycle later
+       (``t_out_pop`` is a register). The center takes ``egr_lane`` in t+1.
 
 The center never reads a K or V macro in a cycle in which it writes it. The
-hub's egress FIFO and the center's sideband FIFO are pushed and popped
-together, so they hold the same beats. The center pushes only when its FIFO
-holds fewer than two beats, which keeps ``egr_tready`` off every path but the
-FIFO pop.
+lane stage loads in every cycle, and only its value after a push is used.
 
 Center
 ~~~~~~
 
 The center holds the ingress parser, the head table, the scheduler, the score
 path, the score store, the softmax, the merge weights, prefix pairing, the
-egress control, the status register and the counters.
+egress control with the egress FIFO, the status register and the counters.
 
 Scheduler. Group g is ready when its four nodes are complete, and then reads
 its four ancestor bitmaps. Its key list is the union in index order. A group
@@ -279,7 +274,62 @@ with the maximum, the probability sum and the prefix LSE.
 Merge and egress. A node is merged when its weights are known, its prefix
 slices are in the tiles' FIFOs (or zeros have been pushed for a missing or
 unused prefix), and the output FIFOs have room. Egress beat b of node n is
-pushed into the hubs' FIFOs once the tiles' slices are there.
+pushed once the tiles' slices are there. The push registers the slice of tile
+4m+b in the lane stage of hub m, and in the next cycle the center writes the
+four lanes and the beat's sideband into the egress FIFO.
+
+Egress FIFO
+~~~~~~~~~~~
+
+The egress FIFO holds whole beats (512 data bits, tuser and tlast) and sits
+in the center under the north pins, next to ``egr_tready``. Its first place
+is the port registers, which drive the egress pins, and two entries stand
+behind them. ``egr_tready`` only selects between the next states of the
+popped and the held FIFO, which are formed from the FIFO's own registers and
+the lane stages. No path from ``egr_tready`` leaves the center.
+
+.. list-table:: Egress registers
+   :header-rows: 1
+
+   * - register
+     - bits
+     - place
+   * - ``u_hub_m.egr_lane``
+     - 128 a hub
+     - the hub's band near the north pins
+   * - ``lane_valid``, ``lane_user``, ``lane_last``
+     - 50
+     - center, the sideband's lane stage
+   * - ``egr_tvalid``, ``egr_tdata``, ``egr_tuser``, ``egr_tlast``
+     - 562
+     - center, port registers, never gated
+   * - ``queue``
+     - 2 x 561
+     - center, the two entries behind the port registers
+   * - ``in_flight``
+     - 2
+     - center, beats from push to pop
+
+A beat pushed in cycle t is in the lane stages in t+1 and valid at the pins
+in t+2 at the earliest. The egress control counts every beat from its push to
+its pop and pushes only while fewer than three are in flight, so the FIFO
+never overflows. A place freed by a pop in cycle t can take the beat pushed
+in t+1, which reaches the pins in t+3, so three places carry one beat a cycle.
+With two places the egress would carry two beats in three cycles. On the worst
+depth-8 tree that costs only one cycle a head (526 against 525), but in a tree
+with few keys a group the merges come every four cycles and the egress would
+bind.
+
+The hubs held this FIFO until the top's second sign-off (run top_signoff_2),
+which missed setup by 41 ps on 73 paths from ``egr_tready`` into the egress
+FIFO of hub 3. The pin sits at the middle of the north edge, and hubs 0 and 3
+are about 500 um away. An AXI4-Stream source cannot register
+tready, because the register that drives tdata and tvalid must see tready in
+the same cycle or a beat is sent twice. So those registers had to move next
+to the pin, and the egress lanes moved with them. The lane stage of hub 0 or 3
+now crosses up to about 550 um of buffered wire (about 280 to 390 ps at SS) to
+the FIFO, register to register with the whole cycle for it, and a beat leaves
+one cycle later than before.
 
 Center partition
 ~~~~~~~~~~~~~~~~
@@ -643,15 +693,17 @@ Each hub column stacks its K memory above its V memory (33.25 x 46.8 um each,
 1.15 um apart) against the column's east side, around the middle of the strip
 (y = 42.816 to 137.568). Their pins, all on M4 along the west edge, face a
 logic strip of 22.4 um. Above and below the stack, bands of about 40 um hold
-the ingress lane register and the egress FIFO near the north pins and the
-prefix lane near the south pins. The west tiles' pins face the strip across
+the ingress lane register and the egress lane stage near the north pins and
+the prefix lane near the south pins. The west tiles' pins face the strip across
 the 6 um channel. The east tiles reach it over the memories on M5 to M7,
 because the memories block only M1 to M4.
 
 The center column has the two score-store memories (8.36 x 42 um) stacked
 at the middle against its east side, with the tree unit's bitmap memory (8.36
 x 28 um) and descriptor memory (14.63 x 6 um) above them. All four are R0, so
-their pins face the center's logic to the west.
+their pins face the center's logic to the west. The egress FIFO lies in the
+center's logic below the north pins, where the egress lanes and ``egr_tready``
+enter.
 
 Fixed registers
 ~~~~~~~~~~~~~~~
@@ -682,9 +734,11 @@ no logic there. The tiles need no blockage of their own, since no rows lie
 under them.
 
 The tiles use M1 to M5, so the top crosses them on M6 and M7. Over one tile
-row 83.7 um of M6 give 1,300 tracks, and the strip about 2,750, against about 450
-signals that cross tiles 6 and 7 (hub sums, probabilities, merge weights and
-control). The global route of the placed top ends without overflow.
+row 83.7 um of M6 give 1,300 tracks, and the strip about 2,750, against about 710
+signals that cross tiles 6 and 7 (hub sums, the egress lanes of hubs 0 and 1,
+probabilities, merge weights and control). The global route of the placed top
+ended without overflow in run top_place_14, while the egress lanes still ended
+at their hubs.
 
 Pins
 ~~~~
@@ -703,7 +757,7 @@ Pins
      - M5
    * - ``egr_tdata`` lane m (128 bits)
      - north
-     - over the east third of that span (22.7 um)
+     - over the center column
      - M5
    * - ``pfx_data`` lane m (128 bits)
      - south
@@ -728,7 +782,9 @@ Pins
      - M4
 
 Each lane is kept in bit order. Pins stand at least two tracks apart, so the
-256 pins of an ingress lane have 472 places and the 234 west pins have 1,800.
+256 pins of an ingress lane have 472 places, the 583 north pins over the center
+column (the egress lanes, stream control and sidebands) have 985 and the 234
+west pins have 1,800.
 
 Scan ends
 ~~~~~~~~~
