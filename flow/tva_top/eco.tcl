@@ -110,7 +110,13 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+# Long nets whose slew the estimates of the earlier stages put under the limit
+repair_design
+# The hold repair may stop at its buffer count on endpoints that it cannot
+# bring to the margin; what it leaves shows in the final report
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 3} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 detailed_placement
 check_placement

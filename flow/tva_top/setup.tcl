@@ -101,10 +101,10 @@ set route_setup_margin 10
 set route_hold_margin 5
 
 # The ECO on the filled layout repairs to these margins on the extracted wires,
-# and the final stage starts from its database. Sign-off read a hub-to-tile hold
-# path 7.6 ps worse than the flow did (top_signoff_1), so hold gets 10 ps.
+# which time within 1 ps of sign-off (top_timing_1), and the final stage starts
+# from its database
 set eco_setup_margin 4
-set eco_hold_margin 10
+set eco_hold_margin 5
 # A BUFx4 on a short net adds about 15 ps at SS
 set eco_clock_buffer BUFx4_ASAP7_75t_L
 set eco_clock_step 15.0
