@@ -6,12 +6,14 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
 TILE := build/tva_tile
+# Hooks of the layout stages; the views' own hook changes no layout
+STAGE_HOOKS := $(filter-out tools/pnr/views.tcl,$(wildcard tools/pnr/*.tcl))
 TILE_FILES := $(call design_files,tva_tile)
 TILE_STAGES := $(TILE)/2_floorplan.odb $(TILE)/3_1_start.odb $(TILE)/3_2_global.odb $(TILE)/3_3_place.odb \
                $(TILE)/4_cts.odb
 
 .PHONY: all test lint tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-equiv tile-views tile-picture \
-        clean-tile
+        clean-tile views check-views
 
 all: tile-place
 
@@ -41,7 +43,7 @@ $(TILE)/3_2_global.odb: $(TILE)/3_1_start.odb flow/lib/place_global.tcl
 $(TILE)/3_3_place.odb: $(TILE)/3_2_global.odb flow/lib/place_detail.tcl
 $(TILE)/4_cts.odb: $(TILE)/3_3_place.odb flow/lib/cts.tcl flow/tva_tile/clock.tcl
 
-$(TILE_STAGES): flow/lib/setup.tcl constraints/tva_tile/func.sdc $(wildcard tools/pnr/*.tcl)
+$(TILE_STAGES): flow/lib/setup.tcl constraints/tva_tile/func.sdc $(STAGE_HOOKS)
 	mkdir -p $(TILE)/logs
 	LEVEL=tva_tile $(PNR) $(firstword $(filter flow/lib/floorplan.tcl flow/lib/place_%.tcl flow/lib/cts.tcl,$^)) \
 	  > $(TILE)/logs/$(basename $(@F)).log 2>&1 || { tail -20 $(TILE)/logs/$(basename $(@F)).log; exit 1; }
@@ -57,7 +59,7 @@ $(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/lib/route_detail.tcl
 $(TILE)/5_3_fill.odb: $(TILE)/5_2_route.odb flow/lib/fill.tcl
 $(TILE)/6_final.odb: $(TILE)/5_3_fill.odb flow/lib/final.tcl
 
-$(TILE_ROUTE_STAGES): flow/lib/setup.tcl flow/tva_tile/setup.tcl constraints/tva_tile/func.sdc $(wildcard tools/pnr/*.tcl)
+$(TILE_ROUTE_STAGES): flow/lib/setup.tcl flow/tva_tile/setup.tcl constraints/tva_tile/func.sdc $(STAGE_HOOKS)
 	mkdir -p $(TILE)/logs
 	LEVEL=tva_tile $(PNR) $(firstword $(filter flow/lib/route_%.tcl flow/lib/fill.tcl flow/lib/final.tcl,$^)) \
 	  > $(TILE)/logs/$(basename $(@F)).log 2>&1 || { tail -20 $(TILE)/logs/$(basename $(@F)).log; exit 1; }
@@ -111,27 +113,42 @@ doc/tva_tile_routed.png: $(TILE)/6_final.def flow/lib/picture.tcl
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TILE)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TILE)/logs/picture.log; exit 1; }
 
-# Views of the routed tile for the top, one corner a session, and the hand-off files
-TILE_HANDOFF := $(addprefix $(TILE)/views/tva_tile,.lef _ss.lib _tt.lib _ff.lib .v .spef .gds _func.sdc _shift.sdc)
-tile-views: $(TILE_HANDOFF)
+# Views of the routed tile, one corner a session, and the files handed off with them
+VIEW_CORNERS := ss tt ff
+TILE_HANDOFF := $(addprefix $(TILE)/views/tva_tile,.lef .v .gds _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+TILE_VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(TILE)/reports/views_$(corner).check.summary)
+tile-views: $(TILE_HANDOFF) $(TILE_VIEW_CHECKS)
 
-$(TILE)/views/tva_tile_%.lib: $(TILE)/reports/6_final.summary $(TILE)/6_final.spef flow/lib/views.tcl \
-                              constraints/tva_tile/func.sdc
-	mkdir -p $(TILE)/views
-	LEVEL=tva_tile STAGE=6_final CORNER=$* $(PNR) flow/lib/views.tcl > $(TILE)/logs/views_$*.log 2>&1 \
+$(TILE)/views/tva_tile_%.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef flow/lib/views.tcl flow/lib/setup.tcl \
+                              flow/tva_tile/setup.tcl constraints/tva_tile/func.sdc tools/pnr/views.tcl
+	mkdir -p $(TILE)/views $(TILE)/logs
+	LEVEL=tva_tile CORNER=$* $(PNR) flow/lib/views.tcl > $(TILE)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(TILE)/logs/views_$*.log; exit 1; }
 
 $(TILE)/views/tva_tile.lef: $(TILE)/views/tva_tile_ss.lib
 
-$(TILE)/views/tva_tile.v: $(TILE)/6_final.v
+# The kit's extraction rules hold one corner, so every corner's parasitics are
+# those of the final stage
+$(TILE)/views/tva_tile_%.spef: $(TILE)/6_final.spef
+	mkdir -p $(@D)
 	cp $< $@
-$(TILE)/views/tva_tile.spef: $(TILE)/6_final.spef
+$(TILE)/views/tva_tile.v: $(TILE)/6_final.v
+	mkdir -p $(@D)
 	cp $< $@
 $(TILE)/views/tva_tile.gds: $(TILE)/6_final.gds
+	mkdir -p $(@D)
 	cp $< $@
 $(TILE)/views/tva_tile_%.sdc: constraints/tva_tile/%.sdc
-	mkdir -p $(TILE)/views
+	mkdir -p $(@D)
 	cp $< $@
+
+# Each Liberty view against the routed tile at its corner
+$(TILE)/reports/views_%.check.summary: $(TILE)/views/tva_tile_%.lib $(TILE)/6_final.v $(TILE)/6_final.spef \
+                                       scripts/check_views.tcl
+	LEVEL=tva_tile CORNER=$* sta -no_init -exit scripts/check_views.tcl > $(TILE)/logs/views_$*.check.log 2>&1 \
+	  || { tail -n 1 $(TILE)/reports/views_$*.check.rpt; rm -f $@; exit 1; }
+	cat $@
 
 # Checks of CI
 test:
@@ -140,3 +157,22 @@ test:
 include flow/tva_top/top.mk
 include tb/checks.mk
 include flow/signoff.mk
+
+# Views of both levels for chip integration, placed after the includes that define
+# the top's. The LEF and Liberty views are committed under views/ once they agree
+# with the routed layouts.
+COMMITTED_VIEWS := $(addprefix views/,tva_tile.lef tva_top.lef \
+  $(foreach level,tva_tile tva_top,$(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib)))
+views: tile-views top-views $(COMMITTED_VIEWS)
+	@cat $(TILE_VIEW_CHECKS) $(TOP_VIEW_CHECKS) | awk '{ count++; if ($$4 == "PASS") passed++; \
+	  difference = $$8 < 0 ? -$$8 : $$8; if (difference > worst) worst = difference } \
+	  END { printf "views: %d of %d checks passed, worst difference %.1f ps\n", passed, count, worst }'
+
+check-views: $(TILE_VIEW_CHECKS) $(TOP_VIEW_CHECKS)
+
+views/tva_tile%: $(TILE)/views/tva_tile% $(TILE_VIEW_CHECKS)
+	mkdir -p $(@D)
+	cp $< $@
+views/tva_top%: $(TOP)/views/tva_top% $(TOP_VIEW_CHECKS)
+	mkdir -p $(@D)
+	cp $< $@

@@ -1,6 +1,6 @@
-# Whole sign-off: both levels to GDS, the sign-off command on each, flat timing,
-# the target checks and the simulation checks. Included by the Makefile after
-# tools/tools.mk, flow/tva_top/top.mk and tb/checks.mk.
+# Whole sign-off: both levels to GDS and their views, the sign-off command on
+# each, flat timing, the target checks and the simulation checks. Included by
+# the Makefile after tools/tools.mk, flow/tva_top/top.mk and tb/checks.mk.
 
 FLAT := build/flat
 FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
@@ -35,15 +35,18 @@ check-targets-top:
 signoff_step = echo "signoff: $(1)"; mkdir -p $(SIGNOFF_STEPS_DIR); \
   { $(2); } > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STEPS_DIR)/$(1).status
 
-SIGNOFF_STEPS := build-tile build-top signoff-tile signoff-top $(FLAT_TARGETS) check-targets-tile \
+SIGNOFF_STEPS := build-tile build-top views signoff-tile signoff-top $(FLAT_TARGETS) check-targets-tile \
                  check-targets-top reset-x-rtl reset-x-netlist scan-tile scan-top latency-netlist
 
 # The sign-off command runs one level at a time, because a whole run takes most
-# of the machine's memory
+# of the machine's memory. make views copies the rebuilt LEF and Liberty views
+# over the committed ones, so the views step fails where git then finds them
+# changed.
 signoff:
 	rm -rf $(SIGNOFF_STEPS_DIR) && mkdir -p $(SIGNOFF_STEPS_DIR)
-	@$(call signoff_step,build-tile,$(MAKE) tile-final tile-gds tile-views)
+	@$(call signoff_step,build-tile,$(MAKE) tile-final tile-gds)
 	@$(call signoff_step,build-top,$(MAKE) top-final top-gds)
+	@$(call signoff_step,views,$(MAKE) views && git diff --exit-code --stat -- views)
 	@$(call signoff_step,signoff-tile,$(SIGNOFF) signoff/tva_tile.toml -j 4 --out build/signoff/tva_tile)
 	@$(call signoff_step,signoff-top,$(SIGNOFF) signoff/tva_top.toml -j 4 --out build/signoff/tva_top)
 	@$(call signoff_step,flat-func_ss,$(MAKE) flat-func_ss)

@@ -12,12 +12,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
-# The timing views of the hardened tile are written with ::tile_views set, because a
-# driving cell on the clock port would be counted into every arc of the views.
 set_load 5 [all_outputs]
-if {![info exists ::tile_views]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # Hub interface
 source /opt/signoff/sdc.tcl

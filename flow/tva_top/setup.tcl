@@ -7,16 +7,17 @@ set sdc_func constraints/tva_top/func.sdc
 set memory_masters {fakeram7_64x256 fakeram7_256x32 fakeram7_64x28 fakeregfile_64x64}
 set macro_lefs {}
 set macro_libs(ss) {}
+set macro_libs(tt) {}
 set macro_libs(ff) {}
 foreach memory $memory_masters {
   lappend macro_lefs $platform/lef/$memory.lef
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     lappend macro_libs($corner) $platform/lib/NLDM/$memory.lib
   }
 }
 set tile_view_dir $::env(TILE_VIEWS)
 lappend macro_lefs $tile_view_dir/tva_tile.lef
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   lappend macro_libs($corner) $tile_view_dir/tva_tile_$corner.lib
 }
 

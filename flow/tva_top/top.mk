@@ -11,7 +11,7 @@ TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,tva_tile.lef tva_tile_ss.lib tva_t
 export TILE_VIEWS
 
 .PHONY: top-synth top-floorplan top-place top-check top-congestion top-picture clean-top \
-        top-cts top-route top-final top-gds top-clocks top-routed-picture
+        top-cts top-route top-final top-gds top-clocks top-routed-picture top-views
 
 # Top synthesis, the tile timed by its slow view
 top-synth: $(TOP)/1_synth.v
@@ -90,7 +90,7 @@ TOP_ROUTE_STAGES := $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_fill.odb 
 top-route: $(TOP)/reports/5_1_grt.summary $(TOP)/reports/5_2_route.summary
 top-final: $(TOP)/reports/6_final.summary
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tva_top/route_global.tcl $(wildcard tools/pnr/*.tcl)
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tva_top/route_global.tcl $(STAGE_HOOKS)
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tva_top/route_detail.tcl
 $(TOP)/5_3_fill.odb: $(TOP)/5_2_route.odb flow/lib/fill.tcl
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_fill.odb flow/tva_top/eco.tcl
@@ -114,6 +114,41 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds scripts/def2gds.py
 	$(call def_to_gds,$<,$@,$(TOP_MEMORY_LEFS) $(TILE_VIEWS)/tva_tile.lef,$(TILE)/6_final.gds) \
 	  > $(TOP)/logs/6_final.gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final.gds.log; exit 1; }
 	tail -1 $(TOP)/logs/6_final.gds.log
+
+# Views of the routed top, the hard macro as the chip sees it, with the tile's views
+# as its blocks. One corner a session, as for the tile.
+TOP_HANDOFF := $(addprefix $(TOP)/views/tva_top,.lef .v .gds _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+TOP_VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(TOP)/reports/views_$(corner).check.summary)
+top-views: $(TOP_HANDOFF) $(TOP_VIEW_CHECKS)
+
+$(TOP)/views/tva_top_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TILE_VIEWS)/tva_tile_%.lib $(TILE_VIEWS)/tva_tile.lef \
+                            flow/lib/views.tcl flow/lib/setup.tcl flow/tva_top/setup.tcl constraints/tva_top/func.sdc \
+                            tools/pnr/views.tcl
+	mkdir -p $(TOP)/views $(TOP)/logs
+	LEVEL=tva_top CORNER=$* $(PNR) flow/lib/views.tcl > $(TOP)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/views_$*.log; exit 1; }
+
+$(TOP)/views/tva_top.lef: $(TOP)/views/tva_top_ss.lib
+
+$(TOP)/views/tva_top_%.spef: $(TOP)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+$(TOP)/views/tva_top.v: $(TOP)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+$(TOP)/views/tva_top.gds: $(TOP)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(TOP)/views/tva_top_%.sdc: constraints/tva_top/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP)/reports/views_%.check.summary: $(TOP)/views/tva_top_%.lib $(TOP)/6_final.v $(TOP)/6_final.spef \
+                                      $(TILE_VIEWS)/tva_tile_%.lib scripts/check_views.tcl
+	LEVEL=tva_top CORNER=$* sta -no_init -exit scripts/check_views.tcl > $(TOP)/logs/views_$*.check.log 2>&1 \
+	  || { tail -n 1 $(TOP)/reports/views_$*.check.rpt; rm -f $@; exit 1; }
+	cat $@
 
 # Picture of the routed top, from the final DEF
 top-routed-picture: doc/tva_top_routed.png
