@@ -16,6 +16,16 @@ output_ns = [0.0, 0.643]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# The LEF and Liberty views committed for chip integration must equal those that
+# make views writes from this layout
+[[rebuilt]]
+committed = "views/tva_tile.lef"
+built = "build/tva_tile/views/tva_tile.lef"
+
+[[rebuilt]]
+committed = "views/tva_tile_*.lib"
+built = "build/tva_tile/views/tva_tile_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tva_tile/func.sdc"]

@@ -43,6 +43,16 @@ lef = "build/tva_tile/views/tva_tile.lef"
 gds = "build/tva_tile/6_final.gds"
 lib = { slow = "build/tva_tile/views/tva_tile_ss.lib", typical = "build/tva_tile/views/tva_tile_tt.lib", fast = "build/tva_tile/views/tva_tile_ff.lib" }
 
+# The LEF and Liberty views committed for chip integration must equal those that
+# make views writes from this layout
+[[rebuilt]]
+committed = "views/tva_top.lef"
+built = "build/tva_top/views/tva_top.lef"
+
+[[rebuilt]]
+committed = "views/tva_top_*.lib"
+built = "build/tva_top/views/tva_top_*.lib"
+
 # Both resets are asserted at any time and released through a synchronizer
 [[crossing]]
 scheme = "reset"
