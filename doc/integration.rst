@@ -73,12 +73,66 @@ flops and 22 and 23 the clk_cfg flops. Every chain begins and ends at a flop
 beside its pins at the west end, and the long hops to tiles 8 to 15 have a
 relay flop midway.
 
+Views
+-----
+
+The hard macro is delivered as the top's views, in which each tile is a block
+timed by the tile's own views. Both levels' views are written from their final
+routed databases (``build/LEVEL/6_final.odb``) by ``make views``, which
+rebuilds them all and copies the LEF and Liberty views to ``views/``, where
+they are committed. ``make tile-views`` and ``make top-views`` rebuild one
+level's views under ``build/LEVEL/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - tile
+     - top
+     - rebuilt by
+   * - LEF abstract
+     - ``views/tva_tile.lef``
+     - ``views/tva_top.lef``
+     - ``make views``
+   * - Liberty, SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - ``views/tva_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``views/tva_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``make views``
+   * - GDS
+     - ``build/tva_tile/views/tva_tile.gds``
+     - ``build/tva_top/views/tva_top.gds``
+     - ``make tile-views``, ``make top-views``
+   * - netlist
+     - ``build/tva_tile/views/tva_tile.v``
+     - ``build/tva_top/views/tva_top.v``
+     - ``make tile-views``, ``make top-views``
+   * - SPEF, one a corner
+     - ``build/tva_tile/views/tva_tile_ss.spef``, ``_tt``, ``_ff``
+     - ``build/tva_top/views/tva_top_ss.spef``, ``_tt``, ``_ff``
+     - ``make tile-views``, ``make top-views``
+   * - SDC, one a mode
+     - ``build/tva_tile/views/tva_tile_func.sdc``, ``_shift``
+     - ``build/tva_top/views/tva_top_func.sdc``, ``_shift``
+     - ``make tile-views``, ``make top-views``
+
+Each Liberty view is written in a session that loads its corner alone, from
+the functional constraints without the port driver, on the extracted
+parasitics. Case analysis in those constraints holds ``scan_en`` and
+``scan_mode`` at 0, so these two pins and the unread inputs carry no arcs.
+The setup and hold arcs contain the 5% derates of our constraints, while the
+clock-to-output arcs do not, so the chip's own derates must be applied to the
+macro's delays. Every clock-to-output arc comes twice, the latest in a plain
+group and the earliest in a group with an ``sdf_cond``, which a timer reads as
+two arcs between the same pins. Each reset pin has a setup arc against its clock, which stands
+for the recovery at the synchronizers' clear pins, and no hold arc, because
+our constraints make the reset's hold a false path. The kit's extraction rules
+have one corner, so the three SPEF files hold the same parasitics. Every
+Liberty view agrees with the sign-off timer's reading of its routed level
+within 2 ps at every port, which ``make views`` checks before it copies the
+views (see Lacombe-TVA sign-off, section Views against the layout).
+
 What is not delivered yet
 -------------------------
 
-The tile is routed and signed off (run tile_signoff_1). Its LEF, its Liberty
-views at SS, TT and FF (each written in a session of its own from the routed
-tile's extracted parasitics, with no driving cell on its ports), its netlist,
-SPEF, constraints and GDS come from ``make tile-views`` in
-``build/tva_tile/views/``. The top's state is in the README, and what is still
-open in ``signoff/pending``.
+The tile is routed and signed off (run tile_signoff_1). The top's state is in
+the README, and what is still open in ``signoff/pending``.

@@ -22,8 +22,13 @@ every check, one after the other:
    * - step
      - what it runs
    * - ``build-tile``, ``build-top``
-     - the tile to its final database, GDS and views, then the top to its
-       final database and GDS
+     - the tile to its final database and GDS, then the top to its final
+       database and GDS
+   * - ``views``
+     - ``make views``: the views of both levels, each Liberty view held to its
+       routed level (see below), and the committed LEF and Liberty views
+       refreshed under ``views/``. The step fails if that changes a committed
+       view.
    * - ``signoff-tile``, ``signoff-top``
      - the sign-off command on each level, into ``build/signoff/tva_tile``
        and ``build/signoff/tva_top``
@@ -107,6 +112,48 @@ For a test on other files, the inputs can be named in the environment
 (``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST``, ``FLAT_TOP_SPEF``,
 ``FLAT_TILE_SPEF``, ``FLAT_SDC`` and ``FLAT_OUT``).
 
+Views against the layout
+------------------------
+
+The top's sign-off times each tile by the tile's Liberty view, and chip
+integration times the whole macro by the top's. A view that reads a port
+faster than the layout hides a miss at the next level up, so every Liberty
+view is held to the timing of the routed level it was written from.
+``scripts/check_views.tcl`` does this in sta, the timer that the sign-off
+command runs in OpenROAD, one session a level and corner. ``make views`` runs it after
+each view is written (``make check-views`` runs it alone).
+
+The session times the view first, as the one instance of a shell module with
+the level's ports, and then the routed netlist on the final stage's extracted
+parasitics. Both read the level's functional constraints without the port
+driver, the port delays and the maximum delay on the reset ports, which are
+budgets and no part of a view. Every port is then timed from an ideal clock
+edge with no delay, with propagated clocks and 5 fF on the outputs. For each
+port the session reads the worst setup and hold slack through it: at an input
+that is the setup and hold of its port registers, at an output the latest and
+earliest clock to output. It does so at input slews of 0 and 40 ps, so that
+both the first point of each table and the interpolation between points are
+checked. The difference, view minus layout, may be at most 2 ps in either
+direction. The tables are exact at their points and linear between them, and
+their error on the current layouts is below 1 ps (run views_1). The limit, a
+quarter of the 8 ps hold uncertainty, leaves room for that error and still
+catches the faults met so far, which were 9 and 65 ps.
+
+Note that the view's setup and hold arcs contain the level's 5% derates, while
+its clock-to-output arcs do not. The session applies the constraints' derates
+to the view, as the next level's sign-off does, and the two then agree.
+Ports without a path (the unread inputs, and ``scan_en`` and ``scan_mode``,
+which case analysis holds in the functional mode) are listed and must be the
+same on both sides.
+
+A session fails on a missing input, an instance other than a tap or filler
+without a timing model, a warning while the parasitics or constraints are
+read, a view that does not link to the level's ports, a port timed on one
+side only, no port compared, or a difference over 2 ps. Its report
+``build/LEVEL/reports/views_CORNER.check.rpt`` lists every port, check and
+slew with both slacks, and the one-line summary beside it is what ``make
+views`` shows.
+
 Targets outside the sign-off command
 ------------------------------------
 
@@ -186,3 +233,18 @@ fault with ``--fault`` in the design as read.
      - ``--fault slvt``, ``channel`` (tiles 4 and 5 moved 6 um east),
        ``aspect`` (die one unit wider), ``slew``
      - each fails its line, exit 1
+   * - views against the layout
+     - the tile's SS view with the first entry of one setup table 5 ps larger
+       (``mrg_bank``)
+     - ``mrg_bank setup 0 ps differs by -5.0 ps``, exit 1
+   * - views against the layout
+     - the tile's SS view as written before run views_1, with the stages'
+       timing settings still in force
+     - ``part_data[77] setup 40 ps differs by -64.8 ps``, exit 1
+   * - views against the layout
+     - the top's SS view written with the inputs of a gate that share one
+       signal timed as switching together
+     - ``cfg_awvalid setup 40 ps differs by -9.1 ps``, 45 checks over, exit 1
+   * - views against the layout
+     - the tile's SPEF named by a file that does not exist
+     - ``views tva_tile ss FAIL (missing ...)``, exit 1

@@ -90,7 +90,9 @@ sign-off 15 minutes and the top's about two hours, most of it in DRC and timing.
 `tb/run.sh` runs the testbenches alone, `python3 model/gen_cases.py` rewrites the test
 vectors in `tests/cases/`, and the layout stages have their own targets (`make
 tile-place`, `tile-final`, `tile-gds`, `tile-views`, `top-place`, `top-final`,
-`top-gds`), one database a stage under `build/`.
+`top-gds`, `top-views`), one database a stage under `build/`. `make views` writes
+the hand-off views of both levels and refreshes the committed LEF and Liberty in
+`views/`.
 
 ## Tools
 
