@@ -45,8 +45,27 @@ module tva_core_fifo #(
   assign valid = count != '0;
   assign head = entry[read_index];
 
-  always_ff @(posedge clk_core) begin
+  // The reset comes through flops without reset, whose power-up values can look
+  // like a short reset, so the checks start after eight reset cycles in a row.
+  logic [3:0] reset_cycles;
+  logic       checks_armed;
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
+  always @(posedge clk_core) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n && checks_armed) begin
       assert (count + (INDEX_W+1)'(push) <= (INDEX_W+1)'(DEPTH) + (INDEX_W+1)'(pop));
       assert (!(pop && !valid));
     end

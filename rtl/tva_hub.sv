@@ -285,12 +285,31 @@ module tva_hub
 
   assign egr_data = egr_head;
 
+  // The reset comes through flops without reset, whose power-up values can look
+  // like a short reset, so the checks start after eight reset cycles in a row.
+  logic [3:0] reset_cycles;
+  logic       checks_armed;
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // center rules
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(egr_push && egr_tail_valid));
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(ic_k && k_read));
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(ic_v && v_read));
-  assert property (@(posedge clk_core) disable iff (!rst_n) !ec_push || t_out_valid[ec_beat]);
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(ec_push && t_out_pop[ec_beat]));
-  assert property (@(posedge clk_core) disable iff (!rst_n) (t_part_valid == '0) || (t_part_valid == '1));
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed) !(egr_push && egr_tail_valid));
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed) !(ic_k && k_read));
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed) !(ic_v && v_read));
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed) !ec_push || t_out_valid[ec_beat]);
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed) !(ec_push && t_out_pop[ec_beat]));
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed) (t_part_valid == '0) || (t_part_valid == '1));
 
 endmodule

@@ -61,7 +61,26 @@ module tva_skid #(
   assign out_valid = head_valid;
   assign out_data = head_data;
 
+  // The reset comes through flops without reset, whose power-up values can look
+  // like a short reset, so the checks start after eight reset cycles in a row.
+  logic [3:0] reset_cycles;
+  logic       checks_armed;
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ready is registered as not full, so a push never meets a full buffer
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(push && tail_valid));
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed) !(push && tail_valid));
 
 endmodule

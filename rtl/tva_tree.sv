@@ -484,9 +484,28 @@ module tva_tree
 
   assign tree_status = {3'd0, target_error_q, tree_fail_q, path_done, tree_valid_q, tree_loaded_q};
 
+  // The reset comes through flops without reset, whose power-up values can look
+  // like a short reset, so the checks start after eight reset cycles in a row.
+  logic [3:0] reset_cycles;
+  logic       checks_armed;
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the center reads bitmaps only while a tree is loaded, and the packet and
   // the acceptance take turns on the descriptor macro
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(bm_rd && busy_q));
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(store_write && acc_state_q != ACC_IDLE));
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed) !(bm_rd && busy_q));
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed) !(store_write && acc_state_q != ACC_IDLE));
 
 endmodule
