@@ -14,3 +14,6 @@ SIM_TOP = --top
 SIM_DEFINE = -D
 SIM_INCDIR = -I
 SIM_FILELIST = -f
+
+# Random start state of one module and all below it: $(1) seed, $(2) module
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
