@@ -4,6 +4,7 @@ module tva_center
 (
   input  logic                          clk_core,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // ingress control
   input  logic                          ing_tvalid,
@@ -109,6 +110,7 @@ module tva_center
   tva_center_io u_io (
     .clk_core       (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .ing_tvalid     (ing_tvalid),
     .ing_tready     (ing_tready),
     .ing_tuser      (ing_tuser),
@@ -176,6 +178,7 @@ module tva_center
   tva_center_core u_core (
     .clk_core       (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .hd_start       (hd_start),
     .hd_head        (hd_head),
     .hd_nodes       (hd_nodes),

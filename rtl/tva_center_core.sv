@@ -12,6 +12,7 @@ module tva_center_core
 (
   input  logic                          clk_core,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // head events from the stream control
   input  logic                          hd_start,
@@ -114,15 +115,9 @@ module tva_center_core
     if (!rst_n) begin
       head_open <= 1'b0;
       head_ended <= 1'b0;
-      head_tree_ok <= 1'b0;
-      head_nodes <= '0;
-      head_groups <= '0;
     end else if (hd_start) begin
       head_open <= 1'b1;
       head_ended <= hd_end;
-      head_tree_ok <= hd_tree_ok;
-      head_nodes <= hd_nodes;
-      head_groups <= start_groups;
     end else begin
       if (hd_end) begin
         head_ended <= 1'b1;
@@ -130,6 +125,28 @@ module tva_center_core
       if (head_done) begin
         head_open <= 1'b0;
       end
+    end
+  end
+
+  // head parameters, loaded at the start and cleared in reset
+  logic                 head_clk;
+
+  tva_icg u_head_icg (
+    .clk (clk_core),
+    .en  (hd_start || !rst_n),
+    .se  (scan_en),
+    .gclk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head_tree_ok <= 1'b0;
+      head_nodes <= '0;
+      head_groups <= '0;
+    end else begin
+      head_tree_ok <= hd_tree_ok;
+      head_nodes <= hd_nodes;
+      head_groups <= start_groups;
     end
   end
 
@@ -221,14 +238,26 @@ module tva_center_core
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  logic                 request_clk;
+
+  tva_icg u_request_icg (
+    .clk (clk_core),
+    .en  (load_take || request_more),
+    .se  (scan_en),
+    .gclk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (load_take) begin
       request_place <= '0;
       bm_addr <= load_first_node[NODE_W-1:0];
-    end else if (request_more) begin
+    end else begin
       request_place <= request_place + 1'b1;
       bm_addr <= bm_addr + 1'b1;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
     capture_place <= request_place;
     capture_live <= bm_rd;
   end
@@ -236,14 +265,51 @@ module tva_center_core
   assign captured = capture_live ? bm_data : '0;
 
   // bank metadata and bitmaps
-  always_ff @(posedge clk_core) begin
-    if (load_take) begin
-      bank_group[load_bank] <= load_group[3:0];
-      bank_count[load_bank] <= load_count;
-      bank_error[load_bank] <= ~load_live;
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic          load;
+    logic          load_clk;
+    logic [3:0]    group;
+    logic [2:0]    count;
+    logic [QN-1:0] error;
+
+    assign load = load_take && (load_bank == 1'(b));
+
+    tva_icg u_load_icg (
+      .clk (clk_core),
+      .en  (load),
+      .se  (scan_en),
+      .gclk(load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      group <= load_group[3:0];
+      count <= load_count;
+      error <= ~load_live;
     end
-    if (capture_q) begin
-      bitmap[load_bank][capture_place] <= captured;
+
+    assign bank_group[b] = group;
+    assign bank_count[b] = count;
+    assign bank_error[b] = error;
+
+    for (genvar p = 0; p < QN; p++) begin : g_place
+      logic             write;
+      logic             map_clk;
+      logic [NODES-1:0] map;
+
+      assign write = capture_q && (load_bank == 1'(b)) && (capture_place == 2'(p));
+
+      tva_icg u_icg (
+        .clk (clk_core),
+        .en  (write),
+        .se  (scan_en),
+        .gclk(map_clk)
+      );
+
+      always_ff @(posedge map_clk) begin
+        map <= captured;
+      end
+
+      assign bitmap[b][p] = map;
     end
   end
 
@@ -324,22 +390,39 @@ module tva_center_core
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  logic                 qk_rest_clk;
+  logic                 qk_cand_clk;
+
+  tva_icg u_qk_rest_icg (
+    .clk (clk_core),
+    .en  (qk_start || qk_load),
+    .se  (scan_en),
+    .gclk(qk_rest_clk)
+  );
+
+  tva_icg u_qk_cand_icg (
+    .clk (clk_core),
+    .en  (qk_load),
+    .se  (scan_en),
+    .gclk(qk_cand_clk)
+  );
+
+  always_ff @(posedge qk_rest_clk) begin
     if (qk_start) begin
       qk_rest <= qk_union;
-    end else if (qk_load) begin
+    end else begin
       qk_rest <= qk_rest & ~qk_lowest;
     end
+  end
 
-    if (qk_load) begin
-      qk_cand_key <= qk_index;
-      qk_cand_mask <= qk_mask_now;
-      qk_cand_self <= qk_self_now;
-      qk_cand_last <= qk_single;
-      for (int m = 0; m < 2; m++) begin
-        qk_cand_writes[m] <= {1'b0, qk_mask_now[m] && !qk_self_now[m]}
-                           + {1'b0, qk_mask_now[m+2] && !qk_self_now[m+2]};
-      end
+  always_ff @(posedge qk_cand_clk) begin
+    qk_cand_key <= qk_index;
+    qk_cand_mask <= qk_mask_now;
+    qk_cand_self <= qk_self_now;
+    qk_cand_last <= qk_single;
+    for (int m = 0; m < 2; m++) begin
+      qk_cand_writes[m] <= {1'b0, qk_mask_now[m] && !qk_self_now[m]}
+                         + {1'b0, qk_mask_now[m+2] && !qk_self_now[m+2]};
     end
   end
 
@@ -378,6 +461,7 @@ module tva_center_core
   ) u_keys (
     .clk_core   (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (qk_issue),
     .push_data  ({qk_bank, qk_cand_last, qk_cand_self, qk_cand_mask}),
     .pop        (sums_in),
@@ -406,11 +490,21 @@ module tva_center_core
     end
   end
 
+  logic                         input_tag_clk;
+
+  tva_icg u_input_tag_icg (
+    .clk (clk_core),
+    .en  (sums_in),
+    .se  (scan_en),
+    .gclk(input_tag_clk)
+  );
+
   always_ff @(posedge clk_core) begin
     input_data_q <= sum_data;
-    if (sums_in) begin
-      input_tag_q <= key_head;
-    end
+  end
+
+  always_ff @(posedge input_tag_clk) begin
+    input_tag_q <= key_head;
   end
 
   // center sum register
@@ -503,12 +597,21 @@ module tva_center_core
   assign score_store = score_take & ~score_self;
   assign score_pushes = 3'(score_store[0]) + 3'(score_store[1]) + 3'(score_store[2]) + 3'(score_store[3]);
 
-  always_ff @(posedge clk_core) begin
+  logic                 score_rank_clk;
+
+  tva_icg u_score_rank_icg (
+    .clk (clk_core),
+    .en  (score_valid_q || !rst_n),
+    .se  (scan_en),
+    .gclk(score_rank_clk)
+  );
+
+  always_ff @(posedge score_rank_clk) begin
     if (!rst_n) begin
       for (int i = 0; i < QN; i++) begin
         score_rank[i] <= '0;
       end
-    end else if (score_valid_q) begin
+    end else begin
       for (int i = 0; i < QN; i++) begin
         if (score_last) begin
           score_rank[i] <= '0;
@@ -519,15 +622,46 @@ module tva_center_core
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  logic [QN-1:0]        score_raise;
+
+  always_comb begin
     for (int i = 0; i < QN; i++) begin
-      if (score_take[i] && ((score_rank[i] == '0)
-          || (fp32_order(score_q[32*i +: 32]) > fp32_order(max_score[score_bank][i])))) begin
-        max_score[score_bank][i] <= score_q[32*i +: 32];
+      score_raise[i] = score_take[i] && ((score_rank[i] == '0)
+                       || (fp32_order(score_q[32*i +: 32]) > fp32_order(max_score[score_bank][i])));
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_score_bank
+    for (genvar i = 0; i < QN; i++) begin : g_node
+      logic        max_clk;
+      logic        self_clk;
+      logic [31:0] max_value;
+      logic [31:0] self_value;
+
+      tva_icg u_max_icg (
+        .clk (clk_core),
+        .en  (score_raise[i] && (score_bank == 1'(b))),
+        .se  (scan_en),
+        .gclk(max_clk)
+      );
+
+      tva_icg u_self_icg (
+        .clk (clk_core),
+        .en  (score_take[i] && score_self[i] && (score_bank == 1'(b))),
+        .se  (scan_en),
+        .gclk(self_clk)
+      );
+
+      always_ff @(posedge max_clk) begin
+        max_value <= score_q[32*i +: 32];
       end
-      if (score_take[i] && score_self[i]) begin
-        self_score[score_bank][i] <= score_q[32*i +: 32];
+
+      always_ff @(posedge self_clk) begin
+        self_value <= score_q[32*i +: 32];
       end
+
+      assign max_score[b][i] = max_value;
+      assign self_score[b][i] = self_value;
     end
   end
 
@@ -543,6 +677,7 @@ module tva_center_core
     ) u_queue (
       .clk_core   (clk_core),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push_low   (score_store[m]),
       .data_low   ({score_bank, 1'b0, score_rank[m], score_q[32*m +: 32]}),
       .push_high  (score_store[m+2]),
@@ -668,25 +803,50 @@ module tva_center_core
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  logic                 pv_rest_clk;
+  logic                 pv_cand_clk;
+  logic                 pv_rank_clk;
+
+  tva_icg u_pv_rest_icg (
+    .clk (clk_core),
+    .en  (pv_start || pv_load),
+    .se  (scan_en),
+    .gclk(pv_rest_clk)
+  );
+
+  tva_icg u_pv_cand_icg (
+    .clk (clk_core),
+    .en  (pv_load),
+    .se  (scan_en),
+    .gclk(pv_cand_clk)
+  );
+
+  tva_icg u_pv_rank_icg (
+    .clk (clk_core),
+    .en  (pv_start || pv_key_done || !rst_n),
+    .se  (scan_en),
+    .gclk(pv_rank_clk)
+  );
+
+  always_ff @(posedge pv_rest_clk) begin
     if (pv_start) begin
       pv_rest <= pv_union;
-    end else if (pv_load) begin
+    end else begin
       pv_rest <= pv_rest & ~pv_lowest;
-    end
-
-    if (pv_load) begin
-      pv_cand_key <= pv_index;
-      pv_cand_last <= pv_single;
-      pv_cand_first <= pv_first_pending;
-      for (int i = 0; i < QN; i++) begin
-        pv_cand_mask[i] <= |(bitmap[pv_bank][i] & pv_lowest);
-        pv_cand_self[i] <= pv_index == {pv_group[3:0], 2'(i)};
-      end
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge pv_cand_clk) begin
+    pv_cand_key <= pv_index;
+    pv_cand_last <= pv_single;
+    pv_cand_first <= pv_first_pending;
+    for (int i = 0; i < QN; i++) begin
+      pv_cand_mask[i] <= |(bitmap[pv_bank][i] & pv_lowest);
+      pv_cand_self[i] <= pv_index == {pv_group[3:0], 2'(i)};
+    end
+  end
+
+  always_ff @(posedge pv_rank_clk) begin
     if (!rst_n) begin
       for (int i = 0; i < QN; i++) begin
         pv_rank[i] <= '0;
@@ -734,10 +894,25 @@ module tva_center_core
   always_ff @(posedge clk_core) begin
     for (int m = 0; m < 2; m++) begin
       store_address[m] <= unit_read[m] ? unit_address[m] : queue_head[m][WRITE_W-1:32];
-      if (write_pop[m]) begin
-        store_wdata[m] <= queue_head[m][31:0];
-      end
     end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_store_data
+    logic        data_clk;
+    logic [31:0] data;
+
+    tva_icg u_icg (
+      .clk (clk_core),
+      .en  (write_pop[m]),
+      .se  (scan_en),
+      .gclk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= queue_head[m][31:0];
+    end
+
+    assign store_wdata[m] = data;
   end
 
   tva_sram_256x32 u_store_0 (
@@ -855,6 +1030,7 @@ module tva_center_core
   logic                 out_group_end;
   logic [QN*8-1:0]      assembly;
   logic [QN*8-1:0]      assembly_next;
+  logic [QN-1:0]        assembly_write;
 
   assign out_tag = prob_tag[PROB_LAT];
   assign out_upper = out_tag[PV_TAG_W-1 -: 2];
@@ -870,33 +1046,64 @@ module tva_center_core
   always_comb begin
     assembly_next = assembly;
     for (int i = 0; i < QN; i++) begin
-      if (prob_out_valid[i % 2] && (out_upper[i % 2] == 1'(i / 2))) begin
+      assembly_write[i] = prob_out_valid[i % 2] && (out_upper[i % 2] == 1'(i / 2));
+      if (assembly_write[i]) begin
         assembly_next[8*i +: 8] = prob_out[i % 2];
       end
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      assembly <= '0;
-    end else begin
-      assembly <= out_key_end ? '0 : assembly_next;
+  for (genvar i = 0; i < QN; i++) begin : g_assembly
+    logic       byte_clk;
+    logic [7:0] value;
+
+    tva_icg u_icg (
+      .clk (clk_core),
+      .en  (assembly_write[i] || out_key_end || !rst_n),
+      .se  (scan_en),
+      .gclk(byte_clk)
+    );
+
+    always_ff @(posedge byte_clk) begin
+      if (!rst_n || out_key_end) begin
+        value <= '0;
+      end else begin
+        value <= prob_out[i % 2];
+      end
+    end
+
+    assign assembly[8*i +: 8] = value;
+  end
+
+  // one adder a unit, on the sum of its place
+  logic [15:0]          psum_next [2];
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      psum_next[m] = psum[out_bank][{out_upper[m], 1'(m)}] + {6'd0, prob_weight(prob_out[m][6:0])};
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int b = 0; b < 2; b++) begin
-      if (pv_start && (pv_start_bank == 1'(b))) begin
-        for (int i = 0; i < QN; i++) begin
-          psum[b][i] <= '0;
-        end
+  for (genvar b = 0; b < 2; b++) begin : g_psum_bank
+    for (genvar i = 0; i < QN; i++) begin : g_node
+      logic        add;
+      logic        sum_clk;
+      logic [15:0] sum;
+
+      assign add = assembly_write[i] && (out_bank == 1'(b));
+
+      tva_icg u_icg (
+        .clk (clk_core),
+        .en  (add || (pv_start && (pv_start_bank == 1'(b)))),
+        .se  (scan_en),
+        .gclk(sum_clk)
+      );
+
+      always_ff @(posedge sum_clk) begin
+        sum <= add ? psum_next[i % 2] : '0;
       end
-    end
-    for (int m = 0; m < 2; m++) begin
-      if (prob_out_valid[m]) begin
-        psum[out_bank][{out_upper[m], 1'(m)}] <= psum[out_bank][{out_upper[m], 1'(m)}]
-                                                 + {6'd0, prob_weight(prob_out[m][6:0])};
-      end
+
+      assign psum[b][i] = sum;
     end
   end
 
@@ -916,6 +1123,7 @@ module tva_center_core
   ) u_slots (
     .clk_core   (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (out_key_end),
     .push_data  ({out_bank, out_first, out_group_end, out_key, assembly_next}),
     .pop        (pv_issue),
@@ -962,9 +1170,19 @@ module tva_center_core
     if (pv_issue || qk_issue) begin
       sc_key <= pv_issue ? slot_head[QN*8 +: NODE_W] : qk_cand_key;
     end
-    if (pv_issue) begin
-      sc_prob <= slot_head[QN*8-1:0];
-    end
+  end
+
+  logic                 slot_prob_clk;
+
+  tva_icg u_slot_prob_icg (
+    .clk (clk_core),
+    .en  (pv_issue),
+    .se  (scan_en),
+    .gclk(slot_prob_clk)
+  );
+
+  always_ff @(posedge slot_prob_clk) begin
+    sc_prob <= slot_head[QN*8-1:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -996,6 +1214,7 @@ module tva_center_core
   ) u_order (
     .clk_core   (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (pv_done),
     .push_data  ({pv_bank, bank_group[pv_bank], bank_count[pv_bank], bank_error[pv_bank]}),
     .pop        (lse_done),
@@ -1024,6 +1243,7 @@ module tva_center_core
   tva_core_merge u_merge (
     .clk_core    (clk_core),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .pf_valid    (pf_valid),
     .pf_lse      (pf_lse),
     .pf_empty    (pf_empty),

@@ -8,6 +8,7 @@ module tva_center_io
 (
   input  logic                          clk_core,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // ingress control
   input  logic                          ing_tvalid,
@@ -132,6 +133,7 @@ module tva_center_io
   tva_io_ingress u_ingress (
     .clk_core       (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .ing_tvalid     (ing_tvalid),
     .ing_tready     (ing_tready),
     .ing_tuser      (ing_tuser),
@@ -173,6 +175,7 @@ module tva_center_io
   tva_io_heads u_heads (
     .clk_core         (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .push             (hd_start),
     .push_head        (hd_head),
     .push_nodes       (hd_nodes),
@@ -203,6 +206,7 @@ module tva_center_io
   tva_io_prefix u_prefix (
     .clk_core        (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .pfx_valid       (pfx_valid),
     .pfx_ready       (pfx_ready),
     .pfx_user        (pfx_user[PFX_USER_W-2:0]),
@@ -230,6 +234,7 @@ module tva_center_io
   tva_io_egress u_egress (
     .clk_core         (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .mg_valid         (mg_valid),
     .mg_node          (mg_node),
     .mg_lse           (mg_lse),
@@ -254,6 +259,7 @@ module tva_center_io
   tva_io_status u_status (
     .clk_core       (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cmd_close_tgl  (cmd_close_tgl),
     .cmd_clear_tgl  (cmd_clear_tgl),
     .cfg_in_reset   (cfg_in_reset),

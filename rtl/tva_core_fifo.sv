@@ -6,6 +6,7 @@ module tva_core_fifo #(
 ) (
   input  logic              clk_core,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              push,
   input  logic [WIDTH-1:0]  push_data,
   input  logic              pop,
@@ -20,10 +21,25 @@ module tva_core_fifo #(
   logic [INDEX_W-1:0]  read_index;
   logic [INDEX_W:0]    count;
 
-  always_ff @(posedge clk_core) begin
-    if (push) begin
-      entry[write_index] <= push_data;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             write;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    assign write = push && (write_index == INDEX_W'(e));
+
+    tva_icg u_icg (
+      .clk (clk_core),
+      .en  (write),
+      .se  (scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
     end
+
+    assign entry[e] = value;
   end
 
   always_ff @(posedge clk_core) begin

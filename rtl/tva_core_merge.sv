@@ -9,6 +9,7 @@ module tva_core_merge
 (
   input  logic                   clk_core,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // prefix entries, one a node in order
   input  logic                   pf_valid,
@@ -59,6 +60,7 @@ module tva_core_merge
   ) u_prefix (
     .clk_core   (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (pf_valid),
     .push_data  ({pf_missing, pf_empty, pf_lse}),
     .pop        (feed_take),
@@ -90,14 +92,21 @@ module tva_core_merge
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (feed_take) begin
-      lse_in_zero <= feed_zero;
-      lse_in_max <= feed_max;
-      lse_in_psum <= feed_psum;
-      lse_in_pfx <= prefix_head[31:0];
-      lse_in_pfx_empty <= prefix_head[32] || prefix_head[33];
-    end
+  logic                 lse_in_clk;
+
+  tva_icg u_lse_in_icg (
+    .clk (clk_core),
+    .en  (feed_take),
+    .se  (scan_en),
+    .gclk(lse_in_clk)
+  );
+
+  always_ff @(posedge lse_in_clk) begin
+    lse_in_zero <= feed_zero;
+    lse_in_max <= feed_max;
+    lse_in_psum <= feed_psum;
+    lse_in_pfx <= prefix_head[31:0];
+    lse_in_pfx_empty <= prefix_head[32] || prefix_head[33];
   end
 
   logic                 lse_out_valid;
@@ -144,15 +153,47 @@ module tva_core_merge
   logic [RESULT_INDEX_W-1:0] data_index;
   logic [RESULT_INDEX_W-1:0] read_index;
 
-  always_ff @(posedge clk_core) begin
-    if (feed_take) begin
-      result_node[alloc_index] <= feed_node;
-      result_zero[alloc_index] <= feed_zero;
-      result_flag[alloc_index] <= feed_zero || prefix_head[33];
+  for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_result
+    logic               alloc;
+    logic               fill;
+    logic               alloc_clk;
+    logic               fill_clk;
+    logic [NODE_W-1:0]  node;
+    logic               zero;
+    logic               flag;
+    logic [DATA_W-1:0]  data;
+
+    assign alloc = feed_take && (alloc_index == RESULT_INDEX_W'(e));
+    assign fill = arrive && (data_index == RESULT_INDEX_W'(e));
+
+    tva_icg u_alloc_icg (
+      .clk (clk_core),
+      .en  (alloc),
+      .se  (scan_en),
+      .gclk(alloc_clk)
+    );
+
+    tva_icg u_fill_icg (
+      .clk (clk_core),
+      .en  (fill),
+      .se  (scan_en),
+      .gclk(fill_clk)
+    );
+
+    always_ff @(posedge alloc_clk) begin
+      node <= feed_node;
+      zero <= feed_zero;
+      flag <= feed_zero || prefix_head[33];
     end
-    if (arrive) begin
-      result_data[data_index] <= {lse_bad, lse_value, lse_wpfx, lse_wacc};
+
+    always_ff @(posedge fill_clk) begin
+      data <= {lse_bad, lse_value, lse_wpfx, lse_wacc};
     end
+
+    assign result_node[e] = node;
+    assign result_zero[e] = zero;
+    assign result_flag[e] = flag;
+    assign result_data[e] = data;
   end
 
   always_ff @(posedge clk_core) begin
@@ -206,14 +247,21 @@ module tva_core_merge
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (merge_issue) begin
-      mc_node <= issue_node[QW-1:0];
-      mc_wacc <= issue_zero ? '0 : issue_data[WEIGHT_W-1:0];
-      mc_wpfx <= issue_zero ? '0 : issue_data[2*WEIGHT_W-1:WEIGHT_W];
-      mg_node <= issue_node;
-      mg_lse <= issue_zero ? LSE_NEG_INF : issue_data[2*WEIGHT_W +: 32];
-    end
+  logic               issue_clk;
+
+  tva_icg u_issue_icg (
+    .clk (clk_core),
+    .en  (merge_issue),
+    .se  (scan_en),
+    .gclk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    mc_node <= issue_node[QW-1:0];
+    mc_wacc <= issue_zero ? '0 : issue_data[WEIGHT_W-1:0];
+    mc_wpfx <= issue_zero ? '0 : issue_data[2*WEIGHT_W-1:WEIGHT_W];
+    mg_node <= issue_node;
+    mg_lse <= issue_zero ? LSE_NEG_INF : issue_data[2*WEIGHT_W +: 32];
   end
 
   // accumulator bank reuse

@@ -5,6 +5,7 @@ module tva_core_write_queue #(
 ) (
   input  logic              clk_core,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              push_low,
   input  logic [WIDTH-1:0]  data_low,
   input  logic              push_high,
@@ -26,13 +27,27 @@ module tva_core_write_queue #(
   assign write_next = write_index + 1'b1;
   assign pushes = {1'b0, push_low} + {1'b0, push_high};
 
-  always_ff @(posedge clk_core) begin
-    if (push_low) begin
-      entry[write_index] <= data_low;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             write_low;
+    logic             write_high;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    assign write_low = push_low && (write_index == INDEX_W'(e));
+    assign write_high = push_high && ((push_low ? write_next : write_index) == INDEX_W'(e));
+
+    tva_icg u_icg (
+      .clk (clk_core),
+      .en  (write_low || write_high),
+      .se  (scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= write_high ? data_high : data_low;
     end
-    if (push_high) begin
-      entry[push_low ? write_next : write_index] <= data_high;
-    end
+
+    assign entry[e] = value;
   end
 
   always_ff @(posedge clk_core) begin

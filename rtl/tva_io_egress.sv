@@ -10,6 +10,7 @@ module tva_io_egress
 (
   input  logic                    clk_core,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // merges from the core
   input  logic                    mg_valid,
@@ -61,12 +62,28 @@ module tva_io_egress
   logic [1:0]           merge_wr;
   logic [1:0]           merge_rd;
 
-  always_ff @(posedge clk_core) begin
-    if (mg_valid) begin
-      merged_node[merge_wr] <= mg_node;
-      merged_lse[merge_wr] <= mg_lse;
-      merged_err[merge_wr] <= mg_err;
+  for (genvar e = 0; e < 4; e++) begin : g_merged
+    logic               merged_clk;
+    logic [NODE_W-1:0]  node;
+    logic [31:0]        lse;
+    logic               err;
+
+    tva_icg u_icg (
+      .clk (clk_core),
+      .en  (mg_valid && (merge_wr == 2'(e))),
+      .se  (scan_en),
+      .gclk(merged_clk)
+    );
+
+    always_ff @(posedge merged_clk) begin
+      node <= mg_node;
+      lse <= mg_lse;
+      err <= mg_err;
     end
+
+    assign merged_node[e] = node;
+    assign merged_lse[e] = lse;
+    assign merged_err[e] = err;
   end
 
   // push control

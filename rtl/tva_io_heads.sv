@@ -4,6 +4,7 @@ module tva_io_heads
 (
   input  logic                  clk_core,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // head start and end from the ingress parser
   input  logic                  push,
@@ -55,18 +56,54 @@ module tva_io_heads
 
   assign newest_ptr = start_ptr - 3'd1;
 
-  // entries
-  always_ff @(posedge clk_core) begin
-    if (push) begin
-      entry_head[start_ptr[1:0]] <= push_head;
-      entry_nodes[start_ptr[1:0]] <= push_nodes;
-      entry_use_prefix[start_ptr[1:0]] <= push_use_prefix;
-      entry_tree_ok[start_ptr[1:0]] <= push_tree_ok;
+  // entries, written at the head's start and at its end
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic                opening;
+    logic                closing;
+    logic                open_clk;
+    logic                close_clk;
+    logic [HEAD_W-1:0]   head;
+    logic [DEPTH_W-1:0]  nodes;
+    logic                use_prefix;
+    logic                tree_ok;
+    logic [DEPTH_W-1:0]  complete;
+    logic                malformed;
+
+    assign opening = push && (start_ptr[1:0] == 2'(e));
+    assign closing = close && (newest_ptr[1:0] == 2'(e));
+
+    tva_icg u_open_icg (
+      .clk (clk_core),
+      .en  (opening),
+      .se  (scan_en),
+      .gclk(open_clk)
+    );
+
+    tva_icg u_close_icg (
+      .clk (clk_core),
+      .en  (closing),
+      .se  (scan_en),
+      .gclk(close_clk)
+    );
+
+    always_ff @(posedge open_clk) begin
+      head <= push_head;
+      nodes <= push_nodes;
+      use_prefix <= push_use_prefix;
+      tree_ok <= push_tree_ok;
     end
-    if (close) begin
-      entry_complete[newest_ptr[1:0]] <= close_complete;
-      entry_malformed[newest_ptr[1:0]] <= close_malformed;
+
+    always_ff @(posedge close_clk) begin
+      complete <= close_complete;
+      malformed <= close_malformed;
     end
+
+    assign entry_head[e] = head;
+    assign entry_nodes[e] = nodes;
+    assign entry_use_prefix[e] = use_prefix;
+    assign entry_tree_ok[e] = tree_ok;
+    assign entry_complete[e] = complete;
+    assign entry_malformed[e] = malformed;
   end
 
   // pointers

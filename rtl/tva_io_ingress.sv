@@ -12,6 +12,7 @@ module tva_io_ingress
 (
   input  logic                    clk_core,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // ingress port
   input  logic                    ing_tvalid,
@@ -308,11 +309,22 @@ module tva_io_ingress
     ic_node <= expect_node;
     ic_qbank <= expect_group[0];
     ic_qnode <= expect_place;
-    if (fast) begin
-      check_kind <= expect_kind;
-      check_node <= expect_node;
-      check_final <= expect_final;
-    end
+  end
+
+  // fast is decoded from the port, so its gate sees the enable late in the cycle
+  logic                   check_clk;
+
+  tva_icg u_check_icg (
+    .clk (clk_core),
+    .en  (fast),
+    .se  (scan_en),
+    .gclk(check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_kind <= expect_kind;
+    check_node <= expect_node;
+    check_final <= expect_final;
   end
 
   // head progress
@@ -371,13 +383,23 @@ module tva_io_ingress
     end
   end
 
+  logic                   start_clk;
+
+  tva_icg u_start_icg (
+    .clk (clk_core),
+    .en  (start),
+    .se  (scan_en),
+    .gclk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    hd_head <= cand_head;
+    hd_nodes <= tree_nodes;
+    hd_tree_ok <= tree_valid;
+    hd_use_prefix <= cand_use_prefix;
+  end
+
   always_ff @(posedge clk_core) begin
-    if (start) begin
-      hd_head <= cand_head;
-      hd_nodes <= tree_nodes;
-      hd_tree_ok <= tree_valid;
-      hd_use_prefix <= cand_use_prefix;
-    end
     if (head_end) begin
       malformed_pending <= head_malformed;
     end

@@ -12,6 +12,7 @@ module tva_io_prefix
 (
   input  logic                    clk_core,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // prefix port, reserved user bit left out
   input  logic                    pfx_valid,
@@ -195,11 +196,25 @@ module tva_io_prefix
     pc_beat <= push_beat;
     pc_zero <= push_zero;
     if (take_start) begin
+      take_zero <= node_error;
+    end
+  end
+
+  logic                   entry_clk;
+
+  tva_icg u_entry_icg (
+    .clk (clk_core),
+    .en  (take_start || zero_start),
+    .se  (scan_en),
+    .gclk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    if (take_start) begin
       pf_lse <= node_error ? LSE_NEG_INF : cand_lse;
       pf_empty <= node_error || cand_empty;
       pf_missing <= 1'b0;
-      take_zero <= node_error;
-    end else if (zero_start) begin
+    end else begin
       pf_lse <= LSE_NEG_INF;
       pf_empty <= !missing_flag;
       pf_missing <= missing_flag;

@@ -4,6 +4,7 @@ module tva_io_status
 (
   input  logic          clk_core,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // commands, toggles of clk_cfg registers
   input  logic          cmd_close_tgl,
@@ -106,19 +107,37 @@ module tva_io_status
 
   assign status = {19'd0, sticky_bits, 4'd0, state_bits};
 
-  // counters
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      count_heads <= '0;
-      count_nodes <= '0;
-      count_pfx_drop <= '0;
-      count_trees <= '0;
-    end else begin
-      count_heads <= count_heads + 32'(head_out_q);
-      count_nodes <= count_nodes + 32'(node_out_q);
-      count_pfx_drop <= count_pfx_drop + 32'(pfx_dropped_q);
-      count_trees <= count_trees + 32'(tree_taken_q);
+  // counters, each on a gate that opens for its event and in reset
+  logic [3:0]         count_event;
+  logic [3:0][31:0]   count;
+
+  assign count_event = {tree_taken_q, pfx_dropped_q, node_out_q, head_out_q};
+
+  for (genvar c = 0; c < 4; c++) begin : g_counter
+    logic        count_clk;
+    logic [31:0] value;
+
+    tva_icg u_icg (
+      .clk (clk_core),
+      .en  (count_event[c] || !rst_n),
+      .se  (scan_en),
+      .gclk(count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= value + 32'd1;
+      end
     end
+
+    assign count[c] = value;
   end
+
+  assign count_heads = count[0];
+  assign count_nodes = count[1];
+  assign count_pfx_drop = count[2];
+  assign count_trees = count[3];
 
 endmodule

@@ -1,9 +1,16 @@
 // Two-entry skid buffer with a registered ready
 module tva_skid #(
-  parameter int W = 32
+  parameter int W = 32,
+  // Entries that take a port's data or drive a port stay on the free clock.
+  parameter bit IN_PORT = 1'b0,
+  parameter bit OUT_PORT = 1'b0
 ) (
   input  logic           clk_core,
   input  logic           rst_n,
+  // unread where both entries face a port
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic           scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic           in_valid,
   output logic           in_ready,
@@ -45,14 +52,50 @@ module tva_skid #(
   end
 
   // entries
-  always_ff @(posedge clk_core) begin
-    if (pop && tail_valid) begin
-      head_data <= tail_data;
-    end else if (push && (!head_valid || pop)) begin
-      head_data <= in_data;
-    end
+  logic           head_load;
+  logic           tail_load;
 
-    if (push && head_valid && !pop) begin
+  assign head_load = (pop && tail_valid) || (push && (!head_valid || pop));
+  assign tail_load = push && head_valid && !pop;
+
+  if (IN_PORT || OUT_PORT) begin : g_head_port
+    always_ff @(posedge clk_core) begin
+      if (head_load) begin
+        head_data <= tail_valid ? tail_data : in_data;
+      end
+    end
+  end else begin : g_head_gated
+    logic head_clk;
+
+    tva_icg u_icg (
+      .clk (clk_core),
+      .en  (head_load),
+      .se  (scan_en),
+      .gclk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_data <= tail_valid ? tail_data : in_data;
+    end
+  end
+
+  if (IN_PORT) begin : g_tail_port
+    always_ff @(posedge clk_core) begin
+      if (tail_load) begin
+        tail_data <= in_data;
+      end
+    end
+  end else begin : g_tail_gated
+    logic tail_clk;
+
+    tva_icg u_icg (
+      .clk (clk_core),
+      .en  (tail_load),
+      .se  (scan_en),
+      .gclk(tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
       tail_data <= in_data;
     end
   end

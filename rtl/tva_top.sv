@@ -212,6 +212,7 @@ module tva_top
   tva_center u_center (
     .clk_core        (clk_core),
     .rst_n           (core_rst_n_q),
+    .scan_en         (scan_en),
     .ing_tvalid      (ing_tvalid),
     .ing_tready      (ing_tready),
     .ing_tuser       (ing_tuser),
@@ -998,6 +999,7 @@ module tva_top
   tva_tree u_tree (
     .clk_core     (clk_core),
     .rst_n        (core_rst_n_q),
+    .scan_en      (scan_en),
     .tree_start   (tree_start),
     .tb_valid     (tb_valid),
     .tb_last      (tb_last),
@@ -1048,9 +1050,10 @@ module tva_top
   assign smp_tgt_ready = tgt_west_ready && targets_open;
 
   // sampler links, one skid at the west pins and one at the tree unit
-  tva_skid #(.W(TARGET_W)) u_tgt_west (
+  tva_skid #(.W(TARGET_W), .IN_PORT(1'b1)) u_tgt_west (
     .clk_core   (clk_core),
     .rst_n      (core_rst_n_q),
+    .scan_en    (scan_en),
     .in_valid   (smp_tgt_valid && targets_open),
     .in_ready   (tgt_west_ready),
     .in_data    ({smp_tgt_data[31], smp_tgt_data[29:24], smp_tgt_data[17:0]}),
@@ -1062,6 +1065,7 @@ module tva_top
   tva_skid #(.W(TARGET_W)) u_tgt_east (
     .clk_core   (clk_core),
     .rst_n      (core_rst_n_q),
+    .scan_en    (scan_en),
     .in_valid   (tgt_link_valid),
     .in_ready   (tgt_link_ready),
     .in_data    (tgt_link_data),
@@ -1073,6 +1077,7 @@ module tva_top
   tva_skid #(.W(32)) u_acc_east (
     .clk_core   (clk_core),
     .rst_n      (core_rst_n_q),
+    .scan_en    (scan_en),
     .in_valid   (acc_valid),
     .in_ready   (acc_ready),
     .in_data    (acc_data),
@@ -1081,9 +1086,10 @@ module tva_top
     .out_data   (acc_link_data)
   );
 
-  tva_skid #(.W(32)) u_acc_west (
+  tva_skid #(.W(32), .OUT_PORT(1'b1)) u_acc_west (
     .clk_core   (clk_core),
     .rst_n      (core_rst_n_q),
+    .scan_en    (scan_en),
     .in_valid   (acc_link_valid),
     .in_ready   (acc_link_ready),
     .in_data    (acc_link_data),

@@ -12,6 +12,7 @@ module tva_tree
 (
   input  logic                  clk_core,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // tree packet beats from the lane 1 register
   input  logic                  tree_start,
@@ -190,14 +191,21 @@ module tva_tree
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (capture) begin
-      beat_q <= tb_data;
-      beat_index_q <= start_beats[2:0];
-      beat_over_q <= start_beats[3];
-      beat_last_q <= tb_last;
-      beat_bad_q <= tb_bad;
-    end
+  logic                  beat_clk;
+
+  tva_icg u_beat_icg (
+    .clk (clk_core),
+    .en  (capture),
+    .se  (scan_en),
+    .gclk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_q <= tb_data;
+    beat_index_q <= start_beats[2:0];
+    beat_over_q <= start_beats[3];
+    beat_last_q <= tb_last;
+    beat_bad_q <= tb_bad;
   end
 
   assign tb_ready = ready_q;
@@ -243,10 +251,17 @@ module tva_tree
 
   assign store_write = store_busy_q && store_valid_q;
 
-  always_ff @(posedge clk_core) begin
-    if (store_write) begin
-      last_map_q <= node_map;
-    end
+  logic                  last_map_clk;
+
+  tva_icg u_last_map_icg (
+    .clk (clk_core),
+    .en  (store_write),
+    .se  (scan_en),
+    .gclk(last_map_clk)
+  );
+
+  always_ff @(posedge last_map_clk) begin
+    last_map_q <= node_map;
   end
 
   // The parent's bitmap comes late in the cycle from the macro, so it is
@@ -290,12 +305,21 @@ module tva_tree
   assign count_next = count_q + DEPTH_W'(check_valid_q);
   assign packet_ok = !bad_q && !check_fail && count_next != '0;
 
-  always_ff @(posedge clk_core) begin
+  logic                  count_clk;
+
+  tva_icg u_count_icg (
+    .clk (clk_core),
+    .en  (check_busy_q || tree_start || !rst_n),
+    .se  (scan_en),
+    .gclk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n || tree_start) begin
       count_q <= '0;
       gap_q <= 1'b0;
       bad_q <= 1'b0;
-    end else if (check_busy_q) begin
+    end else begin
       if (check_end_q) begin
         count_q <= '0;
         gap_q <= 1'b0;
@@ -308,20 +332,35 @@ module tva_tree
     end
   end
 
+  logic                  packet_end;
+  logic                  result_clk;
+
+  assign packet_end = check_busy_q && check_end_q;
+
   always_ff @(posedge clk_core) begin
+    if (!rst_n || tree_start) begin
+      tree_fail_q <= 1'b0;
+    end else begin
+      tree_fail_q <= packet_end && !packet_ok;
+    end
+  end
+
+  tva_icg u_result_icg (
+    .clk (clk_core),
+    .en  (packet_end || tree_start || !rst_n),
+    .se  (scan_en),
+    .gclk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (!rst_n || tree_start) begin
       tree_loaded_q <= 1'b0;
       tree_valid_q <= 1'b0;
       tree_nodes_q <= DEPTH_W'(1);
-      tree_fail_q <= 1'b0;
     end else begin
-      tree_fail_q <= 1'b0;
-      if (check_busy_q && check_end_q) begin
-        tree_loaded_q <= 1'b1;
-        tree_valid_q <= packet_ok;
-        tree_nodes_q <= (count_next == '0) ? DEPTH_W'(1) : count_next;
-        tree_fail_q <= !packet_ok;
-      end
+      tree_loaded_q <= 1'b1;
+      tree_valid_q <= packet_ok;
+      tree_nodes_q <= (count_next == '0) ? DEPTH_W'(1) : count_next;
     end
   end
 
@@ -394,9 +433,61 @@ module tva_tree
                    || target_last != (target_count_q == tree_nodes_q - DEPTH_W'(1));
   assign target_error = error_q || !tree_valid_q || target_bad;
 
-  always_ff @(posedge clk_core) begin
-    if (acc_state_q == ACC_PARENT) begin
-      node_token_q <= desc_rdata[17:0];
+  logic                  token_clk;
+
+  tva_icg u_token_icg (
+    .clk (clk_core),
+    .en  (acc_state_q == ACC_PARENT),
+    .se  (scan_en),
+    .gclk(token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    node_token_q <= desc_rdata[17:0];
+  end
+
+  // target count and error, one step a target
+  logic                  target_clk;
+
+  tva_icg u_target_icg (
+    .clk (clk_core),
+    .en  (take || tree_start || !rst_n),
+    .se  (scan_en),
+    .gclk(target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
+    if (!rst_n || tree_start) begin
+      target_count_q <= '0;
+      error_q <= 1'b0;
+    end else begin
+      target_count_q <= target_count_q + DEPTH_W'(1);
+      error_q <= target_error;
+    end
+  end
+
+  // deepest accepted node so far
+  // The enable follows the descriptor macro's read of the parent, which arrives
+  // about 220 ps into the cycle at SS.
+  logic                  best_raise;
+  logic                  best_clk;
+
+  assign best_raise = take && node_accepted && node_depth > best_depth_q;
+
+  tva_icg u_best_icg (
+    .clk (clk_core),
+    .en  (best_raise || tree_start || !rst_n),
+    .se  (scan_en),
+    .gclk(best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    if (!rst_n || tree_start) begin
+      best_q <= '0;
+      best_depth_q <= '0;
+    end else begin
+      best_q <= target_count_q[NODE_W-1:0];
+      best_depth_q <= node_depth;
     end
   end
 
@@ -404,10 +495,6 @@ module tva_tree
   always_ff @(posedge clk_core) begin
     if (!rst_n || tree_start) begin
       acc_state_q <= ACC_IDLE;
-      target_count_q <= '0;
-      error_q <= 1'b0;
-      best_q <= '0;
-      best_depth_q <= '0;
       word_q <= '0;
       target_error_q <= 1'b0;
     end else begin
@@ -426,12 +513,6 @@ module tva_tree
         end
         ACC_WAIT: begin
           if (take) begin
-            target_count_q <= target_count_q + DEPTH_W'(1);
-            error_q <= target_error;
-            if (node_accepted && node_depth > best_depth_q) begin
-              best_q <= target_count_q[NODE_W-1:0];
-              best_depth_q <= node_depth;
-            end
             if (target_last) begin
               acc_state_q <= target_error ? ACC_SEND : ACC_MAP;
               target_error_q <= target_error;
@@ -462,10 +543,17 @@ module tva_tree
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (acc_state_q == ACC_READ) begin
-      path_map_q <= bitmap_rdata;
-    end
+  logic                  path_clk;
+
+  tva_icg u_path_icg (
+    .clk (clk_core),
+    .en  (acc_state_q == ACC_READ),
+    .se  (scan_en),
+    .gclk(path_clk)
+  );
+
+  always_ff @(posedge path_clk) begin
+    path_map_q <= bitmap_rdata;
   end
 
   // path words, an empty path with the error bit after an error
