@@ -212,7 +212,8 @@ if {$core_flops > $tile_flops} {
 # their leaf would make the memory late instead (u_tree.u_bitmap, 202 um away,
 # came 152 ps after its leaf at FF and missed hold by 3.1 ps): the memory then
 # takes the nearest leaf of the whole clk_core tree, whose arrival is the same
-# within the tree's skew.
+# within the tree's skew. Only leaves of the free clk_core tree count, because a
+# leaf behind a clock gate would stop the memory's clock whenever its gate is shut.
 set memory_clock_reach 60.0
 set core_leaves {}
 foreach inst [$block getInsts] {
@@ -244,7 +245,7 @@ foreach entry $memory_clocks {
   foreach flop $flops {
     foreach pin [clock_terms $flop] {
       foreach load [[$pin getNet] getITerms] {
-        if {[$load isOutputSignal]} {
+        if {[$load isOutputSignal] && [string match clkbuf_leaf_*_clk_core [[$load getInst] getName]]} {
           lappend drivers $load
         }
       }
