@@ -311,7 +311,9 @@ module tva_io_ingress
     ic_qnode <= expect_place;
   end
 
-  // fast is decoded from the port, so its gate sees the enable late in the cycle
+  // fast is decoded from the port and reaches this gate and the expect gate about
+  // 520 ps into the cycle at SS. The gate's latch stays open until the rising edge,
+  // so the enable still has about 300 ps to spare.
   logic                   check_clk;
 
   tva_icg u_check_icg (
@@ -336,14 +338,38 @@ module tva_io_ingress
   assign group_step = expect_group + GROUP_W'(expect_place == QW'(QN - 1));
   assign place_step = (expect_place == QW'(QN - 1)) ? '0 : expect_place + QW'(1);
 
+  // expected node, stepped by a V row written from the port or from the register
+  logic                   expect_step;
+  logic                   expect_clear;
+  logic                   expect_clk;
+
+  assign expect_step = fast ? (expect_kind == KIND_V) : (!head_end && write_v);
+  assign expect_clear = !rst_n || (!fast && head_end);
+
+  tva_icg u_expect_icg (
+    .clk (clk_core),
+    .en  (expect_step || expect_clear),
+    .se  (scan_en),
+    .gclk(expect_clk)
+  );
+
+  always_ff @(posedge expect_clk) begin
+    if (expect_clear) begin
+      expect_node <= '0;
+      expect_group <= '0;
+      expect_place <= '0;
+    end else begin
+      expect_node <= node_step;
+      expect_group <= group_step;
+      expect_place <= place_step;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       head_open <= 1'b0;
       head_live <= 1'b0;
       expect_kind <= KIND_Q;
-      expect_node <= '0;
-      expect_group <= '0;
-      expect_place <= '0;
       hd_start <= 1'b0;
       hd_complete <= '0;
       end_pending <= 1'b0;
@@ -351,21 +377,6 @@ module tva_io_ingress
     end else begin
       head_open <= open_next;
       expect_kind <= fast ? kind_fast : kind_own;
-      if (fast) begin
-        if (expect_kind == KIND_V) begin
-          expect_node <= node_step;
-          expect_group <= group_step;
-          expect_place <= place_step;
-        end
-      end else if (head_end) begin
-        expect_node <= '0;
-        expect_group <= '0;
-        expect_place <= '0;
-      end else if (write_v) begin
-        expect_node <= node_step;
-        expect_group <= group_step;
-        expect_place <= place_step;
-      end
       if (start) begin
         head_live <= 1'b1;
       end else if (hd_end) begin
