@@ -311,9 +311,9 @@ module tva_io_ingress
     ic_qnode <= expect_place;
   end
 
-  // fast is decoded from the port and reaches this gate and the expect gate about
-  // 520 ps into the cycle at SS. The gate's latch stays open until the rising edge,
-  // so the enable still has about 300 ps to spare.
+  // fast is decoded from the port and reaches this gate and the expect gate 430 to
+  // 480 ps into the cycle at SS. The gate's latch stays open until the rising edge,
+  // so the enable still has more than 300 ps to spare.
   logic                   check_clk;
 
   tva_icg u_check_icg (
