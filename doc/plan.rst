@@ -490,8 +490,148 @@ chains 22 and 23, each of at most 4,000 flip-flops. Every top chain starts and
 ends at a flip-flop beside its ``scan_in`` and ``scan_out`` pins at the west
 end.
 
-Clock gates are ``tva_icg`` wrappers with SE on ``scan_en``. Port registers
-and the tile's partial register are never gated.
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ``tva_icg`` wrappers around the kit's ICGx2 cell, with SE on
+``scan_en``, so every gate is open while the chains shift. A register bank of
+8 bits or more that keeps its value unless an enable is high is clocked through
+a gate on that enable, and all registers with the same enable share one gate.
+A bank with a synchronous reset opens its gate in reset as well (its enable or
+not ``rst_n``), so that the reset still reaches it. Only the reset synchronizers
+have an asynchronous clear, and they stay on the free clock. Port registers and
+the tile's partial register are never gated.
+
+The tile's gates are listed in its section. At the top the gates take these
+banks:
+
+.. list-table:: Gated banks of the top
+   :header-rows: 1
+
+   * - module
+     - banks
+     - gates
+     - flip-flops
+   * - ``tva_center_core``
+     - head parameters, bitmap request address, bank metadata, bitmaps (one
+       gate a place and bank), QK and PV key sets and candidates, input tag,
+       score and PV ranks, each node's maximum and own score, store write data,
+       slot assembly bytes, probability sums, slot probabilities
+     - 50
+     - 1,544
+   * - ``tva_core_write_queue``, two
+     - each of the 16 entries
+     - 32
+     - 1,280
+   * - ``tva_core_fifo``, four (key tags, PV slots, group order, prefix entries)
+     - each entry
+     - 22
+     - 540
+   * - ``tva_core_merge``
+     - LSE inputs, result entries (node and weights apart), merge command
+     - 10
+     - 515
+   * - ``tva_io_ingress``
+     - check registers, head parameters, expected node
+     - 3
+     - 38
+   * - ``tva_io_heads``
+     - entries, at a head's start and at its end
+     - 8
+     - 96
+   * - ``tva_io_prefix``, ``tva_io_egress``, ``tva_io_status``
+     - prefix entry, merged nodes, the four counters
+     - 9
+     - 318
+   * - ``tva_tree``
+     - tree beat, last bitmap, packet count, packet result, node token,
+       target count, deepest node, path bitmap
+     - 8
+     - 447
+   * - ``tva_skid``
+     - both entries of the two inner skids, the tail of the west path skid
+     - 5
+     - 146
+
+In the synthesized top 147 gates clock 4,924 of its 13,576 flip-flops (36.3%),
+against 5,304 of the tile's 6,670 (79.5%). Registers that load in every cycle
+have no enable and make up most of the rest: the hubs' registers toward the
+tiles, the score path (the center's input, sum and score registers), the
+probability and LSE pipelines and the tree unit's store and check stages.
+Gating those would take enables of their own.
+
+.. list-table:: Enabled banks left on enable muxes
+   :header-rows: 1
+
+   * - banks
+     - reason
+   * - the hubs' ingress and prefix lanes (``ing_lane``, ``pfx_lane``), the
+       ingress beat and prefix user registers, the AXI4-Lite read data, both
+       entries of the west target skid and the head of the west path skid
+     - port registers, whose clock must stay near the mean arrival (design
+       review DR-5)
+   * - the egress FIFO: the hubs' data entries and the center's sideband
+     - The heads drive the pins. The tails load on ``egr_tready``, the latest
+       input of the design (its path to ``u_hub_3.egr_tail`` missed setup by
+       41 ps in top_signoff_2), and a gate would take its setup and its early
+       clock off that path. The sideband's second entry (49 flip-flops, loaded
+       on ``ec_push``) could take a gate, and stays with the data entries until
+       they have one.
+   * - the slot key (``sc_key``) and other banks under 8 bits
+     - below the size that pays for a gate
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate holds its enable in a latch that is open while the clock is low and
+closes at the rising edge, and the cell's Liberty checks the enable's setup
+(about 47 ps at SS) against that rising edge. An enable that arrives after the
+falling edge still passes the open latch and is taken in the same cycle, so it
+costs no half cycle. Against an enable mux it loses the gate's setup and the
+lead of the gate's clock pin over the flip-flops behind it, which is the
+gate's own delay and the buffers of its branch, about 20 ps for a small bank
+and up to about 60 ps for a 64-bit one. With ideal clocks and no wires, the
+latest enables of the synthesized top are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - enable
+     - arrival at SS
+     - slack
+   * - maxima (``tva_center_core``, eight)
+     - 32-bit order compare of ``score_q`` with the bank's maximum
+     - 726 ps
+     - 134 ps
+   * - bank metadata and bitmap request (``tva_center_core``, three)
+     - ``load_take``, ``hd_complete`` against the group's last node
+     - 640 ps
+     - 229 ps
+   * - result entries (``tva_core_merge``, four)
+     - ``feed_take``
+     - 578 ps
+     - 292 ps
+   * - tail of the west path skid
+     - ``smp_acc_ready`` from the west pins (500 ps budget)
+     - 554 ps
+     - 316 ps
+   * - prefix entry (``tva_io_prefix``)
+     - ``take_start`` or ``zero_start``, the head distance and node compare
+     - 541 ps
+     - 327 ps
+   * - expected node and check registers (``tva_io_ingress``)
+     - ``fast``, from ``ing_tvalid`` and ``ing_tuser`` (330 ps budget)
+     - 477 ps
+     - 363 ps
+
+Each keeps more than its gate's lead. The enables that cross the strip add
+about 0.6 ps/um of wire to the figures of the synthesized netlist. The inner
+skids' push and pop follow the west skids' valid and ready, about 600 um away,
+at 153 to 166 ps plus about 360 ps of wire, which leaves about 340 ps. The
+input tag's enable (all hubs' ``sum_valid``) arrives at about 400 ps. No
+enabled bank had to stay on a mux for its timing except the egress FIFO's
+tails above, which are not gated.
 
 Floorplan
 ---------
@@ -789,4 +929,7 @@ hold at every input, so their clock pins are taken off the clock net before
 the tree is built and hung afterwards on the input net of the leaf buffer that
 clocks the registers driving them. Their clock then arrives about one buffer
 delay ahead of those registers' clock, which covers most of the hold without
-delay cells.
+delay cells. Only leaves of the free clk_core tree are taken. Several memories
+are driven by gated registers (the score store's write data, the bitmap read
+address), and a leaf behind a gate would stop the memory's clock whenever the
+gate is shut.
