@@ -248,4 +248,5 @@ the command's own. Area is the die.
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
 on the worst depth-8 tree and 481 on a random one (commit 16a2976), and the mutants of both
-levels.
+levels. The top's clock gates were synthesized and checked without
+layout in ``top_gating_1``.

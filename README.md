@@ -52,7 +52,7 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | static IR drop | 1.0% tile, 2.0% top | tile 0.155%; top 11.7%, **open** (6.0% in top_signoff_1) | tile_signoff_2 (0125bca), top_signoff_2 (dafe972) |
 | power at TT | (reported) | tile 5.12 mW, whole macro 197.9 mW | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
 | coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.9% | tile_signoff_2 (0125bca), top function checks (acd5c88) |
-| cells | planned 29,000 a tile and 66,000 top (at most 1.5 times that) | 28,931 a tile and 61,276 top synthesized (65,712 before the top's clock gates, on the same tile views); 107,391 top cells placed in top_signoff_1 | tile_signoff_2 (0125bca), top synthesis (acd5c88), top_signoff_2 (dafe972) |
+| cells | planned 29,000 a tile and 66,000 top (at most 1.5 times that) | 28,931 a tile and 61,248 top synthesized (65,684 before the top's clock gates); 107,391 top cells placed in top_signoff_1 | tile_signoff_2 (0125bca), top synthesis (acd5c88), top_signoff_2 (dafe972) |
 | bit-exact results | model | every egress and path bit of 12 top runs, on RTL and on both netlists | top_signoff_2 (dafe972), bench and gatesim |
 
 The design is about 530,000 cells (29,000 a tile, 66,000 for the top), 31% over the statement of work's estimate of 404,000, mostly in the tiles' two merge units, the center core's store queues and log-sum-exp unit, and the top's kept prefix adders (see the Sizes section of `doc/plan.rst`).
