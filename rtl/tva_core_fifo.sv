@@ -6,6 +6,7 @@ module tva_core_fifo #(
 ) (
   input  logic              clk_core,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              push,
   input  logic [WIDTH-1:0]  push_data,
   input  logic              pop,
@@ -20,10 +21,25 @@ module tva_core_fifo #(
   logic [INDEX_W-1:0]  read_index;
   logic [INDEX_W:0]    count;
 
-  always_ff @(posedge clk_core) begin
-    if (push) begin
-      entry[write_index] <= push_data;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic             write;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    assign write = push && (write_index == INDEX_W'(e));
+
+    tva_icg u_icg (
+      .clk (clk_core),
+      .en  (write),
+      .se  (scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
     end
+
+    assign entry[e] = value;
   end
 
   always_ff @(posedge clk_core) begin
@@ -45,8 +61,27 @@ module tva_core_fifo #(
   assign valid = count != '0;
   assign head = entry[read_index];
 
-  always_ff @(posedge clk_core) begin
+  // The reset comes through flops without reset, whose power-up values can look
+  // like a short reset, so the checks start after eight reset cycles in a row.
+  logic [3:0] reset_cycles;
+  logic       checks_armed;
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
+  always @(posedge clk_core) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n && checks_armed) begin
       assert (count + (INDEX_W+1)'(push) <= (INDEX_W+1)'(DEPTH) + (INDEX_W+1)'(pop));
       assert (!(pop && !valid));
     end

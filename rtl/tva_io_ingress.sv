@@ -12,6 +12,7 @@ module tva_io_ingress
 (
   input  logic                    clk_core,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // ingress port
   input  logic                    ing_tvalid,
@@ -308,11 +309,24 @@ module tva_io_ingress
     ic_node <= expect_node;
     ic_qbank <= expect_group[0];
     ic_qnode <= expect_place;
-    if (fast) begin
-      check_kind <= expect_kind;
-      check_node <= expect_node;
-      check_final <= expect_final;
-    end
+  end
+
+  // fast is decoded from the port and reaches this gate and the expect gate 430 to
+  // 480 ps into the cycle at SS. The gate's latch stays open until the rising edge,
+  // so the enable still has more than 300 ps to spare.
+  logic                   check_clk;
+
+  tva_icg u_check_icg (
+    .clk (clk_core),
+    .en  (fast),
+    .se  (scan_en),
+    .gclk(check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_kind <= expect_kind;
+    check_node <= expect_node;
+    check_final <= expect_final;
   end
 
   // head progress
@@ -324,14 +338,38 @@ module tva_io_ingress
   assign group_step = expect_group + GROUP_W'(expect_place == QW'(QN - 1));
   assign place_step = (expect_place == QW'(QN - 1)) ? '0 : expect_place + QW'(1);
 
+  // expected node, stepped by a V row written from the port or from the register
+  logic                   expect_step;
+  logic                   expect_clear;
+  logic                   expect_clk;
+
+  assign expect_step = fast ? (expect_kind == KIND_V) : (!head_end && write_v);
+  assign expect_clear = !rst_n || (!fast && head_end);
+
+  tva_icg u_expect_icg (
+    .clk (clk_core),
+    .en  (expect_step || expect_clear),
+    .se  (scan_en),
+    .gclk(expect_clk)
+  );
+
+  always_ff @(posedge expect_clk) begin
+    if (expect_clear) begin
+      expect_node <= '0;
+      expect_group <= '0;
+      expect_place <= '0;
+    end else begin
+      expect_node <= node_step;
+      expect_group <= group_step;
+      expect_place <= place_step;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       head_open <= 1'b0;
       head_live <= 1'b0;
       expect_kind <= KIND_Q;
-      expect_node <= '0;
-      expect_group <= '0;
-      expect_place <= '0;
       hd_start <= 1'b0;
       hd_complete <= '0;
       end_pending <= 1'b0;
@@ -339,21 +377,6 @@ module tva_io_ingress
     end else begin
       head_open <= open_next;
       expect_kind <= fast ? kind_fast : kind_own;
-      if (fast) begin
-        if (expect_kind == KIND_V) begin
-          expect_node <= node_step;
-          expect_group <= group_step;
-          expect_place <= place_step;
-        end
-      end else if (head_end) begin
-        expect_node <= '0;
-        expect_group <= '0;
-        expect_place <= '0;
-      end else if (write_v) begin
-        expect_node <= node_step;
-        expect_group <= group_step;
-        expect_place <= place_step;
-      end
       if (start) begin
         head_live <= 1'b1;
       end else if (hd_end) begin
@@ -371,13 +394,23 @@ module tva_io_ingress
     end
   end
 
+  logic                   start_clk;
+
+  tva_icg u_start_icg (
+    .clk (clk_core),
+    .en  (start),
+    .se  (scan_en),
+    .gclk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    hd_head <= cand_head;
+    hd_nodes <= tree_nodes;
+    hd_tree_ok <= tree_valid;
+    hd_use_prefix <= cand_use_prefix;
+  end
+
   always_ff @(posedge clk_core) begin
-    if (start) begin
-      hd_head <= cand_head;
-      hd_nodes <= tree_nodes;
-      hd_tree_ok <= tree_valid;
-      hd_use_prefix <= cand_use_prefix;
-    end
     if (head_end) begin
       malformed_pending <= head_malformed;
     end
