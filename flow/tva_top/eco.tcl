@@ -37,6 +37,40 @@ proc slack_line {label} {
 read_extraction 5_4_eco.before
 slack_line "before"
 
+report_checks -path_delay min -group_path_count 10 > $reports/5_4_eco.hold_before.rpt
+report_checks -path_delay max -group_path_count 10 > $reports/5_4_eco.setup_before.rpt
+
+# Each net's pins before the repairs, and each cell's place, so that the nets
+# that the repairs touch can be found and routed again
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set place_before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+}
+
+
+remove_fillers
+global_route -start_incremental
+
 # The trunk to the tiles came out later on the extracted wires than its estimate
 # when the trees were built, about 60 ps at both corners (top_timing_1), which
 # leaves the tiles' flops late against the top's and the hub-to-tile paths short
@@ -78,38 +112,21 @@ for {set step 0} {$step < 12} {incr step} {
 puts [format "eco: %d delay buffers ahead of each register tree, tiles' flops %.1f ps after the top's at SS" \
   $added [expr {[mean_late $tile_pins] + $tile_insertion - [mean_late $top_flops]}]]
 slack_line "clocks balanced"
-report_checks -path_delay min -group_path_count 10 > $reports/5_4_eco.hold_before.rpt
-report_checks -path_delay max -group_path_count 10 > $reports/5_4_eco.setup_before.rpt
 
-# Each net's pins before the repairs, and each cell's place, so that the nets
-# that the repairs touch can be found and routed again
-set block [ord::get_db_block]
-proc net_pins {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
-  }
-  foreach term [$net getBTerms] {
-    lappend pins [$term getName]
-  }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set pins_before [$net getName] [net_pins $net]
-}
-set place_before [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-}
+# Port registers that the extracted wires leave further than the target from the
+# mean arrival are moved as at the clock tree stage
+source flow/tva_top/clock_arrivals.tcl
+source flow/tva_top/port_registers.tcl
+set dbu [$block getDbUnitsPerMicron]
+set delay_buffer $eco_clock_buffer
+set port_flops [dict keys [port_registers]]
+set port_skew_target $eco_port_skew_target
+set port_leaf_reach 40.0
+set port_delay_step $eco_clock_step
+balance_port_flops clk_core 0
+balance_port_flops clk_cfg 0
+slack_line "port registers balanced"
 
-remove_fillers
-global_route -start_incremental
 # Long nets whose slew the estimates of the earlier stages put under the limit
 repair_design
 # The hold repair may stop at its buffer count on endpoints that it cannot

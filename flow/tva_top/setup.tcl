@@ -26,6 +26,9 @@ foreach corner {ss tt ff} {
 # first runs. After the clock tree that is inside read_sdc, where the warning would
 # stop read_constraints.
 suppress_message STA 3793
+# Where one net of a hub drives two pins of a tile, the timer warns that the
+# tile's view times them apart. It does, and sign-off reads the same view.
+suppress_message STA 3792
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*}
 
@@ -109,6 +112,8 @@ set eco_hold_margin 5
 # A BUFx4 on a short net adds about 15 ps at SS
 set eco_clock_buffer BUFx4_ASAP7_75t_L
 set eco_clock_step 15.0
+# Port registers are held within 5% of the period (47 ps) of the mean at sign-off
+set eco_port_skew_target 35.0
 set final_from 5_4_eco
 
 # Filler only, as in the tile

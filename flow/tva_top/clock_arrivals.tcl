@@ -1,0 +1,111 @@
+# Clock arrivals of the top's registers, and the port registers moved toward
+# their mean. At the clock tree stage the arrivals come from placement
+# estimates, in the ECO from the extracted wires that are already read.
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match {tva_tile} [get_property [get_cells -of_objects $pin] ref_name]]
+        || [string match {fake*} [get_property [get_cells -of_objects $pin] ref_name]]
+        || [string match {ICG*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc term_xy {term} {
+  lassign [$term getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc leaf_drivers {clock} {
+  global block
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_$clock [$inst getName]]} {
+      lappend drivers [$inst findITerm Y]
+    }
+  }
+  return $drivers
+}
+
+proc balance_port_flops {clock estimate} {
+  global block dbu port_flops port_skew_target port_leaf_reach port_delay_step delay_buffer
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  set mean [mean_register_arrival $clock]
+  set leaves {}
+  foreach driver [leaf_drivers $clock] {
+    lappend leaves [list $driver [pin_arrival [[$driver getInst] getName]/Y] {*}[term_xy $driver]]
+  }
+
+  # Clock pins of the port registers on this clock, by the database's names,
+  # which the timer's names escape
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set clock_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+  }
+  set flops {}
+  foreach name $port_flops {
+    if {[dict exists $clock_pins $name]} {
+      lappend flops $name
+    }
+  }
+
+  set moved 0
+  set delayed 0
+  foreach name $flops {
+    set pin [dict get $clock_pins $name]
+    set clock_term [[$block findInst $name] findITerm CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    lassign [term_xy $clock_term] x y
+    if {$arrival > $mean + $port_skew_target} {
+      set best ""
+      set nearest 1e12
+      foreach leaf $leaves {
+        lassign $leaf driver leaf_arrival leaf_x leaf_y
+        set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+        if {$leaf_arrival < $mean - 10.0 && $distance < $port_leaf_reach && $distance < $nearest} {
+          set nearest $distance
+          set best $driver
+        }
+      }
+      if {$best ne ""} {
+        $clock_term disconnect
+        $clock_term connect [$best getNet]
+        incr moved
+      }
+    } elseif {$arrival < $mean - $port_skew_target} {
+      set steps [expr {int(ceil(($mean - $arrival - $port_skew_target / 2.0) / $port_delay_step))}]
+      set loads $pin
+      for {set step 0} {$step < $steps} {incr step} {
+        set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $loads \
+          -buffer_name clk_port_delay -net_name clk_port_delay_net]
+        if {[catch {set buffer_name [$buffer getName]}]} {
+          set buffer_name [get_full_name $buffer]
+        }
+        set loads [get_pins -of_objects [get_cells $buffer_name] -filter "direction == input"]
+      }
+      incr delayed
+    }
+  }
+
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  set worst 0.0
+  foreach name $flops {
+    set worst [expr {max($worst, abs([get_property [dict get $clock_pins $name] arrival_max_rise] - $mean))}]
+  }
+  puts [format "clock: %s, %d port registers: %d moved to earlier leaves, %d delayed, worst %.1f ps from the mean" \
+    $clock [llength $flops] $moved $delayed $worst]
+}
