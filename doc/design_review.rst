@@ -6,7 +6,9 @@ working concrete cases through it. Each row below is a fault that was shown
 with a failing case, the change that the plan took, and the test or run that
 covers it. The first group of rows (DR) came from the review of the first
 plan. The second group (R2) came from a later reading of the plan and the
-requirements, and was checked against the design as it then stood.
+requirements, and was checked against the design as it then stood. The third
+group (R3) came from a review of two later changes, and a row marked open
+there gives a fix that the plan has not taken yet.
 
 First review
 ------------
@@ -181,3 +183,110 @@ Second review
      - Two more flops without asynchronous clear after each synchronizer, so
        assertion is synchronous too. The minimum reset lengths include them.
      - Top bench runs ``test=reset_cfg``, ``test=reset_both``.
+
+Third review
+------------
+
+The third review covered two changes made to the plan after the first
+review: the egress FIFO, which moved from the hubs into the center and counts
+the beats in flight, and the clock gates of the top. It was made from the
+statement of work and the changed plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The table of banks left on enable muxes still describes the FIFO in
+       the hubs. It names the hubs' data entries, ``u_hub_3.egr_tail`` and a
+       49-bit sideband entry loaded on ``ec_push``, which the moved FIFO does
+       not have, and its reason is the 41 ps miss over 500 um that the move
+       removed. The center's two 561-bit ``queue`` entries load on
+       ``egr_tready`` and fall under the 8-bit rule, but the plan neither
+       gates them nor lists them on muxes, and the counts of 147 gates and
+       13,576 flip-flops do not say which FIFO they include.
+     - medium
+     - Gate each ``queue`` entry on its load condition. It is formed beside
+       the ``egr_tready`` pin by about 400 ps, which leaves more than 300 ps
+       after the gate's setup and the lead of a 561-bit branch. The port
+       registers stay on their muxes and the lane stages stay ungated because
+       they load in every cycle. The mux table, the last paragraph on enable
+       timing and the counts are restated for the moved FIFO.
+     - open
+   * - R3-2
+     - Nothing sets ``scan_en`` in func, and the tile's budgets take it as a
+       func input 250 ps after the clock, as if it came from a hub register.
+       From the west pins it starts at 500 ps, and the top's gates in the
+       center column are 600 to 690 um away (about 360 to 410 ps of wire).
+       With the 47 ps setup of SE and 28 ps of uncertainty, at most 8 ps of
+       the 943 are left for its buffer tree, and the scan flip-flops of hubs
+       2 and 3 and the tiles east of the center miss outright. No west pin
+       can give a tile 250 ps, and a hub register that did would be a scan
+       flip-flop, which in shift loads chain data and passes it on to the
+       tile's ``scan_en``.
+     - medium
+     - func sets ``scan_en`` and ``scan_mode`` to 0 by case analysis, with
+       the written reason that both are held constant in functional
+       operation. ``scan_en`` reaches every gate and scan flip-flop without
+       passing a register, and the tile's budget for it applies in shift
+       only.
+     - open
+   * - R3-3
+     - The score store's write data and the bitmap memory's read address come
+       from gated banks, so no leaf of the free tree clocks their drivers, and
+       the plan does not say which free leaf such a memory takes. The clock
+       of any free leaf parts from the gated bank's clock above the gate, and
+       the skew and derate between those branches can be as large as the one
+       buffer that the rule gains. The 50 ps hold at those 70 inputs (32 data
+       bits of each score macro and 6 address bits) then falls back on delay
+       cells, about five an input as in DR-4.
+     - low
+     - Hang such a memory on the net that drives the clock pin of its input
+       bank's gate. That net is on the free tree and never stops, and it
+       leads the gated bank by the gate's lead (about 20 to 60 ps), which
+       covers more of the hold than one buffer.
+     - open
+
+These cases were worked and found sound:
+
+- With ``egr_tready`` low in any cycle of a head, or in every other cycle,
+  the port registers hold their beat, and a push needs a count of two or
+  less, so the three places always take the lane stage's beat with or
+  without a pop.
+- After a long stretch with ``egr_tready`` low, the count falls to two in the
+  cycle after the first pop, and the beat pushed then reaches the pins right
+  behind the three held beats, so the egress restarts without a gap.
+- At one beat a cycle the count settles at two, so the limit of three binds
+  only under back-pressure, and two bits hold every value that it takes.
+- The first beat after a merge is pushed ``MRG_LAT`` + 1 cycles after
+  ``mg_valid`` and is at the pins two cycles later, one more than before,
+  which the overlap of the egress with the next head's load absorbs.
+- A core reset in mid-head clears the count, ``lane_valid`` and the FIFO in
+  the center first, so a beat still in a hub's lane stage is dropped, and the
+  tiles' output FIFOs are cleared before the center can merge again.
+- ``egr_tready`` selects the next state of 1,684 FIFO bits beside its pin,
+  and with the 330 ps budget, three buffer levels and the select it needs
+  about 570 ps of the 943.
+- The lane stages of hubs 0 and 3 reach the FIFO over about 550 um, and with
+  clock to output, the select and setup that stage takes about 530 ps.
+- The 583 north pins over the center column fit in its 985 places on M5.
+- The 710 signals over tiles 6 and 7 still fit when the M6 tracks under the
+  M8 straps are counted as lost to the via stacks from the tiles' M5 straps,
+  which leaves about 1,100 of the strip's 2,750, although no global route
+  with the lanes ending at the center is named yet.
+- The gate's latch closes at the rising edge, so an enable has the whole
+  cycle less the gate's setup and lead, and the latest (the maxima at 726 ps)
+  keeps about 40 ps after the 5% derate, its wire and a 32-bit gate's lead.
+- In shift, SE opens every gate, and gated and free flip-flops of one domain
+  share a chain with only the tree's skew between them, which the hold check
+  in shift covers.
+- The 562 egress port registers now sit together in the center on the free
+  tree, instead of on four hub branches up to 500 um apart.
+- The move brings about 1,700 flip-flops and their selects (about
+  1,000 um2) into the center, which leaves it at about half of the 94.6 um
+  column's rows but uses up the 1% of tile growth that the outline allowed.
