@@ -74,7 +74,7 @@ proc balance_port_flops {clock estimate} {
       foreach leaf $leaves {
         lassign $leaf driver leaf_arrival leaf_x leaf_y
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
-        if {$leaf_arrival < $mean - 10.0 && $distance < $port_leaf_reach && $distance < $nearest} {
+        if {$leaf_arrival < $mean && $distance < $port_leaf_reach && $distance < $nearest} {
           set nearest $distance
           set best $driver
         }
