@@ -468,9 +468,12 @@ Clocks, resets and modes
 
 Paths between the clocks are timed, not synchronized, because clk_cfg is
 divided from clk_core outside the block and its edges fall on clk_core
-edges. The modes are func and shift (both clocks at 5 ns, ``scan_en`` = 1 and
-``scan_mode`` = 1 by case analysis). Uncertainty is 28 ps for setup and 8 ps
-for hold in both.
+edges. The modes are func (``scan_en`` = 0 and ``scan_mode`` = 0 by case
+analysis) and shift (both clocks at 5 ns, ``scan_mode`` = 1 by case analysis,
+and ``scan_en`` timed as an input on the 500 ps budget of the scan pins, so
+that its tree is timed where it switches). The layout reads the func mode with
+``scan_en`` set free and only its hold timed, so that its nets are buffered and
+its hold repaired. Uncertainty is 28 ps for setup and 8 ps for hold in both.
 
 Each reset pin is synchronized in its own domain by two flip-flops with
 asynchronous clear, then delayed by two flip-flops without, and the result is
@@ -603,7 +606,8 @@ banks:
      - 5
      - 146
 
-In the synthesized top 147 gates clock 4,924 of its 13,576 flip-flops (36.3%),
+In the synthesized top, before the egress FIFO moved into the center, 147
+gates clock 4,924 of its 13,576 flip-flops (36.3%),
 against 5,304 of the tile's 6,670 (79.5%). Registers that load in every cycle
 have no enable and make up most of the rest: the hubs' registers toward the
 tiles, the score path (the center's input, sum and score registers), the
@@ -620,13 +624,12 @@ Gating those would take enables of their own.
        entries of the west target skid and the head of the west path skid
      - port registers, whose clock must stay near the mean arrival (design
        review DR-5)
-   * - the egress FIFO: the hubs' data entries and the center's sideband
-     - The heads drive the pins. The tails load on ``egr_tready``, the latest
-       input of the design (its path to ``u_hub_3.egr_tail`` missed setup by
-       41 ps in top_signoff_2), and a gate would take its setup and its early
-       clock off that path. The sideband's second entry (49 flip-flops, loaded
-       on ``ec_push``) could take a gate, and stays with the data entries until
-       they have one.
+   * - the two queue entries of the egress FIFO in the center (2 x 561
+       flip-flops)
+     - The port registers ahead of them drive the pins and are never gated.
+       The queue entries were left on muxes when the FIFO moved into the
+       center. Their enable is formed beside the pin and would keep more than
+       the gate's lead, so gating them is open (design review R3-1).
    * - the slot key (``sc_key``) and other banks under 8 bits
      - below the size that pays for a gate
 
@@ -680,8 +683,7 @@ about 0.6 ps/um of wire to the figures of the synthesized netlist. The inner
 skids' push and pop follow the west skids' valid and ready, about 600 um away,
 at 153 to 166 ps plus about 360 ps of wire, which leaves about 340 ps. The
 input tag's enable (all hubs' ``sum_valid``) arrives at about 400 ps. No
-enabled bank had to stay on a mux for its timing except the egress FIFO's
-tails above, which are not gated.
+enabled bank had to stay on a mux for its timing.
 
 Floorplan
 ---------
