@@ -235,7 +235,9 @@ statement of work and the changed plan alone.
        operation. ``scan_en`` reaches every gate and scan flip-flop without
        passing a register, and the tile's budget for it applies in shift
        only.
-     - open
+     - The plan's clocks section now states both modes' case analysis. The
+       top's func constraints hold both pins at 0, which sign-off's sdc and
+       constrained checks read; the shift mode times ``scan_en`` at 5 ns.
    * - R3-3
      - The score store's write data and the bitmap memory's read address come
        from gated banks, so no leaf of the free tree clocks their drivers, and
