@@ -66,15 +66,20 @@ negative::
      - pass, 588 cycles checked after the release
    * - ``check-latency-netlist`` on the synthesized top
      - pass: 5 cycles, and the sixth register fails
-   * - top bench on the synthesized top from a random start (seed 1)
-     - workload and random pass
+   * - top bench on the synthesized top with the tile's final netlist, in the
+       four-state simulator from all X
+     - pass, all 12 runs, 525 and 481 cycles a head
+   * - the same from a random start (seed 1)
+     - workload and random pass. The random start runs about a hundred times
+       slower, and backpressure was stopped after 25 minutes with two of its
+       three cases passed.
 
 The survivor of the mutants is ``push`` stuck at 1 in the write enable of entry
 3 of the PV slot FIFO (``u_center.u_core.u_slots``). It rewrites that entry
 whenever the write index points at it, which matters only while the FIFO is
 full with entry 3 at its head, and no run fills the slot FIFO that far.
 
-Not run: any layout, sign-off timing, gate-level simulation of sign-off and its
-rtl, structure and equivalence checks, which need the final netlist, and the
-scan shift. The change to the top's clock script (fcd21eb), which keeps the
+Not run: any layout, sign-off timing, the sign-off command's gate-level
+simulation and its rtl, structure and equivalence checks, which need the final
+netlist, and the scan shift. The change to the top's clock script (fcd21eb), which keeps the
 memories off gated leaves, is untried until the next top layout.
