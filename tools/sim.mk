@@ -14,3 +14,8 @@ SIM_TOP = --top
 SIM_DEFINE = -D
 SIM_INCDIR = -I
 SIM_FILELIST = -f
+
+# Random start: the design under test runs in two states from random values, seeded
+# by the number appended, while the bench stays in four
+SIM_RANDOM_START = --two-state=random:
+SIM_RANDOM_PART = --two-state-module
