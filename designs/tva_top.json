@@ -81,11 +81,11 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=order",
-      "+test=accept",
       "+test=config",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both",
+      "+test=reset_cross +domain=cfg",
       "+test=reset_groups",
       "+test=extremes"
     ]
