@@ -36,7 +36,7 @@ signoff_step = echo "signoff: $(1)"; mkdir -p $(SIGNOFF_STEPS_DIR); \
   { $(2); } > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STEPS_DIR)/$(1).status
 
 SIGNOFF_STEPS := build-tile build-top signoff-tile signoff-top $(FLAT_TARGETS) check-targets-tile \
-                 check-targets-top reset-x-rtl reset-x-netlist scan-tile scan-top latency-netlist
+                 check-targets-top reset-x-rtl reset-x-netlist reset-random reset-cross scan-tile scan-top latency-netlist
 
 # The sign-off command runs one level at a time, because a whole run takes most
 # of the machine's memory
@@ -55,6 +55,8 @@ signoff:
 	@$(call signoff_step,reset-x-rtl,$(MAKE) check-reset-x NETLIST=rtl)
 	@$(call signoff_step,reset-x-netlist,$(MAKE) check-reset-x NETLIST=$(TOP)/6_final.v \
 	  TILE_NETLIST=$(TILE)/6_final.v)
+	@$(call signoff_step,reset-random,$(MAKE) check-reset-random)
+	@$(call signoff_step,reset-cross,$(MAKE) check-reset-cross)
 	@$(call signoff_step,scan-tile,$(MAKE) check-scan LEVEL=tva_tile NETLIST=$(TILE)/6_final.v)
 	@$(call signoff_step,scan-top,$(MAKE) check-scan LEVEL=tva_top NETLIST=$(TOP)/6_final.v \
 	  TILE_NETLIST=$(TILE)/6_final.v)
