@@ -13,6 +13,9 @@ tva_tile,timed_endpoints,34061
 tva_tile,wire_length_um,229380
 tva_top,bench_cycles_per_tree,525
 tva_top,bench_cycles_per_tree_random,481
+tva_top,bench_cycles_per_tree_ready_alternate,536
+tva_top,bench_cycles_per_tree_ready_comb,525
+tva_top,bench_cycles_per_tree_ready_random,554
 tva_top,cell_area_um2,13717.2
 tva_top,core_area_um2,221503
 tva_top,die_area_um2,227738
