@@ -104,7 +104,7 @@ First review
        same token and returns length 2 where 0-2-3 has length 3.
      - medium
      - One pass in node order, deepest accepted node, lowest index on a tie.
-     - Top bench run ``test=accept`` (case dup_siblings), model self-test.
+     - Top bench run ``test=order`` (case dup_siblings), model self-test.
    * - DR-12
      - Counters on clk_cfg miss one-cycle clk_core events, and a one-cycle
        clk_cfg pulse acts twice in clk_core.
@@ -141,7 +141,7 @@ Second review
      - high
      - The store is addressed by {group parity, place in group, rank} and
        reused two groups later. Depth has 7 bits. There is no depth limit.
-     - Top bench run ``test=accept`` (case deep, depth 20), model cases.
+     - Top bench run ``test=order`` (case deep, depth 20), model cases.
    * - R2-2
      - A prefix partial offered before its head started matched no head and
        was dropped, and the head then waited for it forever.
@@ -165,7 +165,9 @@ Second review
      - While either domain is in reset the core's copy follows the register
        without taking a command. Command writes wait while the core is in
        reset.
-     - Top bench runs ``test=reset_cfg`` and ``test=reset_core``.
+     - Top bench runs ``test=reset_cfg``, ``test=reset_core`` and
+       ``test=reset_cross`` (each reset in every cycle of a command, with the
+       toggle register left at 0 and at 1).
    * - R2-5
      - A head cut short after its egress had left had no beat left for its
        error flag, and its egress length was undefined.
@@ -180,4 +182,6 @@ Second review
      - medium
      - Two more flops without asynchronous clear after each synchronizer, so
        assertion is synchronous too. The minimum reset lengths include them.
-     - Top bench runs ``test=reset_cfg``, ``test=reset_both``.
+     - Top bench runs ``test=reset_cfg``, ``test=reset_both`` and
+       ``test=reset_cross`` (CONFIG written in every cycle around each
+       reset, the next head checked at the value it must read).

@@ -790,3 +790,140 @@ the tree is built and hung afterwards on the input net of the leaf buffer that
 clocks the registers driving them. Their clock then arrives about one buffer
 delay ahead of those registers' clock, which covers most of the hold without
 delay cells.
+
+Verification
+------------
+
+The top bench drives every port of ``tva_top`` as a neighbour would and checks
+every egress bit, every path word and the registers against the reference
+model's vectors. It is written from the interface specification alone, so the
+same runs hold for any inner design that keeps to it. Its runs, and what each
+checks, are listed in the testbench notes (Testbenches, section Top-level
+runs). The sustained workload runs the worst depth-8 tree back to back and
+prints ``FIGURE cycles_per_tree``, which must stay at or below 600.
+
+Backpressure
+~~~~~~~~~~~~
+
+Every stream is stalled in run ``backpressure``: random gaps on the three
+input streams and random ready on both outputs. On the egress the run also
+drops ``egr_tready`` at each beat position of a head in turn, for one cycle and
+for three, once at every beat of the worst tree's eight heads, in every other
+cycle and at random, and it holds ready low until the first beat has been
+offered for 16 cycles. The AXI4-Lite B and R responses are held for one to four
+cycles. The worst tree's figures under these patterns are printed beside the
+workload's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - egress ready
+     - cycles a head
+   * - always high (run ``workload``)
+     - 525
+   * - low once at every beat position, one head in eight each
+     - 525
+   * - high in every other cycle
+     - 536
+   * - low in half the cycles at random
+     - 554
+
+Resets
+~~~~~~
+
+Each reset is tested alone and with the other, at its minimum length of the
+interface specification, from a running design and from the state in which the
+simulation starts. The start state is all zeros in the sign-off's bench runs,
+random in ``check-reset-random`` (three seeds, the RTL in two states) and all
+X in ``check-reset-x``. A transfer is offered in the first cycle in which its
+port may take it after each reset ends. The bench's AXI4-Lite master keeps its
+valids low while ``rst_cfg_n`` is low, as a master in the same reset would.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 28 12
+
+   * - reset case
+     - test
+     - what is checked
+     - result
+   * - ``rst_core_n`` alone, 16 cycles, in mid-traffic
+     - ``reset_core`` (random_d8 after 64 egress beats), ``reset_groups`` (28
+       points in deep)
+     - core ports quiet from cycle 5 to 6 cycles after the release, reads
+       answered in the reset, nothing of the old heads after it
+     - pass
+   * - ``rst_cfg_n`` alone, 8 clk_cfg cycles, in mid-traffic
+     - ``reset_cfg`` (early_tree with heads in flight, an AW without its W)
+     - AXI4-Lite port quiet, CONFIG back to its reset value, no command made,
+       the open step still waits for its path
+     - pass
+   * - both together, minimum lengths, in mid-traffic
+     - ``reset_both`` (small, in a read, at both clk_cfg phases)
+     - both ports quiet, next case from the first ready
+     - pass
+   * - first ingress beat after ``rst_core_n``
+     - ``reset_core``, ``reset_groups``, ``reset_both``
+     - the next case is offered from before the release and taken at the
+       first ``ing_tready``
+     - pass
+   * - first AXI4-Lite access after ``rst_core_n``
+     - ``reset_core`` (clear_status written in the reset), ``reset_cross``
+       with ``+domain=core`` (CONFIG write and command offered in the reset)
+     - the write is held and answered once after the release
+     - pass
+   * - first AXI4-Lite access after ``rst_cfg_n``
+     - ``reset_cfg`` (read of CONFIG), ``reset_cross`` with ``+domain=cfg``
+       (CONFIG write and command)
+     - taken at the first clk_cfg edge after the release
+     - pass
+   * - ``rst_core_n`` alone from the start state, then ``rst_cfg_n`` alone
+     - ``reset_cfg``, and ``check-reset-random``
+     - quiet ports in each reset, registers and CONFIG at their reset values
+     - pass in the bench. Miss from random starts, see below
+   * - ``rst_cfg_n`` alone from the start state, then ``rst_core_n`` alone
+     - ``reset_core``, and ``check-reset-random``
+     - as above
+     - pass in the bench. Miss from random starts, see below
+   * - both together from the start state
+     - ``reset_both``, ``check-reset-random``, ``check-reset-x``
+     - as above, and no control output unknown after the release
+     - pass in the bench. Miss from random starts, see below
+   * - ``rst_core_n`` in each cycle of a CONFIG write with a read of HEADS
+     - ``reset_cross`` with ``+domain=core`` (``check-reset-cross``), pin
+       falling 22 cycles before to 8 after the write's slot
+     - one B, OKAY, one cycle after the write, HEADS old or zero, the next
+       head uses the written CONFIG
+     - **miss** at 2 of 31 offsets
+   * - ``rst_core_n`` in each cycle of a command
+     - ``reset_cross`` with ``+domain=core``, as above
+     - one B one cycle after the write, no command after the reset but the
+       next one, taken once
+     - **miss** at 2 of 31 offsets
+   * - ``rst_cfg_n`` in each cycle of a CONFIG write with a read of HEADS
+     - ``reset_cross`` with ``+domain=cfg`` (a sign-off run), as above
+     - a write ended by the reset gets no B, CONFIG reads the written value
+       only if the write came after the reset, HEADS unchanged
+     - pass
+   * - ``rst_cfg_n`` in each cycle of a command
+     - ``reset_cross`` with ``+domain=cfg``, as above
+     - a command answered before the reset is taken once, one never taken
+       leaves STATUS alone, none appears later
+     - pass
+   * - tile ``rst_n`` for one and six cycles between operations
+     - tile bench, ``+test=reset``
+     - no transfer taken in reset, no stale partial or slice after it
+     - pass
+
+Two cases fail on the RTL and stay in as misses. In ``reset_cross``, a CONFIG
+write or command offered just as the core enters reset (offsets -1 and 0) is
+still taken, because ``cfg_awready`` and ``cfg_wready`` are high in that clk_cfg
+cycle. The write then waits out the reset, and its B response comes 10
+clk_cfg cycles after the write instead of one. The write itself is not lost.
+This half of the run is kept out of the sign-off bench until it passes,
+because a failing bench run stops the sign-off's coverage and mutant checks of
+the top. ``tb/run.sh`` and ``make check-reset-cross`` run it, and
+``make signoff`` reports it. From a random start, the RTL's own assertions in the center, hubs, tree
+unit and sampler links fire in the first cycles, before any reset has been
+asserted, because they are armed by a reset input that starts random. The
+bench itself passes from all three starts.

@@ -6,8 +6,9 @@ judged alone, and the top is judged with the 16 tiles as blocks, timed by the
 tile's Liberty views. The sign-off command checks each level against its
 limits in ``signoff/``. A few targets lie outside what it measures, and our own
 scripts cover them: timing of the whole macro flat across both levels, the
-targets of the statement of work that the command does not read, and three
-simulations on the final netlists. The design is signed off when one
+targets of the statement of work that the command does not read, three
+simulations on the final netlists and the reset runs of the RTL from random
+start states. The design is signed off when one
 ``make signoff`` ends with every step passed.
 
 Whole run
@@ -31,10 +32,10 @@ every check, one after the other:
      - flat timing, one session a mode and corner
    * - ``check-targets-tile``, ``check-targets-top``
      - ``scripts/check_targets.py`` on each level's final DEF
-   * - ``reset-x-rtl``, ``reset-x-netlist``, ``scan-tile``, ``scan-top``,
-       ``latency-netlist``
-     - the four-state reset, scan shift and score latency simulations of
-       ``tb/checks.mk``
+   * - ``reset-x-rtl``, ``reset-x-netlist``, ``reset-random``, ``scan-tile``,
+       ``scan-top``, ``latency-netlist``
+     - the four-state reset, random-start reset, scan shift and score latency
+       simulations of ``tb/checks.mk``
 
 The sign-off runs go one at a time, because a whole run of the top takes most
 of the machine's memory. A failed step never stops the steps after it, so

@@ -82,8 +82,9 @@ make signoff
 
 It builds both levels to GDS from a clean checkout, runs the sign-off command on
 each level, flat timing at SS and FF in both modes, the target checks
-(`scripts/check_targets.py`) and the netlist simulations (reset, scan, latency), and
-ends with one table of all steps (`doc/signoff.rst`). Only SIGNOFF PASS at both levels
+(`scripts/check_targets.py`), the netlist simulations (reset, scan, latency) and the
+reset runs from random start states, and ends with one table of all steps
+(`doc/signoff.rst`). Only SIGNOFF PASS at both levels
 signs the design off. On 15 cores the layouts take about 7 minutes, the tile's
 sign-off 15 minutes and the top's about two hours, most of it in DRC and timing.
 
