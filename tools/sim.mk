@@ -17,3 +17,8 @@ SIM_FILELIST = -f
 
 # Random start state of one module and all below it: $(1) seed, $(2) module
 sim_random_start = --two-state=random:$(1) --two-state-module $(2)
+
+# Random start: the design under test runs in two states from random values, seeded
+# by the number appended, while the bench stays in four
+SIM_RANDOM_START = --two-state=random:
+SIM_RANDOM_PART = --two-state-module
