@@ -241,9 +241,28 @@ module tva_io_egress
     {egr_tuser, egr_tdata} <= egr_tready ? ready_entry[ENTRY_W-2:0] : hold_entry[ENTRY_W-2:0];
   end
 
-  assert property (@(posedge clk_core) disable iff (!rst_n)
+  // The reset comes through flops without reset, whose power-up values can look
+  // like a short reset, so the checks start after eight reset cycles in a row.
+  logic [3:0] reset_cycles;
+  logic       checks_armed;
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
                    in_flight == 2'(lane_valid) + 2'(egr_tvalid) + queue_count);
-  assert property (@(posedge clk_core) disable iff (!rst_n) !queued || egr_tvalid);
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed) !queued || egr_tvalid);
 
   assign node_out = pop && pop_beat == 2'd3;
   assign head_out = pop && egr_tlast;
