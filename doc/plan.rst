@@ -1081,15 +1081,15 @@ valids low while ``rst_cfg_n`` is low, as a master in the same reset would.
    * - ``rst_core_n`` alone from the start state, then ``rst_cfg_n`` alone
      - ``reset_cfg``, and ``check-reset-random``
      - quiet ports in each reset, registers and CONFIG at their reset values
-     - pass in the bench. Miss from random starts, see below
+     - pass (check-reset-random after the egress checks were armed)
    * - ``rst_cfg_n`` alone from the start state, then ``rst_core_n`` alone
      - ``reset_core``, and ``check-reset-random``
      - as above
-     - pass in the bench. Miss from random starts, see below
+     - pass (check-reset-random after the egress checks were armed)
    * - both together from the start state
      - ``reset_both``, ``check-reset-random``, ``check-reset-x``
      - as above, and no control output unknown after the release
-     - pass in the bench. Miss from random starts, see below
+     - pass (check-reset-random after the egress checks were armed)
    * - ``rst_core_n`` in each cycle of a CONFIG write with a read of HEADS
      - ``reset_cross`` with ``+domain=core`` (``check-reset-cross``), pin
        falling 22 cycles before to 8 after the write's slot
