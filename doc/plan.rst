@@ -1116,7 +1116,7 @@ valids low while ``rst_cfg_n`` is low, as a master in the same reset would.
      - no transfer taken in reset, no stale partial or slice after it
      - pass
 
-Two cases fail on the RTL and stay in as misses. In ``reset_cross``, a CONFIG
+One case fails on the RTL and stays in as a miss. In ``reset_cross``, a CONFIG
 write or command offered just as the core enters reset (offsets -1 and 0) is
 still taken, because ``cfg_awready`` and ``cfg_wready`` are high in that clk_cfg
 cycle. The write then waits out the reset, and its B response comes 10
@@ -1124,7 +1124,5 @@ clk_cfg cycles after the write instead of one. The write itself is not lost.
 This half of the run is kept out of the sign-off bench until it passes,
 because a failing bench run stops the sign-off's coverage and mutant checks of
 the top. ``tb/run.sh`` and ``make check-reset-cross`` run it, and
-``make signoff`` reports it. From a random start, the RTL's own assertions in the center, hubs, tree
-unit and sampler links fire in the first cycles, before any reset has been
-asserted, because they are armed by a reset input that starts random. The
-bench itself passes from all three starts.
+``make signoff`` reports it. From a random start every run passes, with the
+RTL's own assertions armed after eight reset cycles in a row.
