@@ -6,7 +6,7 @@ The sign-off command ran whole on the tile at commit 036a91e, with ``-j 4`` and
 a goal on the die area of 8,836.0 to 8,836.5 um2) and after the tile's timing
 views were rebuilt on the parasitics that sign-off extracts (top_timing_1) and
 held to the routed tile by the views check (views_1). The tile's GDS is the
-same as in tile_signoff_2 (MD5 1b515a4a...). It took 18 min 45 s.
+same as in tile_signoff_2 (MD5 1b515a4a...). It took about 19 minutes.
 
 ::
 
