@@ -244,6 +244,24 @@ the command's own. Area is the die.
      - 0
      - 0 judged
      - 0.228
+   * - tile_signoff_3
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - 0 (+31.1 slack)
+     - 0
+     - +7.1
+     - 0
+     - 0 judged
+     - 0.00884
+   * - top_route_4
+     - top
+     - routed, ECO, GDS
+     - -28.1
+     - -1.86
+     - +3.1
+     - 106 edges left to detailed route
+     - 0 markers
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
@@ -253,3 +271,6 @@ layout in ``top_gating_1``.
 
 The views of both levels, and their comparison with the routed layouts, are
 recorded in ``views_1``.
+
+``top_timing_1`` records why the flow's timing of the top disagreed with
+sign-off's and how the flow now extracts its parasitics.
