@@ -1,77 +1,296 @@
 Lacombe-TVA integration notes
 =============================
 
-These notes are for the team that places Lacombe-TVA between the matrix engine
-and the KV-cache array. The interface specification defines every port and
-rule. Here we collect what a neighbour most often gets wrong, and what the
-hard macro does and does not deliver yet.
-
-Lane order of egress and prefix data
-------------------------------------
-
-Egress and prefix beats are not in row order. Beat b of lane m carries dims
-32m+8b to 32m+8b+7, so dim 45 travels in beat 1, lane 1, bits [223:208]. A
-neighbour that packs or unpacks in row order misplaces 96 of the 128 dims.
-Q, K and V rows on the ingress are in plain row order (dim d in bits
-[8d+7:8d]). The model's packers (``model/tva_model.py``) are the reference.
-
-Clocks and resets
------------------
-
-``clk_cfg`` must be divided from ``clk_core`` with its rising edges on every
-second ``clk_core`` rising edge at the block's pins, because the paths between
-the two clocks are timed, not synchronized. Each reset is asserted
-asynchronously and must be held for its minimum length: 16 ``clk_core``
-cycles for ``rst_core_n`` and 8 ``clk_cfg`` cycles for ``rst_cfg_n``. The
-ready outputs stay low while the logic behind them is in reset and rise again
-6 cycles after the release.
-
-Stream rules that need care
----------------------------
-
-- Head numbers must advance from one head to the next within a step and across
-  steps. Prefix partials are paired by head distance modulo 256, so a reused
-  number looks like an old head and its partials are dropped.
-- Every prefix partial of a head should be sent, in node order. A lost partial
-  of a head's last node is found only when a later partial arrives, so the
-  head waits until then.
-- The next tree packet is held at the ingress until the open step's heads have
-  left and its path has been returned, or until ``close_step`` is written.
-  Targets of the next step must not be sent before their tree packet has been
-  taken. The sampler port holds them (``smp_tgt_ready`` low) while no tree
-  waits for targets.
-- The accepted path arrives as three words on ``smp_acc_data``, and the
-  acceptance takes one target every three cycles.
-- ``CONFIG`` takes effect at the first beat of the next head.
-
-Port budgets
-------------
-
-Inputs and outputs are registered at the boundary. The budgets of the
-specification are met from the mean clock arrival at the port registers:
-330 ps north (``ing_``, ``egr_``), 380 ps south (``pfx_``), 500 ps west
-(``smp_``, ``scan_``) and 940 ps for ``cfg_`` on ``clk_cfg``. Every port is
-timed with a BUFx4_ASAP7_75t_L driver and a 5 fF load. The egress FIFO
-that ``egr_tready`` steers and that drives the egress lanes lies in the center
-column below the egress pins, so their paths stay short.
+Lacombe-TVA is delivered as one hard macro in ASAP7, a strip of 1,262.604 x
+180.372 um that is placed between the matrix engine on its north edge and the
+KV-cache array on its south edge. It contains 16 hardened tiles and a top level
+with 12 SRAM macros, and it is closed at 943 ps at SS (0.63 V, 100 C). The ports
+and their protocols are defined in the Lacombe-TVA interface specification.
+This page gives what the chip needs to place, clock, time, test and power the
+macro, and what is still open.
 
 Pins
 ----
 
-Ingress lane m sits on the north edge over hub m's group and prefix lane m on
-the south edge below it. The four egress lanes and the stream control signals
-sit over the center column, ``clk_core`` and ``rst_core_n`` at the middle of
-the south edge, and the configuration, sampler and scan pins on the west edge. The
-exact positions are written by ``flow/tva_top/pins.tcl``.
+Signal pins lie on the north, south and west edges. The east edge has none.
+The counts are those of the committed LEF view.
 
-Test
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+     - place
+   * - north
+     - M5
+     - ``ing_tdata`` lane m (``ing_tdata[256m+255:256m]``)
+     - 1,024
+     - over the west two thirds of hub m's column and its two pin channels
+   * - north
+     - M5
+     - ``egr_tdata``, and the valid, ready, tuser and tlast of ``ing_`` and
+       ``egr_``
+     - 583
+     - over the center column
+   * - south
+     - M5
+     - ``pfx_data`` lane m (``pfx_data[128m+127:128m]``)
+     - 512
+     - under hub m's column and its two pin channels
+   * - south
+     - M5
+     - ``pfx_valid``, ``pfx_ready``, ``pfx_user``, ``pfx_last``
+     - 51
+     - under the center column
+   * - south
+     - M5
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - middle of the edge, ``rst_core_n`` 2 um east of ``clk_core``
+   * - west
+     - M4
+     - ``cfg_``, ``smp_tgt_``, ``smp_acc_``, ``scan_``, ``clk_cfg``,
+       ``rst_cfg_n``
+     - 232
+     - along the edge, each interface kept together
+
+The pins are placed by ``flow/tva_top/pins.tcl``. It gives each group a region
+of its edge, taken from the hub and center columns of the floorplan, and keeps
+each data lane together in bit order. The router's pin placer then chooses the
+tracks inside each region, and only ``clk_core`` and ``rst_core_n`` are placed at
+fixed points. Exact positions therefore come from the layout, and the LEF view
+(``views/tva_top.lef``) is the authority for them.
+
+Note that egress and prefix beats are not in row order. Beat b of lane m carries
+dims 32m+8b to 32m+8b+7, so dim 45 travels in beat 1, lane 1, bits [223:208]. A
+neighbour that packs or unpacks in row order misplaces 96 of the 128 dims. Q, K
+and V rows on the ingress are in plain row order. The interface specification
+(section Lane order) defines the order, and the model's packers
+(``model/tva_model.py``) are the reference.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period, functional
+     - period, scan shift
+     - registers
+   * - ``clk_core``
+     - south, M5
+     - 943 ps
+     - 5 ns
+     - tiles, hubs, center, tree unit, memories, sampler links
+   * - ``clk_cfg``
+     - west, M4
+     - 1,886 ps
+     - 5 ns
+     - AXI4-Lite slave and configuration registers
+
+``clk_cfg`` must be divided from ``clk_core`` outside the block and delivered
+in phase with it, with its rising edges on every second rising edge of
+``clk_core`` at the block's pins. Paths between the two clocks are timed, not
+synchronized. In scan shift both clocks run at 5 ns in phase. The uncertainty
+is 28 ps for setup and 8 ps for hold in both modes.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released
+through a synchronizer in its own domain inside the block, so the chip needs no
+synchronizer of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pin
+     - minimum length
+     - effect of this reset alone
+   * - ``rst_core_n``
+     - south, M5
+     - 16 ``clk_core`` cycles
+     - Heads and trees in flight are dropped, the tree store is emptied and
+       the status bits and counters are cleared. ``ing_tready``,
+       ``pfx_ready``, ``smp_tgt_ready``, ``egr_tvalid`` and ``smp_acc_valid``
+       fall within 5 cycles of the assertion and stay low until 6 cycles
+       after the release. The AXI4-Lite port keeps running and holds command
+       writes until the core is out of reset.
+   * - ``rst_cfg_n``
+     - west, M4
+     - 8 ``clk_cfg`` cycles
+     - The configuration registers return to their reset values and an
+       AXI4-Lite transaction in progress ends without a response. The core
+       keeps running, and a head in flight keeps the configuration that it
+       copied at its start.
+
+No port accepts a transfer while the logic behind it is in reset, and the first
+transfer may come in the first cycle in which the port's ready is high again. A
+reset of either domain alone never issues a configuration command. In scan mode
+the synchronizers are bypassed and the reset pins reach the logic directly, so
+the tester must hold them still while it shifts.
+
+Port timing
+-----------
+
+Each port is registered at the boundary, and its budget is set in the top's
+constraints for both modes (the SDC views). An input delay is the time that the
+neighbour takes after the clock, and an output delay the time that it needs
+before the next clock. Both count from the mean clock arrival at the top's own
+registers, not from the clock pin. The sign-off's ``at_mean_arrival`` procedure
+finds that mean and leaves out the registers inside the tiles. The sign-off
+holds each port register within 47.15 ps (5% of the period) of the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input delay, max
+     - output delay, max
+   * - ingress and egress streams (north)
+     - ``ing_*``, ``egr_*``
+     - ``clk_core``
+     - 330 ps
+     - 330 ps
+   * - prefix partials (south)
+     - ``pfx_*``
+     - ``clk_core``
+     - 380 ps
+     - 380 ps
+   * - sampler (west)
+     - ``smp_*``
+     - ``clk_core``
+     - 500 ps
+     - 500 ps
+   * - scan chains 0 to 21 (west)
+     - ``scan_in[21:0]``, ``scan_out[21:0]``
+     - ``clk_core``
+     - 500 ps
+     - 500 ps
+   * - scan chains 22 and 23 (west)
+     - ``scan_in[23:22]``, ``scan_out[23:22]``
+     - ``clk_cfg``
+     - 500 ps
+     - 500 ps
+   * - scan enable, shift mode only (west)
+     - ``scan_en``
+     - ``clk_core``
+     - 500 ps
+     -
+   * - AXI4-Lite (west)
+     - ``cfg_*``
+     - ``clk_cfg``
+     - 940 ps
+     - 940 ps
+
+The minimum input and output delays are 0 ps. Inputs are driven by a
+BUFx4_ASAP7_75t_L and outputs are loaded with 5 fF. On-chip variation is
+a 5% derate on cells and wires, and 10% on the memories, which have a typical
+view only.
+
+``scan_mode`` is held at 0 in the functional mode and at 1 in the shift mode,
+and is never timed. ``scan_en`` is held at 0 in the functional mode. In the
+shift mode it is timed to all scan flops and clock gates at the 5 ns shift
+period, on the 500 ps budget of the scan pins. The reset pins reach only the
+clear pins of their synchronizers, so each has a maximum delay of one
+``clk_core`` period (943 ps, 5 ns in shift) from the pin, with the clock
+latency ignored and no hold check.
+
+Scan
 ----
 
-``scan_mode`` = 1 bypasses the reset synchronizers and ``scan_en`` = 1 shifts.
-There are 24 chains: 0 to 15 one for each tile, 16 to 21 the top's clk_core
-flops and 22 and 23 the clk_cfg flops. Every chain begins and ends at a flop
-beside its pins at the west end, and the long hops to tiles 8 to 15 have a
-relay flop midway.
+The macro has full scan in 24 chains, whose ``scan_in`` and ``scan_out`` pins
+lie on the west edge. A chain shifts with ``scan_en`` = 1 and ``scan_mode`` = 1.
+The clock gates take ``scan_en`` on their test input, so all of them are open
+while the chains shift. Each chain begins and ends at a flop of its own beside
+its pins, on the chain's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - contents
+     - length
+   * - 0 to 7
+     - ``clk_core``
+     - tile N's four chains, joined, for chain N
+     - the tile's four chains and 2 end flops
+   * - 8 to 15
+     - ``clk_core``
+     - as above, with a relay flop halfway on each long hop to and from the
+       tile
+     - the tile's four chains and 4 flops
+   * - 16 to 21
+     - ``clk_core``
+     - the top's own flops
+     - at most 4,000 flops
+   * - 22, 23
+     - ``clk_cfg``
+     - the top's own flops
+     - at most 4,000 flops
+
+The longest chain of the top's own flops held 2,255 flops in run top_place_14.
+The exact length and inversions of each chain of a final netlist are traced
+by ``make check-scan LEVEL=tva_top NETLIST=build/tva_top/6_final.v
+TILE_NETLIST=build/tva_tile/6_final.v``, which then shifts a pattern through
+all chains at once in the simulator. All 24 chains shifted in that check in run
+top_route_3.
+
+Power
+-----
+
+The macro's supply pins are its M9 straps of VDD and VSS, 2.0 um wide every
+10.8 um a net, which run along the height of the strip. M8 straps of 1.6 um
+every 5.4 um a net lie below them over the whole strip and join the tiles' own
+M5 straps and, through M5 straps, the memories' M4 supply pins. Top signals are
+routed on M2 to M7 and the tiles use M1 to M5.
+
+The static IR drop is measured with the supplies fed at a modelled micro-bump
+array on M9. It has 16 um pads in columns 37.8 um apart, which alternate
+between VDD (17 columns) and VSS (16), in four rows at y = 22.5, 67.5, 112.5
+and 157.5 um. Each pad feeds the two M9 straps of its rail below it, at its
+middle and a third of the pad above and below, which gives 408 feed points on
+VDD and 384 on VSS. ``flow/tva_top/bumps.py`` derives the points from the final
+DEF, and they stand in the ``[power]`` table of the top's sign-off
+configuration (``signoff/tva_top.toml``). The drop figures hold for these feed
+points only.
+
+The drops of the two levels add, so the 3% allowed a rail is split 0.5% to the
+tile and 2.5% to the top. Each of the 12 memories is counted at 2.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit a rail
+     - measured
+     - run
+   * - tile
+     - 0.5%
+     - 0.155%
+     - tile_signoff_3
+   * - top
+     - 2.5%
+     - 11.733% on VDD (82.1 mV, at the tree unit's bitmap memory), neither
+       rail within its limit
+     - top_signoff_2
+   * - top, measured again
+     - 2.5%
+     - pending
+     - top_signoff_3, running
+
+The top's figure was measured on the layout of top_route_3, against the limit
+of 2.0% that applied then. The grid has changed since, as the M9 straps were
+widened to 2.0 um and the memories of the center column got M5 straps every
+0.54 um.
 
 Views
 -----
@@ -131,8 +350,41 @@ Liberty view agrees with the sign-off timer's reading of its routed level
 within 2 ps at every port, which ``make views`` checks before it copies the
 views (see Lacombe-TVA sign-off, section Views against the layout).
 
-What is not delivered yet
--------------------------
+Open items
+----------
 
-The tile is routed and signed off (run tile_signoff_1). The top's state is in
-the README, and what is still open in ``signoff/pending``.
+The tile is signed off (SIGNOFF PASS in run tile_signoff_3, setup +31.1 ps at
+SS and hold +7.1 ps at FF). The top is not signed off. Its last whole sign-off,
+top_signoff_2, failed, and top_signoff_3 is running. Besides the top's IR drop,
+whose new figure is pending, three misses stand on the sign-off's pending list
+(``signoff/pending``). The first two are figures of the flow's final checks on
+the layout built at commit c6c2314, on the extraction that the sign-off uses,
+and that layout has no run record yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - last sign-off figure (top_signoff_2)
+     - cause
+   * - setup from ``egr_tready`` into the egress FIFO in the center
+     - -28.1 ps at SS in the functional mode, 1,855 ps in all, worst at
+       ``u_center.u_io.u_egress.egr_tdata[80]``
+     - -41.2 ps, into the egress registers of hub 3 before the FIFO moved to
+       the center
+     - The repairs strung about 20 inverters and buffers between the pin and
+       the FIFO's 1,100 next-state muxes, one of them on a 130 ps wire. The
+       fan-out tree of ``egr_tready`` is to be built by design.
+   * - slew over 320 ps at SS
+     - 6 pins, worst 361.6 ps (``rebuffer4444/A``)
+     - 233 pins, worst 415.8 ps
+     - Long nets that the estimates of the placement and routing stages put
+       under the limit and that the ECO's repair did not reach.
+   * - ``rst_core_n`` asserted as a CONFIG write or command arrives
+     - B response 10 ``clk_cfg`` cycles after the write instead of one, at
+       offsets -1 and 0 of the 31 of ``make check-reset-cross``
+     - not part of the sign-off bench while it fails
+     - ``cfg_awready`` and ``cfg_wready`` are still high in that ``clk_cfg``
+       cycle, so the write is taken and waits out the reset. The write is not
+       lost, and all 62 cases of ``rst_cfg_n`` pass.
