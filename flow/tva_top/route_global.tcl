@@ -12,57 +12,108 @@ foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# The grid's stacked vias from M5 to M8 over the memories are thinned to every
-# third M8 strap. Each stack is 1.6 um tall on M6, and at every M5 strap under
-# every M8 strap they took a third of the M6 tracks over the memories, which the
-# nets from the tiles east of a hub must cross to reach its logic. The first route
-# left 155 shorts on M6 at the memories' pin edges, and a route that counted the
-# lost tracks overflowed there. Every M5 strap keeps three stacks and the memory's
-# own pins. The grid's fill beside a removed stack goes with it.
+# Grid over the memories, finished here and not at the floorplan, because the
+# placer reads the grid in its routing estimate. A denser grid over the center
+# memories at the floorplan drew a new placement, whose clock tree missed setup by
+# 33 ps and whose ECO ran out of buffers (run top_ir_1).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set memories {}
+set hub_memories {}
+set center_memories {}
+set center_memory_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] ne "tva_tile"} {
-    lappend memories [$inst getBBox]
+  if {![$master isBlock] || [$master getName] eq "tva_tile"} {
+    continue
+  }
+  lappend memories [$inst getBBox]
+  if {[$master getName] in $hub_memory_masters} {
+    lappend hub_memories [$inst getBBox]
+  } else {
+    lappend center_memories [$inst getBBox]
+    lappend center_memory_masters [$master getName]
   }
 }
-proc over_memory {x y} {
-  foreach box $::memories {
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+
+proc inside {boxes x y margin} {
+  foreach box $boxes {
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin &&
+        $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
       return 1
     }
   }
   return 0
 }
+
+# A grid shape's place and layer: a via's origin and bottom layer, a wire's middle
+proc grid_shape {box} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    return [list {*}[$box getViaXY] [[$via getBottomLayer] getName]]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [[$box getTechLayer] getName]]
+}
+
+# The stacked vias from M5 to M8 over the hub memories are thinned to every third
+# M8 strap. Each stack is 1.6 um tall on M6, and at every M5 strap under every M8
+# strap they took a third of the M6 tracks over the memories, which the nets from
+# the tiles east of a hub must cross to reach its logic. The first route left 155
+# shorts on M6 at the memories' pin edges, and a route that counted the lost tracks
+# overflowed there. Every M5 strap keeps three stacks and the memory's own pins.
+# The grid's fill beside a removed stack goes with it.
 set m8_pitch [expr {[lindex $strap_m8 1] * $dbu}]
 set thinned 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        lassign [$box getViaXY] x y
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set layer [[$box getTechLayer] getName]
-      } else {
+      if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"} {
         continue
       }
-      if {$layer in {M5 M6 M7} && [over_memory $x $y] && int(floor($y / $m8_pitch)) % 3 != 0} {
+      lassign [grid_shape $box] x y layer
+      if {$layer in {M5 M6 M7} && [inside $hub_memories $x $y 0] && int(floor($y / $m8_pitch)) % 3 != 0} {
         odb::dbSBox_destroy $box
         incr thinned
       }
     }
   }
 }
-puts "route: $thinned grid vias and fill over the memories removed"
+puts "route: $thinned grid vias and fill over the hub memories removed"
+
+# The center column's memories draw 5.5 to 8.3 mW each in sign-off's power, on a
+# fifth of a hub memory's area or less, and sign-off's drop analysis feeds each of
+# them at the middle of its M4 pins. Their grid from the floorplan, M5 straps every
+# 5.4 um, is replaced by M5 straps every 0.54 um and a stack at every crossing
+# with M8. These stacks may have eight rows of cuts, whose M6 pad is 0.614 um
+# tall, just under the 0.64 um that the rule deck allows on M6.
+set halo [expr {round($macro_halo * $dbu)}]
+set replaced 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      lassign [grid_shape $box] x y layer
+      if {$layer in {M4 M5 M6 M7} && [inside $center_memories $x $y $halo]} {
+        odb::dbSBox_destroy $box
+        incr replaced
+      }
+    }
+  }
+}
+puts "route: $replaced grid shapes over the center memories replaced"
+lassign $strap_m5_center center_width center_pitch center_offset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name floorplan -existing
+define_pdn_grid -name center_memories -macro -cells [lsort -unique $center_memory_masters] -voltage_domains CORE \
+  -halo $macro_halo
+add_pdn_stripe -grid center_memories -layer M5 -width $center_width -spacing 0.072 -pitch $center_pitch \
+  -offset $center_offset
+add_pdn_connect -grid center_memories -layers {M4 M5}
+add_pdn_connect -grid center_memories -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
+pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -60,10 +60,15 @@ set clock_wire_layer M6
 set signal_wire_layers {M6 M7}
 
 # Power grid: rails, M5 straps over the logic and the memories, M8 and M9 over the
-# strip. M8 repeats every 5.4 um, so that both nets cross even the 6 um memory.
+# strip. M8 repeats every 5.4 um, so that both nets cross even the 6 um memory. M9
+# takes the widest strap that the rule deck allows.
 set strap_m5 {0.12 5.4 0.3}
 set strap_m8 {1.6 5.4 1.35}
-set strap_m9 {1.6 10.8 2.7}
+set strap_m9 {2.0 10.8 2.7}
+# Global route gives the center column's memories M5 straps every 0.54 um, and
+# thins the stacks over the hub memories
+set hub_memory_masters {fakeram7_64x256}
+set strap_m5_center {0.12 0.54 0.3}
 
 # Scan: the synchronizers keep their plain flops
 set scan_enable scan_en
