@@ -751,8 +751,12 @@ Layers and power
 
 Tiles use M1 to M5 for signals and power. The top routes signals on M2 to M7
 and power on M8 and M9, joined to the tiles' M5 straps and the memories' M4
-supply pins. The static IR drop of 3% a rail is shared 1.0% to the tile and
-2.0% to the top.
+supply pins. The static IR drop of 3% a rail is shared 0.5% to the tile and
+2.5% to the top. It is measured at the typical corner on the workload's power,
+with 2.5 mW added to every memory. The supplies enter at a modelled array of
+micro-bumps on M9: pads of 16 um in four rows 45 um apart, and in columns
+37.8 um apart that alternate between VDD and VSS. Each pad feeds the M9 straps
+of its own rail that lie under it.
 
 .. list-table:: Top power grid
    :header-rows: 1
@@ -764,19 +768,45 @@ supply pins. The static IR drop of 3% a rail is shared 1.0% to the tile and
      - rails of 0.018 um along the rows
      - standard cells
    * - M5
-     - straps of 0.12 um every 5.4 um
-     - logic, and across each memory's M4 supply pins
+     - straps of 0.12 um every 5.4 um a net
+     - logic, and across the hub memories' M4 supply pins
+   * - M5
+     - straps of 0.12 um every 0.54 um a net
+     - across the M4 supply pins of the four memories in the center column
    * - M8
      - straps of 1.6 um every 5.4 um a net
      - whole strip, so that both nets cross even the 6 um memory
    * - M9
-     - straps of 1.6 um every 10.8 um a net, the top's supply pins
+     - straps of 2.0 um every 10.8 um a net, the top's supply pins
      - whole strip
 
-The tiles join M8 through stacked vias from their own M5 straps, and the
-memories through the M5 straps over them. The stacked vias through V6 are
-cut at a pitch of 0.34 by 0.08 um and the V8 vias at 0.114 um, which the rule
-deck wants and the default via arrays break.
+Stacked vias join an M5 strap to every M8 strap of its net that it crosses,
+over the logic, over the tiles' own M5 straps and over the memories. The cuts
+of the stacks are at a pitch of 0.34 by 0.08 um and the V8 vias at 0.114 um,
+which the rule deck wants and the default via arrays break. A stack has at
+most four rows of cuts, because a taller one leaves an M6 pad above the 0.64 um
+that M6 allows. Over the hub memories global route keeps a stack at every third
+M8 strap only, which leaves the east tiles' nets enough M6 tracks to reach the
+hub's logic.
+
+The four memories of the center column need a denser grid. In sign-off's power
+each of them draws 5.5 to 8.3 mW, as much as a hub memory on a fifth of its
+area or less, and the drop analysis feeds a memory at the middle of its M4
+supply pins. On the hub memories' grid the bitmap memory reached M8 through
+two stacks of about 7 ohms, each carrying 6.4 mA, and the top dropped 11.7% on
+VDD (run top_ir_1). Over these four memories the M5 straps therefore repeat
+every 0.54 um, every crossing with M8 has a stack, and a stack may have eight
+rows of cuts, whose M6 pad is 0.614 um tall. The bitmap memory now has 75
+stacks on VDD and 90 on VSS. Global route builds this part of the grid in
+place of the floorplan's, because the placer reads the grid in its routing
+estimate, and a change at the floorplan draws a new placement.
+
+On the final layout the top drops 1.24% on VDD and 2.16% on VSS (run
+top_ir_1). The worst point is the descriptor memory on VSS. It lies at the
+north edge, halfway between two columns of VSS bumps, and a single VSS strap
+of M8 crosses its 6 um height, so most of its drop is in M8 on the way from
+the bumps. The M5 straps and stacks over the hub memories are as before and
+drop about 9 mV, as do the rows of cells beside them.
 
 Clock entry
 ~~~~~~~~~~~

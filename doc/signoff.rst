@@ -148,8 +148,13 @@ routing. This one reads what the router delivered.
        measurement at every pin of the tree is written for it.
 
 Static IR drop is measured by the sign-off command's ir check against each
-level's ``ir_drop_pct`` (1.0% for the tile and 2.0% for the top), so no script
-of our own measures it.
+level's ``ir_drop_pct`` (0.5% for the tile and 2.5% for the top), so no script
+of our own measures it. The top counts each tile with the power of the tile's
+own sign-off run, which the command finds under ``build/signoff``. A partial
+run of the top (``--only ir``) in a build that holds no such report counts the
+tiles at 0 mW and reads the drop too low, so the tile's power is measured first
+(``signoff run signoff/tva_tile.toml --only power,lvs``, whose report names the
+tile's GDS).
 
 Checks seen to fail
 -------------------
