@@ -793,8 +793,8 @@ The four memories of the center column need a denser grid. In sign-off's power
 each of them draws 5.5 to 8.3 mW, as much as a hub memory on a fifth of its
 area or less, and the drop analysis feeds a memory at the middle of its M4
 supply pins. On the hub memories' grid the bitmap memory reached M8 through
-two stacks of about 7 ohms, each carrying 6.4 mA, and the top dropped 11.7% on
-VDD (run top_ir_1). Over these four memories the M5 straps therefore repeat
+two stacks of about 7 ohms, which carried 6.4 and 5.5 mA, and the top dropped
+11.7% on VDD (run top_ir_1). Over these four memories the M5 straps therefore repeat
 every 0.54 um, every crossing with M8 has a stack, and a stack may have eight
 rows of cuts, whose M6 pad is 0.614 um tall. The bitmap memory now has 75
 stacks on VDD and 90 on VSS. Global route builds this part of the grid in
@@ -803,7 +803,7 @@ estimate, and a change at the floorplan draws a new placement.
 
 On the final layout the top drops 1.24% on VDD and 2.16% on VSS (run
 top_ir_1). The worst point is the descriptor memory on VSS. It lies at the
-north edge, halfway between two columns of VSS bumps, and a single VSS strap
+north edge, 27 um from the nearest column of VSS bumps, and a single VSS strap
 of M8 crosses its 6 um height, so most of its drop is in M8 on the way from
 the bumps. The M5 straps and stacks over the hub memories are as before and
 drop about 9 mV, as do the rows of cells beside them.

@@ -246,12 +246,12 @@ the command's own. Area is the die.
      - 0.228
    * - top_ir_1
      - top
-     - rebuilt with the denser grid over the center memories, sign-off ir check
+     - rebuilt with the denser grid over the center memories, sign-off ir and drc checks
      - 0 (+4.7 flow extraction)
      - 0
      - +10.1
      - 117 edges left to detailed route
-     - 0 router markers
+     - 0 router markers, 0 judged
      - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,

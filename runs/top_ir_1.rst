@@ -134,7 +134,7 @@ partial run in which the tiles had no power, so these are estimates.
      - 2.22%
 
 The descriptor memory then limits VSS. It is 6 um tall, so a single VSS strap
-of M8 crosses it, and it lies at the north edge halfway between two columns of
+of M8 crosses it, and it lies at the north edge, 27 um from the nearest column of
 VSS bumps. Halving the resistance of M9 in the analysis took 1.5 mV off it,
 which led to the wider M9 straps. The bump model was left as it is.
 
@@ -258,8 +258,18 @@ center column from y = 44 to 174 um, over a hub memory, over a tile and over
 logic, with the kit's deck as sign-off runs it. Beyond the classes that stock
 blocks break, only latch-up markers at a window that cut a tile's cells without
 their taps showed. The same cut found a planted M6 shape 0.7 um tall and two V6
-cuts 0.03 um apart. The sign-off command's DRC on the whole top (``--only drc -j 4``) was still
-running when this record was written.
+cuts 0.03 um apart. The sign-off command's DRC (``--only drc -j 4``, 1 h 31 min) then passed on
+the final GDS:
+
+::
+
+   PASS  drc          3 of 3 items passed, 5457 s
+         note: the deck ran on 483 of the die's 2413 windows; --seed draws others
+         note: 223180 markers lie in 15 rules that stock blocks break too, and are not judged
+
+It samples windows, so not every stack was judged there, and other draws were
+not run. With the pending row removed, the ir check passes alone (``PASS ir 2
+of 2 items passed``).
 
 The layout has not been through the whole sign-off. Timing, slew and clocks at
 sign-off, flat timing, the netlist simulations and the target checks were not
