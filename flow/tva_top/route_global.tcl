@@ -84,10 +84,12 @@ foreach name {VDD VSS} {
 }
 puts "route: $thinned grid vias and fill over the hub memories removed"
 
-# The center column's memories draw 5.5 to 8.3 mW each on a fifth of a hub
-# memory's area or less, and sign-off feeds each of them at the middle of its M4
-# pins. Their grid from the floorplan, M5 straps every 5.4 um, is replaced by M5
-# straps every 0.54 um and a stack of up to eight rows at every crossing with M8.
+# The center column's memories draw 5.5 to 8.3 mW each in sign-off's power, on a
+# fifth of a hub memory's area or less, and sign-off's drop analysis feeds each of
+# them at the middle of its M4 pins. Their grid from the floorplan, M5 straps every
+# 5.4 um, is replaced by M5 straps every 0.54 um and a stack at every crossing
+# with M8. These stacks may have eight rows of cuts, whose M6 pad is 0.614 um
+# tall, just under the 0.64 um that the rule deck allows on M6.
 set halo [expr {round($macro_halo * $dbu)}]
 set replaced 0
 foreach name {VDD VSS} {
