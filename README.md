@@ -7,7 +7,7 @@ prefix-cache partial and streams out one BF16 row and one FP32 log-sum-exp per n
 At the end of the step it returns the longest accepted path. It is one hard macro in
 ASAP7 at 943 ps (SS, 0.63 V, 100 C): 16 hardened tiles and a top with 12 SRAM macros.
 
-![Routed top, run top_route_2](doc/tva_top_routed.png)
+![Routed top, run top_route_4](doc/tva_top_routed.png)
 
 The design is specified in `doc/plan.rst` (units, pipeline, budgets, floorplan, clocks,
 resets, scan) and `doc/interface.rst` (ports, packets, registers and the outcome where
@@ -18,18 +18,19 @@ decided something. The routed tile is in `doc/tva_tile_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are laid out to GDS from a clean
-checkout. The tile is signed off (SIGNOFF PASS, run tile_signoff_2). The top's first
-whole sign-off (top_signoff_1) failed in six checks. Gate-level simulation, reset
-crossings and DRC were mended (commits 0125bca, 3b566c0, dafe972) and pass in the
-second run (top_signoff_2), see `runs/`. On the rebuilt layout the top misses setup
-by 41.2 ps and hold by 6.6 ps at sign-off, where the flow's extraction read +5.2 and
-+10.2 ps, 233 pins exceed the slew limit, 74 port registers miss the clock skew
-limit (54.7 ps against 47.15 ps), and the static IR drop was 11.7% against 2.5%.
-After a denser grid over the center column's memories the drop is 1.2% on VDD and
-2.2% on VSS (run top_ir_1, commit b2436a3), a layout that has not yet been through
-the whole sign-off. The other misses and the top's synthesized size are open, each
-with its figure and cause, in `signoff/pending`.
+The design is **not signed off**. The tile is signed off on the current limits
+and its rebuilt views (SIGNOFF PASS, run tile_signoff_3). The top now gates its
+enabled banks through clock gates, holds its egress FIFO beside the egress pins
+in the center, and is laid out by a flow whose parasitics are extracted as
+sign-off extracts them, so the flow's final timing reads within 2.3 ps of
+sign-off's (runs top_timing_1, top_route_4). Its third whole sign-off
+(top_signoff_3, layout of commit c6c2314, recorded before its clock and drop
+checks had reported) passes gate-level simulation, DRC, LVS, equivalence,
+bench, coverage, mutants and power, and misses setup by 25.8 ps on
+``egr_tready`` into the egress FIFO, hold by 1.2 ps at FF on two prefix lane
+registers, and the slew limit on six pins. These are open, each with its figure
+and cause, in `signoff/pending`. The scan-enable slew, hub-to-tile hold and
+static drop misses of top_signoff_2 are fixed at their causes, see `runs/`.
 
 **RTL freeze.** The RTL is frozen at commit 3b566c0. From here on an RTL change needs a
 reason from a report, a review or a failing test. At that commit the tile's
@@ -39,11 +40,11 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 
 | target (statement of work) | limit | measured | run (commit) |
 |---|---|---|---|
-| clk_core at SS with 5% OCV, tile | 943 ps | met: setup +31.1 ps, hold +7.1 ps (sign-off) | tile_signoff_2 (0125bca) |
-| clk_core at SS with 5% OCV, top | 943 ps | **open**: setup -41.2 ps, hold -6.6 ps at FF (sign-off); +5.2 ps and +10.2 ps by the flow's extraction | top_signoff_2, top_route_3 (dafe972) |
+| clk_core at SS with 5% OCV, tile | 943 ps | met: setup +31.1 ps, hold +7.1 ps (sign-off) | tile_signoff_3 (036a91e) |
+| clk_core at SS with 5% OCV, top | 943 ps | **open**: setup -25.8 ps on 167 endpoints (egr_tready), hold -1.2 ps at FF on 2 (sign-off); -28.1 ps and +3.1 ps by the flow | top_signoff_3, top_route_4 (c6c2314) |
 | flat timing across both levels | no negative slack, SS and FF, both modes | met: func SS setup +7.8 ps, hold +22.6 ps; FF hold +7.3 ps | top_route_3 (dafe972), `make flat-timing` |
-| throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 | top_signoff_1 (90cf817), bench |
-| throughput, random depth-8 tree | (second run) | 481 | top_signoff_1 (90cf817), bench |
+| throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 in the sign-off bench; 536 with egress ready in every other cycle and 554 with ready low half the time (bench run backpressure) | top_signoff_3 (c6c2314), bench |
+| throughput, random depth-8 tree | (second run) | 481 | top_signoff_3 (c6c2314), bench |
 | score latency, tile partial to score | at most 5 cycles | 5, on RTL and on the final netlists | top_route_3 (dafe972), `make check-final` |
 | outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1 | top_route_3 (dafe972), `make check-targets` |
 | channels between tiles | at most 10 um | 8.652 um widest | top_route_3 (dafe972), `make check-targets` |
@@ -51,12 +52,12 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow; routing checks pass at both levels | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
 | SLVT share | at most 35% a level | tile 21.8%, top 5.5% | top_route_3 (dafe972), `make check-targets` |
 | clock gating | full scan and clock gating | flip-flops behind a clock gate: tile 5,304 of 6,670 (79.5%), top 4,924 of 13,576 (36.3%), synthesized | tile (0125bca), top (acd5c88), `scripts/gated_flops.py` |
-| slew and capacitance | Liberty's and the SDC's limits (slew 320 ps) | tile met; top **open**: 233 pins over at SS, worst 415.8 ps | tile_signoff_2 (0125bca), top_signoff_2 (dafe972) |
+| slew and capacitance | Liberty's and the SDC's limits (slew 320 ps) | tile met; top **open**: 6 pins over at SS, worst 361.6 ps (233 in top_signoff_2) | tile_signoff_3 (036a91e), top_signoff_3 (c6c2314) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.155%; top 1.24% VDD and 2.16% VSS, sign-off ir check only (11.7% in top_signoff_2) | tile_signoff_2 (0125bca), top_ir_1 (b2436a3) |
 | power at TT | (reported) | tile 5.12 mW, whole macro 197.9 mW | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
 | coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.9% | tile_signoff_2 (0125bca), top function checks (acd5c88) |
 | cells | planned 29,000 a tile and 66,000 top (at most 1.5 times that) | 28,931 a tile and 61,248 top synthesized (65,684 before the top's clock gates); 107,391 top cells placed in top_signoff_1 | tile_signoff_2 (0125bca), top synthesis (acd5c88), top_signoff_2 (dafe972) |
-| bit-exact results | model | every egress and path bit of 12 top runs, on RTL and on both netlists | top_signoff_2 (dafe972), bench and gatesim |
+| bit-exact results | model | every egress and path bit of the 12 top runs (16 bench items), on RTL and on both netlists (gatesim 24 of 24) | top_signoff_3 (c6c2314), bench and gatesim |
 
 The design is about 530,000 cells (29,000 a tile, 66,000 for the top), 31% over the statement of work's estimate of 404,000, mostly in the tiles' two merge units, the center core's store queues and log-sum-exp unit, and the top's kept prefix adders (see the Sizes section of `doc/plan.rst`).
 
