@@ -271,6 +271,15 @@ the command's own. Area is the die.
      - 106 edges left to detailed route
      - 0 markers
      - 0.228
+   * - top_signoff_3
+     - top
+     - whole sign-off, recorded before the clock and drop checks ended
+     - -25.8
+     - -1.67
+     - -1.2
+     - 0
+     - 0 judged
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
