@@ -42,17 +42,18 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 |---|---|---|---|
 | clk_core at SS with 5% OCV, tile | 943 ps | met: setup +31.1 ps, hold +7.1 ps (sign-off) | tile_signoff_3 (036a91e) |
 | clk_core at SS with 5% OCV, top | 943 ps | **open**: setup -25.8 ps on 167 endpoints (egr_tready), hold -1.2 ps at FF on 2 (sign-off); -28.1 ps and +3.1 ps by the flow | top_signoff_3, top_route_4 (c6c2314) |
-| flat timing across both levels | no negative slack, SS and FF, both modes | met: func SS setup +7.8 ps, hold +22.6 ps; FF hold +7.3 ps | top_route_3 (dafe972), `make flat-timing` |
+| flat timing across both levels | no negative slack, SS and FF, both modes | func SS setup +7.8 ps, hold +22.6 ps; FF hold +7.3 ps on the earlier layout; **not rerun** on top_route_4 | top_route_3 (dafe972), `make flat-timing` |
 | throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 in the sign-off bench; 536 with egress ready in every other cycle and 554 with ready low half the time (bench run backpressure) | top_signoff_3 (c6c2314), bench |
 | throughput, random depth-8 tree | (second run) | 481 | top_signoff_3 (c6c2314), bench |
-| score latency, tile partial to score | at most 5 cycles | 5, on RTL and on the final netlists | top_route_3 (dafe972), `make check-final` |
-| outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1 | top_route_3 (dafe972), `make check-targets` |
-| channels between tiles | at most 10 um | 8.652 um widest | top_route_3 (dafe972), `make check-targets` |
-| tile utilization | 58% | 58.0% at synthesis sizing, 67.5% routed with taps | tile_signoff_2 (0125bca), `make check-targets` |
-| layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow; routing checks pass at both levels | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
-| SLVT share | at most 35% a level | tile 21.8%, top 5.5% | top_route_3 (dafe972), `make check-targets` |
+| score latency, tile partial to score | at most 5 cycles | 5 on RTL and on the synthesized top of the merged RTL; final netlists of top_route_4 not checked | top_gating_1 (acd5c88), top_route_3 (dafe972), `make check-final` |
+| outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1; die-area goal 227,738.4 um2 | top_route_3 (dafe972), `make check-targets`; unchanged in top_route_4 (c6c2314) |
+| channels between tiles | at most 10 um | 8.652 um widest; the floorplan did not change in top_route_4, the check was not rerun | top_route_3 (dafe972), `make check-targets` |
+| tile utilization | 58% | 58.0% at synthesis sizing, 67.5% routed with taps | tile_signoff_3 (036a91e), `make check-targets` |
+| layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow; routing checks pass at the tile; the top's routing check had not reported when top_signoff_3 landed | tile_signoff_3 (036a91e), top_signoff_1 (90cf817) |
+| SLVT share | at most 35% a level | tile 21.8%, top 5.5% on the earlier layout; **not rerun** on top_route_4 | top_route_3 (dafe972), `make check-targets` |
 | clock gating | full scan and clock gating | flip-flops behind a clock gate: tile 5,304 of 6,670 (79.5%), top 4,924 of 13,576 (36.3%), synthesized | tile (0125bca), top (acd5c88), `scripts/gated_flops.py` |
 | slew and capacitance | Liberty's and the SDC's limits (slew 320 ps) | tile met; top **open**: 6 pins over at SS, worst 361.6 ps (233 in top_signoff_2) | tile_signoff_3 (036a91e), top_signoff_3 (c6c2314) |
+| port-register clock skew | within 5% of the period (47.15 ps) of the mean | **open**: top_signoff_3's clock check had not reported; the flow reads +30.3 and -17.0 ps at SS (54.7 ps in top_signoff_2) | top_route_4 (c6c2314), top_signoff_2 (dafe972) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.155%; top 1.24% VDD and 2.16% VSS, sign-off ir check only (11.7% in top_signoff_2) | tile_signoff_2 (0125bca), top_ir_1 (b2436a3) |
 | power at TT | (reported) | tile 5.12 mW, whole macro 197.9 mW | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
 | coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.9% | tile_signoff_2 (0125bca), top function checks (acd5c88) |
