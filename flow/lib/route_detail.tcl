@@ -11,14 +11,7 @@ file mkdir $reports
 set drc_report $reports/5_2_route.drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1
-
-# The router writes its report only where markers are left
-set markers 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  set markers [regexp -all -line {^violation type} [read $report]]
-  close $report
-}
+set markers [route_markers $drc_report]
 puts "router markers: $markers"
 
 write_db $build/5_2_route.odb

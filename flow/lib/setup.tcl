@@ -51,6 +51,18 @@ proc hook {name} {
   }
 }
 
+# Markers in a report of the detailed router. The router writes the report
+# empty or not at all where it leaves none.
+proc route_markers {drc_report} {
+  if {![file exists $drc_report]} {
+    return 0
+  }
+  set report [open $drc_report]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+  return $markers
+}
+
 proc set_wire_models {} {
   global platform clock_wire_layer signal_wire_layers
   source $platform/setRC.tcl

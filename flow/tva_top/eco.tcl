@@ -182,12 +182,7 @@ global_route -end_incremental
 set drc_report $reports/5_4_eco.drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1
-set markers 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  set markers [regexp -all -line {^violation type} [read $report]]
-  close $report
-}
+set markers [route_markers $drc_report]
 puts "eco: route leaves $markers markers"
 
 filler_placement $fill_cells

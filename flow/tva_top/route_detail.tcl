@@ -12,22 +12,11 @@ set reports $build/reports
 file mkdir $reports
 set drc_report $reports/5_2_route.drc.rpt
 
-proc route_markers {} {
-  global drc_report
-  set markers 0
-  if {[file exists $drc_report]} {
-    set report [open $drc_report]
-    set markers [regexp -all -line {^violation type} [read $report]]
-    close $report
-  }
-  return $markers
-}
-
 set last -1
 for {set call 1} {$call <= 3} {incr call} {
   file delete $drc_report
   detailed_route -output_drc $drc_report -verbose 1
-  set markers [route_markers]
+  set markers [route_markers $drc_report]
   puts "route: call $call leaves $markers markers"
   if {$markers == 0 || ($last >= 0 && $markers >= $last)} {
     break
