@@ -56,6 +56,7 @@ TILE_ROUTE_STAGES := $(TILE)/5_1_grt.odb $(TILE)/5_2_route.odb $(TILE)/5_3_fill.
 
 tile-route: $(TILE)/reports/5_1_grt.summary $(TILE)/reports/5_2_route.summary
 tile-final: $(TILE)/reports/5_3_fill.summary $(TILE)/reports/6_final.summary
+	$(call final_check,$(TILE))
 
 $(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/lib/route_global.tcl
 $(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/lib/route_detail.tcl
@@ -75,7 +76,19 @@ $(TILE)/6_final.def $(TILE)/6_final.v: $(TILE)/reports/6_final.summary
 $(TILE)/6_final.spef: $(TILE)/6_final.odb flow/lib/extract.tcl flow/lib/technology.tcl
 	LEVEL=tva_tile DEF=$(TILE)/6_final.def SPEF=$@ $(EXTRACT) > $(TILE)/logs/6_final.extract.log 2>&1 \
 	  || { tail -20 $(TILE)/logs/6_final.extract.log; exit 1; }
-$(TILE)/reports/6_final.summary: $(TILE)/6_final.spef
+
+# The final report keeps its exit status beside the summary instead of failing,
+# so that a miss there (slew, capacitance, fanout) still leaves the GDS, views
+# and sign-off to run from the final database. The level's final target fails
+# on that status. It also fails where no status was written.
+$(TILE)/reports/6_final.summary: $(TILE)/6_final.odb $(TILE)/6_final.spef flow/lib/report.tcl
+	mkdir -p $(@D) $(TILE)/logs
+	LEVEL=tva_tile STAGE=6_final $(PNR) flow/lib/report.tcl > $(TILE)/logs/6_final.report.log 2>&1; \
+	  echo $$? > $(TILE)/reports/6_final.status
+
+# Outcome of a level's final report: $(1) the level's build folder
+final_check = cat $(1)/reports/6_final.summary && status=$$(cat $(1)/reports/6_final.status) && \
+  { [ "$$status" = 0 ] || { tail -n 5 $(1)/logs/6_final.report.log; exit 1; }; }
 
 $(TILE)/reports/%.summary: $(TILE)/%.odb flow/lib/report.tcl
 	LEVEL=tva_tile STAGE=$* $(PNR) flow/lib/report.tcl > $(TILE)/logs/$*.report.log 2>&1 \

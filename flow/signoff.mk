@@ -35,17 +35,20 @@ check-targets-top:
 signoff_step = echo "signoff: $(1)"; mkdir -p $(SIGNOFF_STEPS_DIR); \
   { $(2); } > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STEPS_DIR)/$(1).status
 
-SIGNOFF_STEPS := build-tile build-top views signoff-tile signoff-top $(FLAT_TARGETS) check-targets-tile \
-                 check-targets-top reset-x-rtl reset-x-netlist reset-random reset-cross scan-tile scan-top latency-netlist
+SIGNOFF_STEPS := build-tile final-tile build-top final-top views signoff-tile signoff-top $(FLAT_TARGETS) \
+                 check-targets-tile check-targets-top reset-x-rtl reset-x-netlist reset-random reset-cross scan-tile scan-top latency-netlist
 
 # The sign-off command runs one level at a time, because a whole run takes most
-# of the machine's memory. make views copies the rebuilt LEF and Liberty views
-# over the committed ones, so the views step fails where git then finds them
-# changed.
+# of the machine's memory. Each level's final report is a step of its own, after
+# the build of its GDS, so that a miss there shows in the table and the GDS, views
+# and sign-off still run. make views copies the rebuilt LEF and Liberty views over
+# the committed ones, so the views step fails where git then finds them changed.
 signoff:
 	rm -rf $(SIGNOFF_STEPS_DIR) && mkdir -p $(SIGNOFF_STEPS_DIR)
-	@$(call signoff_step,build-tile,$(MAKE) tile-final tile-gds)
-	@$(call signoff_step,build-top,$(MAKE) top-final top-gds)
+	@$(call signoff_step,build-tile,$(MAKE) tile-gds)
+	@$(call signoff_step,final-tile,$(MAKE) tile-final)
+	@$(call signoff_step,build-top,$(MAKE) top-gds)
+	@$(call signoff_step,final-top,$(MAKE) top-final)
 	@$(call signoff_step,views,$(MAKE) views && git diff --exit-code --stat -- views)
 	@$(call signoff_step,signoff-tile,$(SIGNOFF) signoff/tva_tile.toml -j 4 --out build/signoff/tva_tile)
 	@$(call signoff_step,signoff-top,$(SIGNOFF) signoff/tva_top.toml -j 4 --out build/signoff/tva_top)

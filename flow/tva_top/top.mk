@@ -89,6 +89,7 @@ TOP_ROUTE_STAGES := $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb $(TOP)/5_3_fill.odb 
 
 top-route: $(TOP)/reports/5_1_grt.summary $(TOP)/reports/5_2_route.summary
 top-final: $(TOP)/reports/6_final.summary
+	$(call final_check,$(TOP))
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tva_top/route_global.tcl $(STAGE_HOOKS)
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tva_top/route_detail.tcl
@@ -101,13 +102,16 @@ $(TOP_ROUTE_STAGES): flow/lib/setup.tcl flow/lib/technology.tcl flow/tva_top/set
 	  flow/lib/fill.tcl flow/tva_top/eco.tcl flow/lib/final.tcl,$^)) > $(TOP)/logs/$(basename $(@F)).log 2>&1 \
 	  || { tail -20 $(TOP)/logs/$(basename $(@F)).log; exit 1; }
 
-# The final stage writes its DEF and netlist beside the database, and the
-# parasitics come from the DEF, as for the tile
-$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+# The final stage and its report write the DEF and netlist, as for the tile, and
+# the parasitics come from the DEF. The report keeps its status, as for the tile.
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/reports/6_final.summary
 $(TOP)/6_final.spef: $(TOP)/6_final.odb flow/lib/extract.tcl flow/lib/technology.tcl
 	LEVEL=tva_top DEF=$(TOP)/6_final.def SPEF=$@ $(EXTRACT) > $(TOP)/logs/6_final.extract.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/6_final.extract.log; exit 1; }
-$(TOP)/reports/6_final.summary: $(TOP)/6_final.spef
+$(TOP)/reports/6_final.summary: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/lib/report.tcl
+	mkdir -p $(@D) $(TOP)/logs
+	LEVEL=tva_top STAGE=6_final $(PNR) flow/lib/report.tcl > $(TOP)/logs/6_final.report.log 2>&1; \
+	  echo $$? > $(TOP)/reports/6_final.status
 
 # GDS with the routed tile's own layout. The memories have none in the kit and stay
 # empty cells.
