@@ -25,6 +25,12 @@ every check, one after the other:
    * - ``build-tile``, ``build-top``
      - the tile to its final database and GDS, then the top to its final
        database and GDS
+   * - ``final-tile``, ``final-top``
+     - ``make tile-final`` and ``make top-final``: the final report of each
+       level, which fails on open constraints, the grid, placement and any
+       slew, capacitance or fanout miss. The report keeps its exit status
+       beside its summary, so a miss fails this step on every run but never
+       stops the GDS, views and sign-off that follow.
    * - ``views``
      - ``make views``: the views of both levels, each Liberty view held to its
        routed level (see below), and the committed LEF and Liberty views
