@@ -107,8 +107,10 @@ module tva_cfg
   assign w_present = w_held_q || w_take;
 
   // A write waits while the core is in reset. Ready is registered, so a beat
-  // can still be taken in the cycle in which the core enters reset.
-  assign commit = aw_present && w_present && !core_in_reset;
+  // can still be taken in the cycle in which the core enters reset. That write
+  // commits at once and is answered at the normal latency, because ready could
+  // only have been low if it had sampled the reset pin before it was synchronized.
+  assign commit = aw_present && w_present && (!core_in_reset || aw_take || w_take);
 
   assign write_mapped = aw_held_q ? aw_mapped_q : (cfg_awaddr[11:5] == '0);
   assign write_word = aw_held_q ? aw_word_q : cfg_awaddr[4:2];

@@ -207,7 +207,9 @@ module tva_top
 
   // The configuration block sees the core in reset from one cycle before the
   // units enter it to one cycle before they leave it. A command reaches the
-  // center one cycle after its commit, so it never falls into the reset.
+  // center one cycle after its commit, so it never falls into the reset at the
+  // release. One taken as the core enters reset is answered and then met by the
+  // reset, which leaves the same state as the command.
   assign core_in_reset = !rst_core_sync_n;
 
   // center
