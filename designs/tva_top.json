@@ -86,6 +86,7 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=reset_cross +domain=cfg",
+      "+test=reset_cross +domain=core",
       "+test=reset_groups",
       "+test=extremes"
     ]
