@@ -356,8 +356,8 @@ Open items
 The tile is signed off (SIGNOFF PASS in run tile_signoff_3, setup +31.1 ps at
 SS and hold +7.1 ps at FF). The top is not signed off. Its last whole sign-off,
 top_signoff_2, failed, and top_signoff_3 is running. Besides the top's IR drop,
-whose new figure is pending, three misses stand on the sign-off's pending list
-(``signoff/pending``). The first two are figures of the flow's final checks on
+whose new figure is pending, two misses stand on the sign-off's pending list
+(``signoff/pending``). Both are figures of the flow's final checks on
 the layout built at commit c6c2314, on the extraction that the sign-off uses,
 and that layout has no run record yet.
 
@@ -381,10 +381,3 @@ and that layout has no run record yet.
      - 233 pins, worst 415.8 ps
      - Long nets that the estimates of the placement and routing stages put
        under the limit and that the ECO's repair did not reach.
-   * - ``rst_core_n`` asserted as a CONFIG write or command arrives
-     - B response 10 ``clk_cfg`` cycles after the write instead of one, at
-       offsets -1 and 0 of the 31 of ``make check-reset-cross``
-     - not part of the sign-off bench while it fails
-     - ``cfg_awready`` and ``cfg_wready`` are still high in that ``clk_cfg``
-       cycle, so the write is taken and waits out the reset. The write is not
-       lost, and all 62 cases of ``rst_cfg_n`` pass.

@@ -452,7 +452,10 @@ Where requests meet
   head. A head never sees a mixture of old and new settings.
 - A command is taken exactly once. It is held (``cfg_awready`` and
   ``cfg_wready`` low) while the core is in reset, and a reset of either
-  domain never issues one.
+  domain never issues one. A write whose last beat is taken in the clk_cfg
+  cycle in which the core enters reset is answered one cycle later as usual.
+  If it is a command, it meets the reset, which leaves the state that the
+  command would (no open step, sticky bits clear).
 - ``close_step`` while no step is open has no effect. ``close_step`` with
   heads in flight lets the next tree in only after they have left.
 

@@ -448,6 +448,12 @@ register. The core keeps a copy of each toggle register and takes a command
 when the two differ. While either domain is in reset the copy follows the
 register without taking a command, so a reset never makes one. Command writes
 are held on the AXI4-Lite port while the core is in reset, so none is lost.
+The port's readies are registered, so they fall one clk_cfg cycle after the
+synchronized core reset, and a beat can still be taken in the cycle in which
+the core enters reset. Such a write commits at once and is answered at the
+normal latency. Refusing it would mean sampling the reset pin before its
+synchronizer. A command taken this way meets the reset, which leaves the same
+state as the command would (no open step, sticky bits clear).
 The core copies ``CONFIG`` at the start of each head.
 
 Clocks, resets and modes
@@ -1125,12 +1131,12 @@ valids low while ``rst_cfg_n`` is low, as a master in the same reset would.
        falling 22 cycles before to 8 after the write's slot
      - one B, OKAY, one cycle after the write, HEADS old or zero, the next
        head uses the written CONFIG
-     - **miss** at 2 of 31 offsets
+     - pass
    * - ``rst_core_n`` in each cycle of a command
      - ``reset_cross`` with ``+domain=core``, as above
      - one B one cycle after the write, no command after the reset but the
        next one, taken once
-     - **miss** at 2 of 31 offsets
+     - pass
    * - ``rst_cfg_n`` in each cycle of a CONFIG write with a read of HEADS
      - ``reset_cross`` with ``+domain=cfg`` (a sign-off run), as above
      - a write ended by the reset gets no B, CONFIG reads the written value
@@ -1146,13 +1152,8 @@ valids low while ``rst_cfg_n`` is low, as a master in the same reset would.
      - no transfer taken in reset, no stale partial or slice after it
      - pass
 
-One case fails on the RTL and stays in as a miss. In ``reset_cross``, a CONFIG
-write or command offered just as the core enters reset (offsets -1 and 0) is
-still taken, because ``cfg_awready`` and ``cfg_wready`` are high in that clk_cfg
-cycle. The write then waits out the reset, and its B response comes 10
-clk_cfg cycles after the write instead of one. The write itself is not lost.
-This half of the run is kept out of the sign-off bench until it passes,
-because a failing bench run stops the sign-off's coverage and mutant checks of
-the top. ``tb/run.sh`` and ``make check-reset-cross`` run it, and
-``make signoff`` reports it. From a random start every run passes, with the
-RTL's own assertions armed after eight reset cycles in a row.
+Both halves of ``reset_cross`` are sign-off bench runs, and
+``make check-reset-cross`` runs them together. At core offsets -1 and 0 the
+write's last beat is taken as the core enters reset, and its B response must
+still come one clk_cfg cycle after the write. From a random start every run
+passes, with the RTL's own assertions armed after eight reset cycles in a row.

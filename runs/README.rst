@@ -292,3 +292,7 @@ recorded in ``views_1``.
 
 ``top_timing_1`` records why the flow's timing of the top disagreed with
 sign-off's and how the flow now extracts its parasitics.
+
+``top_reset_cross_1`` records the fix for a configuration write offered as
+the core enters reset, after which the core half of ``reset_cross`` rejoined
+the sign-off bench.
