@@ -74,6 +74,9 @@ The fix is commit a542b2a, and the sign-off bench run in commit f5576df.
    * - ``make check-random-start`` (3 seeds, every top run)
      - not run
      - 45 of 45 pass
+   * - ``tb/run.sh top faults`` (Verilator)
+     - core half failed
+     - 23 of 23 pass, the planted faults failing as they must
    * - ``signoff run --only bench`` at tva_top (``-j 4``)
      - core half not a bench run
      - pass, 17 of 17 items in 91 s, 13 runs, SIGNOFF PARTIAL
