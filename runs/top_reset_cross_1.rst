@@ -75,7 +75,7 @@ The fix is commit a542b2a, and the sign-off bench run in commit f5576df.
      - not run
      - 45 of 45 pass
    * - ``tb/run.sh top faults`` (Verilator)
-     - core half failed
+     - not run
      - 23 of 23 pass, the planted faults failing as they must
    * - ``signoff run --only bench`` at tva_top (``-j 4``)
      - core half not a bench run
