@@ -82,7 +82,8 @@ The fix is commit a542b2a, and the sign-off bench run in commit f5576df.
      - pass, 17 of 17 items in 91 s, 13 runs, SIGNOFF PARTIAL
    * - ``signoff run --only coverage,mutants`` at tva_top (``-j 4``)
      - not run
-     - coverage 4 of 4 items passed in 162 s
+     - coverage 4 of 4 items passed in 162 s, mutants 30 of 30 and 20 of 20
+       caught in 646 s
 
 The bench figures were unchanged: 525 cycles a head on the worst depth-8
 tree and 481 on the random one.
