@@ -190,10 +190,24 @@ module tva_io_egress
   assign lane_entry = {lane_last, lane_user, egr_lanes};
   assign queued = queue_count != '0;
 
-  always_ff @(posedge clk_core) begin
-    if (lane_valid) begin
-      queue[queue_write] <= lane_entry;
+  // One gate an entry. Its enable is formed from registers only, so egr_tready never
+  // reaches it.
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    logic               queue_clk;
+    logic [ENTRY_W-1:0] entry;
+
+    tva_icg u_icg (
+      .clk (clk_core),
+      .en  (lane_valid && (queue_write == 1'(e))),
+      .se  (scan_en),
+      .gclk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      entry <= lane_entry;
     end
+
+    assign queue[e] = entry;
   end
 
   // pops
