@@ -215,13 +215,18 @@ statement of work and the changed plan alone.
        gates them nor lists them on muxes, and the counts of 147 gates and
        13,576 flip-flops do not say which FIFO they include.
      - medium
-     - Gate each ``queue`` entry on its load condition. It is formed beside
-       the ``egr_tready`` pin by about 400 ps, which leaves more than 300 ps
-       after the gate's setup and the lead of a 561-bit branch. The port
-       registers stay on their muxes and the lane stages stay ungated because
-       they load in every cycle. The mux table, the last paragraph on enable
-       timing and the counts are restated for the moved FIFO.
-     - open
+     - Done. Each ``queue`` entry is clocked through its own gate, enabled by
+       ``lane_valid`` and the write pointer ``queue_write``. Both are
+       registers, so the enables arrive at 83 and 118 ps and ``egr_tready``
+       reaches no gate (the entries never loaded on it). The port registers
+       stay on their muxes and the lane stages stay ungated because they load
+       in every cycle. The mux table, the enable timing and the counts are
+       restated for the FIFO in the center.
+     - Run top_gating_2: 149 gates clock 6,046 of 14,696 flip-flops, and
+       ``egr_tready`` reaches the same 572 flip-flops as before. The top
+       bench runs ``workload``, ``random``, ``backpressure`` and ``egress``
+       print the same lines before and after (525, 481, 526, 534 and 560
+       cycles a head).
    * - R3-2
      - Nothing sets ``scan_en`` in func, and the tile's budgets take it as a
        func input 250 ps after the clock, as if it came from a hub register.

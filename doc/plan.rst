@@ -288,6 +288,13 @@ behind them. ``egr_tready`` only selects between the next states of the
 popped and the held FIFO, which are formed from the FIFO's own registers and
 the lane stages. No path from ``egr_tready`` leaves the center.
 
+Every beat in the lane stages is written into the queue entry that
+``queue_write`` points at, and ``queue_write`` advances only when the port
+registers do not take the beat. The write therefore depends on ``lane_valid``
+and ``queue_write`` alone, and each entry is clocked through its own gate on
+that condition. ``egr_tready`` reaches the 562 port registers and ten control
+flip-flops (572 in all), never the queue.
+
 .. list-table:: Egress registers
    :header-rows: 1
 
@@ -305,7 +312,7 @@ the lane stages. No path from ``egr_tready`` leaves the center.
      - center, port registers, never gated
    * - ``queue``
      - 2 x 561
-     - center, the two entries behind the port registers
+     - center, the two entries behind the port registers, one clock gate each
    * - ``in_flight``
      - 2
      - center, beats from push to pop
@@ -593,9 +600,10 @@ banks:
      - 8
      - 96
    * - ``tva_io_prefix``, ``tva_io_egress``, ``tva_io_status``
-     - prefix entry, merged nodes, the four counters
-     - 9
-     - 318
+     - prefix entry, merged nodes, both queue entries of the egress FIFO, the
+       four counters
+     - 11
+     - 1,440
    * - ``tva_tree``
      - tree beat, last bitmap, packet count, packet result, node token,
        target count, deepest node, path bitmap
@@ -606,9 +614,10 @@ banks:
      - 5
      - 146
 
-In the synthesized top, before the egress FIFO moved into the center, 147
-gates clock 4,924 of its 13,576 flip-flops (36.3%),
-against 5,304 of the tile's 6,670 (79.5%). Registers that load in every cycle
+The synthesized top has the egress FIFO in the center. Its 149 gates clock
+6,046 of its 14,696 flip-flops (41.1%, run top_gating_2), against 5,304 of
+the tile's 6,670 (79.5%). Before the queue entries were gated it was 147
+gates and 4,924 flip-flops (33.5%). Registers that load in every cycle
 have no enable and make up most of the rest: the hubs' registers toward the
 tiles, the score path (the center's input, sum and score registers), the
 probability and LSE pipelines and the tree unit's store and check stages.
@@ -620,16 +629,12 @@ Gating those would take enables of their own.
    * - banks
      - reason
    * - the hubs' ingress and prefix lanes (``ing_lane``, ``pfx_lane``), the
-       ingress beat and prefix user registers, the AXI4-Lite read data, both
-       entries of the west target skid and the head of the west path skid
+       egress port registers in the center (``egr_tdata``, ``egr_tuser``,
+       ``egr_tlast``), the ingress beat and prefix user registers, the
+       AXI4-Lite read data, both entries of the west target skid and the head
+       of the west path skid
      - port registers, whose clock must stay near the mean arrival (design
        review DR-5)
-   * - the two queue entries of the egress FIFO in the center (2 x 561
-       flip-flops)
-     - The port registers ahead of them drive the pins and are never gated.
-       The queue entries were left on muxes when the FIFO moved into the
-       center. Their enable is formed beside the pin and would keep more than
-       the gate's lead, so gating them is open (design review R3-1).
    * - the slot key (``sc_key``) and other banks under 8 bits
      - below the size that pays for a gate
 
@@ -684,6 +689,15 @@ skids' push and pop follow the west skids' valid and ready, about 600 um away,
 at 153 to 166 ps plus about 360 ps of wire, which leaves about 340 ps. The
 input tag's enable (all hubs' ``sum_valid``) arrives at about 400 ps. No
 enabled bank had to stay on a mux for its timing.
+
+The two queue gates of the egress FIFO take their enables from
+``lane_valid`` and ``queue_write``, both registers of the egress control, and
+``egr_tready`` is not among their inputs. In run top_gating_2 the enables
+arrive at 83 and 118 ps, with 785 and 752 ps of slack. ``egr_tready`` itself
+selects the next state of the port registers and ten control flip-flops. In
+the synthesized netlist it reaches them at about 640 ps with about 255 ps of slack, through one gate
+and two wide buffers that drive about 300 selects each. In layout this
+fan-out is to be built as a tree of its own.
 
 Floorplan
 ---------
@@ -1043,7 +1057,7 @@ for three, once at every beat of the worst tree's eight heads, in every other
 cycle and at random, and it holds ready low until the first beat has been
 offered for 16 cycles. The AXI4-Lite B and R responses are held for one to four
 cycles. The worst tree's figures under these patterns are printed beside the
-workload's:
+workload's (run top_gating_2, seed 1):
 
 .. list-table::
    :header-rows: 1
@@ -1053,11 +1067,11 @@ workload's:
    * - always high (run ``workload``)
      - 525
    * - low once at every beat position, one head in eight each
-     - 525
+     - 526
    * - high in every other cycle
-     - 536
+     - 534
    * - low in half the cycles at random
-     - 554
+     - 560
 
 Resets
 ~~~~~~

@@ -285,7 +285,8 @@ The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
 on the worst depth-8 tree and 481 on a random one (commit 16a2976), and the mutants of both
 levels. The top's clock gates were synthesized and checked without
-layout in ``top_gating_1``.
+layout in ``top_gating_1``, and the gates of the egress FIFO's queue entries
+in ``top_gating_2``.
 
 The views of both levels, and their comparison with the routed layouts, are
 recorded in ``views_1``.

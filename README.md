@@ -51,7 +51,7 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | tile utilization | 58% | 58.0% at synthesis sizing, 67.5% routed with taps | tile_signoff_3 (036a91e), `make check-targets` |
 | layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow; routing checks pass at the tile; the top's routing check had not reported when top_signoff_3 landed | tile_signoff_3 (036a91e), top_signoff_1 (90cf817) |
 | SLVT share | at most 35% a level | tile 21.8%, top 5.5% on the earlier layout; **not rerun** on top_route_4 | top_route_3 (dafe972), `make check-targets` |
-| clock gating | full scan and clock gating | flip-flops behind a clock gate: tile 5,304 of 6,670 (79.5%), top 4,924 of 13,576 (36.3%), synthesized | tile (0125bca), top (acd5c88), `scripts/gated_flops.py` |
+| clock gating | full scan and clock gating | flip-flops behind a clock gate: tile 5,304 of 6,670 (79.5%), top 6,046 of 14,696 (41.1%), synthesized | tile (0125bca), top_gating_2 (37266e3), `scripts/gated_flops.py` |
 | slew and capacitance | Liberty's and the SDC's limits (slew 320 ps) | tile met; top **open**: 6 pins over at SS, worst 361.6 ps (233 in top_signoff_2) | tile_signoff_3 (036a91e), top_signoff_3 (c6c2314) |
 | port-register clock skew | within 5% of the period (47.15 ps) of the mean | **open**: top_signoff_3's clock check had not reported; the flow reads +30.3 and -17.0 ps at SS (54.7 ps in top_signoff_2) | top_route_4 (c6c2314), top_signoff_2 (dafe972) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.155%; top 1.24% VDD and 2.16% VSS, sign-off ir check only (11.7% in top_signoff_2) | tile_signoff_2 (0125bca), top_ir_1 (b2436a3) |
