@@ -122,6 +122,8 @@ patterns.
 
    * - check
      - result
+   * - sign-off ``--only lock,design,bench`` on the new RTL
+     - pass: 2, 14 and 16 of 16 items, figures 525, 481, 526, 534 and 560
    * - lint of the top (Verilator, ``-Wall``, the bench's file list)
      - one warning before and after, ``LFIX_W`` unused in ``tva_pkg``, so the
        lint exits 1 as it did before
@@ -133,7 +135,8 @@ patterns.
    * - ``check-latency-netlist`` on the synthesized top
      - pass: 5 cycles, and the sixth register fails
 
-Not run: any layout, the sign-off command (bench, coverage, mutants, early run,
-equivalence), an equivalence proof of the new netlist, the scan shift, the
+Not run: any layout, the rest of the sign-off command (coverage, mutants, the
+early run, equivalence and everything after it), an equivalence proof of the
+new netlist, the scan shift, the
 random-start checks and the gate-level bench. The timing of the
 ``egr_tready`` tree in layout is still open in the pending list.
