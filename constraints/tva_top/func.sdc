@@ -31,30 +31,44 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set cfg [at_mean_arrival clk_cfg]
+# Late bounds count from the slow corner's reference and early bounds from the
+# fast corner's. With one corner loaded both are that corner's register nearest
+# the mean. The layout loads both corners and names each one's register through
+# corner_reference, as sign-off picks it in its session of that corner.
+set core_late $core
+set core_early $core
+set cfg_late $cfg
+set cfg_early $cfg
+if {[info commands corner_reference] ne ""} {
+  set core_late [corner_reference clk_core ss]
+  set core_early [corner_reference clk_core ff]
+  set cfg_late [corner_reference clk_cfg ss]
+  set cfg_early [corner_reference clk_cfg ff]
+}
 
 # North edge: ingress and egress streams
 set north_in [get_ports {ing_tvalid ing_tdata* ing_tuser* ing_tlast egr_tready}]
 set north_out [get_ports {ing_tready egr_tvalid egr_tdata* egr_tuser* egr_tlast}]
-set_input_delay {*}$core -max 330 $north_in
-set_input_delay {*}$core -min 0 $north_in
-set_output_delay {*}$core -max 330 $north_out
-set_output_delay {*}$core -min 0 $north_out
+set_input_delay {*}$core_late -max 330 $north_in
+set_input_delay {*}$core_early -min 0 $north_in
+set_output_delay {*}$core_late -max 330 $north_out
+set_output_delay {*}$core_early -min 0 $north_out
 
 # South edge: prefix partials
 set south_in [get_ports {pfx_valid pfx_data* pfx_user* pfx_last}]
 set south_out [get_ports pfx_ready]
-set_input_delay {*}$core -max 380 $south_in
-set_input_delay {*}$core -min 0 $south_in
-set_output_delay {*}$core -max 380 $south_out
-set_output_delay {*}$core -min 0 $south_out
+set_input_delay {*}$core_late -max 380 $south_in
+set_input_delay {*}$core_early -min 0 $south_in
+set_output_delay {*}$core_late -max 380 $south_out
+set_output_delay {*}$core_early -min 0 $south_out
 
 # West edge: sampler ports
 set sampler_in [get_ports {smp_tgt_valid smp_tgt_data* smp_acc_ready}]
 set sampler_out [get_ports {smp_tgt_ready smp_acc_valid smp_acc_data*}]
-set_input_delay {*}$core -max 500 $sampler_in
-set_input_delay {*}$core -min 0 $sampler_in
-set_output_delay {*}$core -max 500 $sampler_out
-set_output_delay {*}$core -min 0 $sampler_out
+set_input_delay {*}$core_late -max 500 $sampler_in
+set_input_delay {*}$core_early -min 0 $sampler_in
+set_output_delay {*}$core_late -max 500 $sampler_out
+set_output_delay {*}$core_early -min 0 $sampler_out
 
 # West edge: scan, chains 0 to 21 on clk_core and 22, 23 on clk_cfg
 set scan_core_inputs {}
@@ -67,23 +81,23 @@ set scan_core_in [get_ports $scan_core_inputs]
 set scan_core_out [get_ports $scan_core_outputs]
 set scan_cfg_in [get_ports {scan_in[22] scan_in[23]}]
 set scan_cfg_out [get_ports {scan_out[22] scan_out[23]}]
-set_input_delay {*}$core -max 500 $scan_core_in
-set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 500 $scan_core_out
-set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$cfg -max 500 $scan_cfg_in
-set_input_delay {*}$cfg -min 0 $scan_cfg_in
-set_output_delay {*}$cfg -max 500 $scan_cfg_out
-set_output_delay {*}$cfg -min 0 $scan_cfg_out
+set_input_delay {*}$core_late -max 500 $scan_core_in
+set_input_delay {*}$core_early -min 0 $scan_core_in
+set_output_delay {*}$core_late -max 500 $scan_core_out
+set_output_delay {*}$core_early -min 0 $scan_core_out
+set_input_delay {*}$cfg_late -max 500 $scan_cfg_in
+set_input_delay {*}$cfg_early -min 0 $scan_cfg_in
+set_output_delay {*}$cfg_late -max 500 $scan_cfg_out
+set_output_delay {*}$cfg_early -min 0 $scan_cfg_out
 
 # West edge: AXI4-Lite on clk_cfg
 set axi_in [get_ports {cfg_awvalid cfg_awaddr* cfg_awprot* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready
   cfg_arvalid cfg_araddr* cfg_arprot* cfg_rready}]
 set axi_out [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp* cfg_arready cfg_rvalid cfg_rdata* cfg_rresp*}]
-set_input_delay {*}$cfg -max 940 $axi_in
-set_input_delay {*}$cfg -min 0 $axi_in
-set_output_delay {*}$cfg -max 940 $axi_out
-set_output_delay {*}$cfg -min 0 $axi_out
+set_input_delay {*}$cfg_late -max 940 $axi_in
+set_input_delay {*}$cfg_early -min 0 $axi_in
+set_output_delay {*}$cfg_late -max 940 $axi_out
+set_output_delay {*}$cfg_early -min 0 $axi_out
 
 # Resets
 # Both reset pins are asserted asynchronously and reach only the clear pins of their
