@@ -6,7 +6,7 @@ read_constraints
 set_wire_models
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_margins
 detailed_placement
 
 estimate_parasitics -placement

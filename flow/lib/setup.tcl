@@ -64,15 +64,21 @@ proc route_markers {drc_report} {
 }
 
 proc set_wire_models {} {
-  global platform clock_wire_layer signal_wire_layers
+  global platform clock_wire_layer signal_wire_layers signal_wire_rc
   source $platform/setRC.tcl
-  if {[info exists signal_wire_layers]} {
+  if {[info exists signal_wire_rc]} {
+    set_wire_rc -signal {*}$signal_wire_rc
+  } elseif {[info exists signal_wire_layers]} {
     set_wire_rc -signal -layers $signal_wire_layers
   }
   set_wire_rc -clock -layer $clock_wire_layer
 }
 
 set_dont_use $dont_use
+# Slew and capacitance kept in hand by the first design repair
+if {![info exists design_margins]} {
+  set design_margins {}
+}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_low TIELOx1_ASAP7_75t_L
 set tie_high TIEHIx1_ASAP7_75t_L

@@ -51,6 +51,33 @@ lappend lines [spread "tile pins" $tile_pins 0.0]
 lappend lines [spread "tile flops" $tile_pins $tile_insertion]
 lappend lines [spread "memory pins" [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "is_clock == 1"] 0.0]
 
+# Port registers against the mean of the top's registers, each midway between
+# its early and late arrival as the clock check takes them, by group
+source flow/tva_top/port_registers.tcl
+set groups [port_registers]
+lappend lines "" [format "%-22s %6s  %-8s %7s %7s  (against the mean of %s)" group pins "" min max clk_core]
+set middles [dict create]
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {$cell eq "tva_tile" || [string match {fake*} $cell] || [string match {ICG*} $cell]} {
+    continue
+  }
+  set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+  dict set middles $name [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $middles]] / [dict size $middles]}]
+set offsets [dict create]
+dict for {name group} $groups {
+  if {[dict exists $middles $name]} {
+    dict lappend offsets $group [expr {[dict get $middles $name] - $mean}]
+  }
+}
+foreach group [lsort [dict keys $offsets]] {
+  set values [dict get $offsets $group]
+  lappend lines [format "%-22s %6d  %-8s %7.1f %7.1f" "port registers $group" [llength $values] offset \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
 set report [open $build/reports/$stage.clock_$corners.rpt w]
 puts $report [join $lines \n]
 close $report

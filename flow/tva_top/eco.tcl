@@ -128,7 +128,7 @@ balance_port_flops clk_cfg 0
 slack_line "port registers balanced"
 
 # Long nets whose slew the estimates of the earlier stages put under the limit
-repair_design
+repair_design {*}$eco_design_margins
 # The hold repair may stop at its buffer count on endpoints that it cannot
 # bring to the margin; what it leaves shows in the final report
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 3} message]} {

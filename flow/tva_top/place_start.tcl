@@ -4,12 +4,15 @@ source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/tva_top/sites.tcl
 source flow/tva_top/scan.tcl
+source flow/tva_top/egress.tcl
 load_design 2_floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/tva_top/anchors.tcl
 
 global_placement -density $place_density
+
+egress_ready_tree
 
 scan_stitch_top
 scan_enable_groups

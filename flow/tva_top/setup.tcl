@@ -57,12 +57,12 @@ set horizontal_pin_layer M4
 set signal_layers M2-M7
 set clock_layers M6-M7
 set clock_wire_layer M6
-# The platform's signal average (32 ohm/um) is that of small blocks on M2 to M4.
-# Here the long nets cross the tiles, which block M1 to M5, so they run on M6 and
-# M7 (12 ohm/um). Short nets cost their capacitance, which differs little by layer.
-# The router still puts some long nets in the columns lower, so timing at global
-# route reads worse than this estimate.
-set signal_wire_layers {M6 M7}
+# Estimated signal wires take the resistance and capacitance per um that the
+# extraction of the routed top gave its nets of 50 um and more, against their
+# length as the placement estimate reads it (run top_estimates_1): 22 ohm and
+# 0.173 fF. The M6 and M7 values used before (12 ohm, 0.162 fF) read long nets'
+# slews at about half of the extracted ones.
+set signal_wire_rc {-resistance 0.022 -capacitance 0.173}
 
 # Power grid: rails, M5 straps over the logic and the memories, M8 and M9 over the
 # strip. M8 repeats every 5.4 um, so that both nets cross even the 6 um memory. M9
@@ -89,10 +89,27 @@ set end_window 10.0
 set relay_reach 600.0
 set relay_window 30.0
 
+# The egress FIFO's registers are fixed within this half width of the middle
+# of the egress data pins, which spans the center column, and centered this far
+# below the pins at half the density of the rows. Packed at the north edge, the
+# lanes from the east hubs overflowed the two rows' channel above u_tile_8.
+set egress_half_width 48.0
+set egress_depth 25.0
+set egress_density 0.5
+# egr_tready reaches the FIFO's next-state logic through a tree of its own: a
+# trunk buffer beside the pin and a leaf cell for every cluster of loads
+set egress_trunk_cell BUFx16f_ASAP7_75t_SL
+set egress_leaf_buffer BUFx6f_ASAP7_75t_SL
+set egress_leaf_inverter INVx6_ASAP7_75t_SL
+set egress_leaf_loads 24
+
 # Placement. The worst paths are deep logic inside a stage, which sizing alone
 # does not mend, so the repairs may rebuild it.
 set place_density 0.60
 set repair_effort high
+# The first design repair keeps 15% of the slew limit and 10% of the capacitance
+# limits in hand, which covers the nets that route longer than their estimate
+set design_margins {-slew_margin 15 -cap_margin 10}
 
 # Global route. M2 loses most to pin access under the rails and M5 to the straps.
 set route_adjustments {M2 0.1 M3 0.15 M4 0.05 M5 0.1}
@@ -102,8 +119,10 @@ set memory_m6_adjustment 0.1
 # Congested gcell edges that global route may leave to the detailed route. The
 # edges left over the memories exceed only the capacity that the adjustments hold
 # back, each still has free tracks, and in top_route_1 the detailed route cleared
-# all 146 of them.
-set route_congestion_limit 200
+# all 146 of them. The hold buffers at the memories' pin edges brought 206 in
+# top_route_5, and the detailed route's markers stop the flow where it cannot
+# clear them.
+set route_congestion_limit 300
 set route_setup_margin 10
 # Hold is repaired to 5 ps at global route: with none, a scan stitch in u_hub_0
 # missed hold at FF by 0.3 ps on the extracted wires
@@ -114,6 +133,8 @@ set route_hold_margin 5
 # from its database
 set eco_setup_margin 4
 set eco_hold_margin 5
+# The ECO's new wires are estimated until they are routed
+set eco_design_margins {-slew_margin 10 -cap_margin 5}
 # A BUFx4 on a short net adds about 15 ps at SS
 set eco_clock_buffer BUFx4_ASAP7_75t_L
 set eco_clock_step 15.0

@@ -112,3 +112,67 @@ proc place_in_window {insts x1 x2 target_y where} {
     lappend taken($window) {*}$picks
   }
 }
+
+# Places cells FIRM in columns across the rows nearest to a point, filling each
+# column before the next from west to east, so that cells given in order of
+# their pins along the edge stand under those pins. Each cell keeps a column
+# pitch of the widest cell over the density, and moves east within it past a
+# tap or another fixed cell.
+proc place_columns {insts x half_width target_y density where} {
+  global block dbu
+  set core [$block getCoreArea]
+  set x1 [expr {max([$core xMin], $x - round($half_width * $dbu))}]
+  set x2 [expr {min([$core xMax], $x + round($half_width * $dbu))}]
+  set boxes [taken_in $x1 $x2]
+  set widest 0
+  foreach inst $insts {
+    set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+  }
+
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x1 && [$box xMax] >= $x2} {
+      lappend rows [list [expr {abs([$box yCenter] - $target_y)}] $row]
+    }
+  }
+  set step [[[lindex $rows 0 1] getSite] getWidth]
+  set pitch [expr {int(ceil($widest / $density / $step)) * $step}]
+  set columns [expr {($x2 - $x1) / $pitch}]
+  set depth [expr {([llength $insts] + $columns - 1) / $columns}]
+  set chosen {}
+  foreach entry [lrange [lsort -integer -index 0 $rows] 0 [expr {$depth - 1}]] {
+    lappend chosen [lindex $entry 1]
+  }
+  set chosen [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $chosen]
+  if {[llength $chosen] < $depth} {
+    error "placement: $depth rows wanted $where, [llength $chosen] found"
+  }
+
+  set picks {}
+  set index 0
+  foreach inst $insts {
+    set row [lindex $chosen [expr {$index % $depth}]]
+    set box [$row getBBox]
+    set column [expr {$index / $depth}]
+    set left [expr {[$box xMin] + (($x1 - [$box xMin] + $step - 1) / $step) * $step + $column * $pitch}]
+    set width [[$inst getMaster] getWidth]
+    set last [expr {$left + $pitch - $width}]
+    while {[overlaps $boxes $left [$box yMin] $width [$box dy]]} {
+      incr left $step
+      if {$left > $last} {
+        error "placement: no free site in its column $where for [$inst getName]"
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [$box yMin]
+    $inst setPlacementStatus FIRM
+    lappend picks [list $left [$box yMin] [expr {$left + $width}] [$box yMax]]
+    incr index
+  }
+  global taken
+  foreach window [array names taken] {
+    lappend taken($window) {*}$picks
+  }
+  puts "placement: [llength $insts] cells $where in $columns columns of $depth rows"
+}
