@@ -85,8 +85,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both",
-      "+test=reset_cross +domain=cfg",
-      "+test=reset_cross +domain=core",
+      "+test=reset_cross",
       "+test=reset_groups",
       "+test=extremes"
     ]
