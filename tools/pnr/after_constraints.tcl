@@ -9,6 +9,10 @@ set_signoff_aim -ports 0
 # route read 600 ps worse than on the tables.
 if {[info exists ::timing_by_tables] && $::timing_by_tables} {
   set_signoff_aim -placed
+  # Nor does such a level get noise cures. In the ECO of top_route_5 they found
+  # 12,924 nets into or over the tiles that needed sharper edges and buffered
+  # 11,140 of them, where 106 nets broke the slew limit less its margin.
+  set_signoff_parts -noise_cures 0
 }
 
 # Sign-off wants a buffer at every port that switches, which the aim would
