@@ -78,6 +78,29 @@ foreach group [lsort [dict keys $offsets]] {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# Hold at each memory's inputs, the clock excepted. Design review R3-3 asks for
+# the margin of the score stores and the bitmap memory, whose drivers sit in
+# gated banks.
+lappend lines "" [format "%-36s %6s  %s" memory inputs "worst hold slack"]
+foreach memory [lsort [lmap cell [get_cells -filter "ref_name =~ fake*"] {get_full_name $cell}]] {
+  set worst ""
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells $memory] -filter "direction == input"] {
+    if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20} {
+      continue
+    }
+    incr count
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  lappend lines [format "%-36s %6d  %s" $memory $count [expr {$worst eq "" ? "untimed" : [format %.1f $worst]}]]
+}
+
 set report [open $build/reports/$stage.clock_$corners.rpt w]
 puts $report [join $lines \n]
 close $report

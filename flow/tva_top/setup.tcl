@@ -138,8 +138,12 @@ set eco_design_margins {-slew_margin 10 -cap_margin 5}
 # A BUFx4 on a short net adds about 15 ps at SS
 set eco_clock_buffer BUFx4_ASAP7_75t_L
 set eco_clock_step 15.0
-# Port registers are held within 5% of the period (47 ps) of the mean at sign-off
-set eco_port_skew_target 35.0
+# Port registers are held within 5% of the period (47 ps) of the mean at sign-off,
+# which takes each register midway between its early and late arrival. The ECO
+# measures late arrivals, 5% further apart, and moves a register only beyond
+# 42 ps, since every move costs hold on the paths around it (top_route_5: 13
+# registers moved at 35 ps, hold down to -80.9 ps, 4,045 hold buffers).
+set eco_port_skew_target 42.0
 set final_from 5_4_eco
 
 # Filler only, as in the tile

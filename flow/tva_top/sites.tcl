@@ -116,8 +116,8 @@ proc place_in_window {insts x1 x2 target_y where} {
 # Places cells FIRM in columns across the rows nearest to a point, filling each
 # column before the next from west to east, so that cells given in order of
 # their pins along the edge stand under those pins. Each cell keeps a column
-# pitch of the widest cell over the density, and moves east within it past a
-# tap or another fixed cell.
+# pitch of the widest cell over the density and two sites, and moves east
+# within it past a tap or another fixed cell.
 proc place_columns {insts x half_width target_y density where} {
   global block dbu
   set core [$block getCoreArea]
@@ -129,25 +129,57 @@ proc place_columns {insts x half_width target_y density where} {
     set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
   }
 
+  # Rows that cover most of the window, which shrinks to what the nearest of
+  # them share
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] <= $x1 && [$box xMax] >= $x2} {
+    if {min($x2, [$box xMax]) - max($x1, [$box xMin]) >= 0.9 * ($x2 - $x1)} {
       lappend rows [list [expr {abs([$box yCenter] - $target_y)}] $row]
     }
   }
+  if {![llength $rows]} {
+    error "placement: no row $where"
+  }
+  set rows [lsort -integer -index 0 $rows]
+  foreach entry [lrange $rows 0 99] {
+    set box [[lindex $entry 1] getBBox]
+    set x1 [expr {max($x1, [$box xMin])}]
+    set x2 [expr {min($x2, [$box xMax])}]
+  }
   set step [[[lindex $rows 0 1] getSite] getWidth]
-  set pitch [expr {int(ceil($widest / $density / $step)) * $step}]
-  set columns [expr {($x2 - $x1) / $pitch}]
-  set depth [expr {([llength $insts] + $columns - 1) / $columns}]
-  set chosen {}
-  foreach entry [lrange [lsort -integer -index 0 $rows] 0 [expr {$depth - 1}]] {
-    lappend chosen [lindex $entry 1]
+  set pitch [expr {int(ceil($widest / $density / $step)) * $step + 2 * $step}]
+
+  # Macros that reach into the rows cut the window back, west or east of them
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set columns [expr {($x2 - $x1) / $pitch}]
+    set depth [expr {([llength $insts] + $columns - 1) / $columns}]
+    if {[llength $rows] < $depth} {
+      error "placement: $depth rows wanted $where, [llength $rows] found"
+    }
+    set chosen [lmap entry [lrange $rows 0 [expr {$depth - 1}]] {lindex $entry 1}]
+    set low [tcl::mathfunc::min {*}[lmap row $chosen {[$row getBBox] yMin}]]
+    set high [tcl::mathfunc::max {*}[lmap row $chosen {[$row getBBox] yMax}]]
+    set cut 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {![[$inst getMaster] isBlock] || [$box xMax] <= $x1 || [$box xMin] >= $x2
+          || [$box yMax] <= $low || [$box yMin] >= $high} {
+        continue
+      }
+      set halo [expr {round($::macro_halo * $dbu)}]
+      if {[$box xMin] + [$box xMax] > $x1 + $x2} {
+        set x2 [expr {[$box xMin] - $halo}]
+      } else {
+        set x1 [expr {[$box xMax] + $halo}]
+      }
+      set cut 1
+    }
+    if {!$cut} {
+      break
+    }
   }
   set chosen [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $chosen]
-  if {[llength $chosen] < $depth} {
-    error "placement: $depth rows wanted $where, [llength $chosen] found"
-  }
 
   set picks {}
   set index 0
@@ -161,7 +193,14 @@ proc place_columns {insts x half_width target_y density where} {
     while {[overlaps $boxes $left [$box yMin] $width [$box dy]]} {
       incr left $step
       if {$left > $last} {
-        error "placement: no free site in its column $where for [$inst getName]"
+        set blocking {}
+        foreach fixed $boxes {
+          lassign $fixed fx1 fy1 fx2 fy2
+          if {$fx1 < $left + $width && $fx2 > $left - $pitch && $fy1 < [$box yMax] && $fy2 > [$box yMin]} {
+            lappend blocking $fixed
+          }
+        }
+        error "placement: no free site in its column $where for [$inst getName] in row [$row getName], blocked by [lsort -unique $blocking]"
       }
     }
     $inst setOrient [$row getOrient]
