@@ -69,13 +69,16 @@ proc balance_port_flops {clock estimate} {
     set arrival [get_property $pin arrival_max_rise]
     lassign [term_xy $clock_term] x y
     if {$arrival > $mean + $port_skew_target} {
+      # The leaf within reach that comes nearest the mean, so that the register's
+      # clock moves no further than it must: the nearest early leaf moved some
+      # by 90 ps and broke hold around them by up to 115 ps (top_route_5)
       set best ""
-      set nearest 1e12
+      set closest 1e12
       foreach leaf $leaves {
         lassign $leaf driver leaf_arrival leaf_x leaf_y
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
-        if {$leaf_arrival < $mean && $distance < $port_leaf_reach && $distance < $nearest} {
-          set nearest $distance
+        if {$leaf_arrival < $mean && $distance < $port_leaf_reach && $mean - $leaf_arrival < $closest} {
+          set closest [expr {$mean - $leaf_arrival}]
           set best $driver
         }
       }

@@ -132,10 +132,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Hold only, and the legal placement that follows. Here the design repair added
-# 84,000 buffers for sharper edges on the nets over the tiles, and the setup
-# repair that followed took the worst slack from -90 to -320 ps, so setup is
-# repaired on the routed database.
+# Design repair on the routes, where a net's detour around the memories and its
+# way over the tiles show, with the wide slew margin of the setup. Then hold,
+# and the legal placement that follows. Setup is repaired on the routed
+# database: the routes' estimate read the worst slack 150 ps below what the
+# extraction of the routed layout gave in top_route_5.
+repair_design {*}$route_design_margins
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement

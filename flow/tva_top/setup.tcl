@@ -124,6 +124,12 @@ set memory_m6_adjustment 0.1
 # clear them.
 set route_congestion_limit 300
 set route_setup_margin 10
+# The routes' estimate reads most nets' slew close to the extraction, but the
+# long nets over the tiles at about half of it, where the tiles' obstructions
+# add a half to their capacitance. On the layout of top_route_4 a limit of
+# 192 ps there (40% in hand) took in 105 of the 111 nets that the extraction
+# put over 288 ps, with 1,200 nets in all (run top_estimates_1).
+set route_design_margins {-slew_margin 40 -cap_margin 5}
 # Hold is repaired to 5 ps at global route: with none, a scan stitch in u_hub_0
 # missed hold at FF by 0.3 ps on the extracted wires
 set route_hold_margin 5
