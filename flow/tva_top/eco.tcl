@@ -53,21 +53,92 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+proc snapshot {} {
+  global block pins_before place_before
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins_before [$net getName] [net_pins $net]
   }
-  dict set pins_before [$net getName] [net_pins $net]
-}
-set place_before [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  set place_before [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
   }
 }
 
+# Nets with another set of pins, or with a pin on a cell that moved or changed
+# its master, lose their wires and are routed again, then fill goes back. The
+# router's markers are returned.
+proc reroute {name} {
+  global block pins_before place_before reports fill_cells
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net_name [$net getName]
+    if {![dict exists $pins_before $net_name] || [dict get $pins_before $net_name] ne [net_pins $net]} {
+      dict set touched $net_name $net
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set inst_name [$inst getName]
+    set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[dict exists $place_before $inst_name] && [dict get $place_before $inst_name] eq $now} {
+      continue
+    }
+    incr moved
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set rewired 0
+  dict for {net_name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rewired
+    }
+  }
+  puts "eco: $name: [dict size $touched] nets touched, $rewired wires removed, $moved cells new, moved or resized"
+  global_route -end_incremental
 
+  set drc_report $reports/$name.drc.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  set markers [route_markers $drc_report]
+  puts "eco: $name: route leaves $markers markers"
+
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  return $markers
+}
+
+proc worst_slack {} {
+  global corners
+  set worst 1e9
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene $side]])}]
+    }
+  }
+  return $worst
+}
+
+snapshot
 remove_fillers
 global_route -start_incremental
 
@@ -138,60 +209,30 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 detailed_placement
 check_placement
 
-# Nets with another set of pins, or with a pin on a cell that moved or changed
-# its master, lose their wires and are routed again
-set touched [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {[dict exists $place_before $name] && [dict get $place_before $name] eq $now} {
-    continue
-  }
-  incr moved
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set rewired 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-puts "eco: [dict size $touched] nets touched, $rewired wires removed, $moved cells new, moved or resized"
-global_route -end_incremental
-
-set drc_report $reports/5_4_eco.drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-set markers [route_markers $drc_report]
-puts "eco: route leaves $markers markers"
-
-filler_placement $fill_cells
-global_connect
-check_placement
-
+set markers [reroute 5_4_eco]
 read_extraction 5_4_eco.after
 slack_line "after"
+
+# Further rounds on the routed and extracted layout, for what the routes of the
+# first one changed: the clocks of moved port registers and the new wires of
+# the repairs. Only hold, setup and sizing for slew, each round routed again.
+for {set round 2} {$round <= $eco_rounds && $markers == 0 && [worst_slack] < 0} {incr round} {
+  snapshot
+  remove_fillers
+  global_route -start_incremental
+  repair_design {*}$eco_design_margins
+  if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 3} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  detailed_placement
+  check_placement
+  set markers [reroute 5_4_eco.round$round]
+  read_extraction 5_4_eco.round$round
+  slack_line "round $round"
+}
+
 write_db $build/5_4_eco.odb
 if {$markers > 0} {
-  error "ECO route leaves $markers markers, see $drc_report"
+  error "ECO route leaves $markers markers, see the ECO's drc reports in $reports"
 }

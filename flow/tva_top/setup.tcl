@@ -150,6 +150,8 @@ set eco_clock_step 15.0
 # 42 ps, since every move costs hold on the paths around it (top_route_5: 13
 # registers moved at 35 ps, hold down to -80.9 ps, 4,045 hold buffers).
 set eco_port_skew_target 42.0
+# Rounds of the ECO, each routed and extracted again, while any slack misses
+set eco_rounds 3
 set final_from 5_4_eco
 
 # Filler only, as in the tile
