@@ -257,7 +257,10 @@ delay_chain [get_pins -of_objects [get_nets clk_cfg] -filter "direction == input
 # behind delay buffers.
 source flow/tva_top/port_registers.tcl
 set port_flops [dict keys [port_registers]]
-set port_skew_target 30.0
+# The extraction put u_hub_1's leaves about 20 ps later than the placement
+# estimate of this stage (top_route_5), so the tree leaves that much in hand
+# below the ECO's 42 ps
+set port_skew_target 20.0
 set port_leaf_reach 40.0
 set port_delay_step 20.0
 balance_port_flops clk_core 1

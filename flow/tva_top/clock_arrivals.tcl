@@ -69,15 +69,19 @@ proc balance_port_flops {clock estimate} {
     set arrival [get_property $pin arrival_max_rise]
     lassign [term_xy $clock_term] x y
     if {$arrival > $mean + $port_skew_target} {
-      # The leaf within reach that comes nearest the mean, so that the register's
-      # clock moves no further than it must: the nearest early leaf moved some
-      # by 90 ps and broke hold around them by up to 115 ps (top_route_5)
+      # The leaf within reach that comes nearest the mean and not more than half
+      # the target before it, so that the register's clock moves no further
+      # than it must: the nearest early leaf moved some by 90 ps and broke hold
+      # around them by up to 115 ps, and with no floor some of u_hub_1's lane
+      # registers ended 95 ps early (top_route_5). A register with no such leaf
+      # stays.
       set best ""
       set closest 1e12
       foreach leaf $leaves {
         lassign $leaf driver leaf_arrival leaf_x leaf_y
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
-        if {$leaf_arrival < $mean && $distance < $port_leaf_reach && $mean - $leaf_arrival < $closest} {
+        if {$leaf_arrival < $mean && $leaf_arrival > $mean - $port_skew_target / 2.0
+            && $distance < $port_leaf_reach && $mean - $leaf_arrival < $closest} {
           set closest [expr {$mean - $leaf_arrival}]
           set best $driver
         }

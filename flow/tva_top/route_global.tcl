@@ -142,13 +142,14 @@ repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement
 
-# Long nets that cross the tiles, where no row stands for a repeater, get a wide
-# rule on M6, their only horizontal layer there. Across two tile columns (221
-# um) a plain M6 wire left up to 391 ps of slew at the load in top_route_5,
-# even from a BUFx12. The routes' estimate reads these slews at about half of
-# the extraction, so a net qualifies from half the limit on.
+# Long nets that cross the tiles, where no row stands for a repeater, get a rule
+# of their own on M6, their only horizontal layer there. Across two tile columns
+# (221 um) a plain M6 wire left up to 391 ps of slew at the load in
+# top_route_5, even from a BUFx12, with half its capacitance to its neighbours.
+# The routes' estimate reads these slews at about half of the extraction, so a
+# net qualifies from half the limit on.
 estimate_parasitics -global_routing
-create_ndr -name over_tiles -width $wide_net_width -spacing $wide_net_spacing
+create_ndr -name over_tiles {*}$wide_net_rule
 set widened 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} {
