@@ -262,6 +262,7 @@ set port_flops [dict keys [port_registers]]
 # below the ECO's 42 ps
 set port_skew_target 20.0
 set port_leaf_reach 40.0
+set port_leaf_share 4
 set port_delay_step 20.0
 balance_port_flops clk_core 1
 balance_port_flops clk_cfg 1

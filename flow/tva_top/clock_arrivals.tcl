@@ -38,7 +38,7 @@ proc leaf_drivers {clock} {
 }
 
 proc balance_port_flops {clock estimate} {
-  global block dbu port_flops port_skew_target port_leaf_reach port_delay_step delay_buffer
+  global block dbu port_flops port_skew_target port_leaf_reach port_leaf_share port_delay_step delay_buffer
   if {$estimate} {
     estimate_parasitics -placement
   }
@@ -73,15 +73,17 @@ proc balance_port_flops {clock estimate} {
       # the target before it, so that the register's clock moves no further
       # than it must: the nearest early leaf moved some by 90 ps and broke hold
       # around them by up to 115 ps, and with no floor some of u_hub_1's lane
-      # registers ended 95 ps early (top_route_5). A register with no such leaf
-      # stays.
+      # registers ended 95 ps early (top_route_5). A leaf takes only a few more
+      # registers, since their load makes it later, and a register with no such
+      # leaf stays.
       set best ""
       set closest 1e12
       foreach leaf $leaves {
         lassign $leaf driver leaf_arrival leaf_x leaf_y
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
         if {$leaf_arrival < $mean && $leaf_arrival > $mean - $port_skew_target / 2.0
-            && $distance < $port_leaf_reach && $mean - $leaf_arrival < $closest} {
+            && $distance < $port_leaf_reach && $mean - $leaf_arrival < $closest
+            && (![info exists taken($driver)] || $taken($driver) < $port_leaf_share)} {
           set closest [expr {$mean - $leaf_arrival}]
           set best $driver
         }
@@ -89,6 +91,7 @@ proc balance_port_flops {clock estimate} {
       if {$best ne ""} {
         $clock_term disconnect
         $clock_term connect [$best getNet]
+        incr taken($best)
         incr moved
       }
     } elseif {$arrival < $mean - $port_skew_target} {
