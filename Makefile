@@ -122,7 +122,7 @@ def_to_gds = python3 scripts/def2gds.py --def $(1) --out $(2) --lyt $(PLATFORM_D
 
 tile-gds: $(TILE)/6_final.gds
 
-$(TILE)/6_final.gds: $(TILE)/6_final.def scripts/def2gds.py
+$(TILE)/6_final.gds: $(TILE)/6_final.def $(TILE)/reports/6_final.summary scripts/def2gds.py
 	$(call def_to_gds,$<,$@) > $(TILE)/logs/6_final.gds.log 2>&1 || { tail -20 $(TILE)/logs/6_final.gds.log; exit 1; }
 	tail -1 $(TILE)/logs/6_final.gds.log
 

@@ -197,7 +197,24 @@ set port_leaf_share 4
 set port_delay_step $eco_clock_step
 balance_port_flops clk_core 0
 balance_port_flops clk_cfg 0
-slack_line "port registers balanced"
+
+# The clock changes are routed and extracted before any repair. A clock pin
+# that moved to another leaf has no extracted wire until then, and the timer
+# read some moved registers 232 ps off the mean, whose false hold misses the
+# repairs then buffered (top_route_5).
+detailed_placement
+check_placement
+set markers [reroute 5_4_eco.clocks]
+read_extraction 5_4_eco.clocks
+slack_line "clocks routed"
+if {$markers > 0} {
+  write_db $build/5_4_eco.odb
+  error "ECO route leaves $markers markers, see the ECO's drc reports in $reports"
+}
+
+snapshot
+remove_fillers
+global_route -start_incremental
 
 # Long nets whose slew the estimates of the earlier stages put under the limit
 repair_design {*}$eco_design_margins

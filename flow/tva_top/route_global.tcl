@@ -142,41 +142,6 @@ repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement
 
-# Long nets that cross the tiles, where no row stands for a repeater, get a rule
-# of their own on M6, their only horizontal layer there. Across two tile columns
-# (221 um) a plain M6 wire left up to 391 ps of slew at the load in
-# top_route_5, even from a BUFx12, with half its capacitance to its neighbours.
-# The routes' estimate reads these slews at about half of the extraction, so a
-# net qualifies from half the limit on.
-estimate_parasitics -global_routing
-create_ndr -name over_tiles {*}$wide_net_rule
-set widened 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} {
-    continue
-  }
-  set xs {}
-  foreach term [$net getITerms] {
-    lappend xs [lindex [[$term getInst] getLocation] 0]
-  }
-  if {[llength $xs] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < $wide_net_span * $dbu} {
-    continue
-  }
-  set sta_net [get_nets -quiet [$net getName]]
-  if {$sta_net eq ""} {
-    continue
-  }
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  if {$worst > $wide_net_slew} {
-    assign_ndr -ndr over_tiles -net [$net getName]
-    incr widened
-  }
-}
-puts "route: $widened nets across the tiles on the wide rule"
-
 # The repaired layout is routed afresh, because an incremental update can leave
 # overflow that a full route clears. The router writes its congestion report
 # only where it finds some, so an old report is removed first.

@@ -130,12 +130,6 @@ set route_setup_margin 10
 # 192 ps there (40% in hand) took in 105 of the 111 nets that the extraction
 # put over 288 ps, with 1,200 nets in all (run top_estimates_1).
 set route_design_margins {-slew_margin 40 -cap_margin 5}
-# Nets spanning this far in x whose slew the routes put over this get three
-# times the spacing on M6, which takes most of the coupling off them. M6 at the
-# rule deck's next width (0.16 um) left 2,450 markers after the detailed route.
-set wide_net_span 180.0
-set wide_net_slew 160.0
-set wide_net_rule {-spacing {M6 0.096}}
 # Hold is repaired to 5 ps at global route: with none, a scan stitch in u_hub_0
 # missed hold at FF by 0.3 ps on the extracted wires
 set route_hold_margin 5

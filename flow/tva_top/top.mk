@@ -121,7 +121,7 @@ TOP_MEMORY_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeram7
   fakeregfile_64x64.lef)
 top-gds: $(TOP)/6_final.gds
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds scripts/def2gds.py
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/reports/6_final.summary $(TILE)/6_final.gds scripts/def2gds.py
 	$(call def_to_gds,$<,$@,$(TOP_MEMORY_LEFS) $(TILE_VIEWS)/tva_tile.lef,$(TILE)/6_final.gds) \
 	  > $(TOP)/logs/6_final.gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final.gds.log; exit 1; }
 	tail -1 $(TOP)/logs/6_final.gds.log
