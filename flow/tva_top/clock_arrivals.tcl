@@ -93,6 +93,8 @@ proc balance_port_flops {clock estimate} {
         $clock_term connect [$best getNet]
         incr taken($best)
         incr moved
+      } elseif {[info exists ::port_branch]} {
+        dict lappend stranded [[$clock_term getNet] getName] $clock_term
       }
     } elseif {$arrival < $mean - $port_skew_target} {
       set steps [expr {int(ceil(($mean - $arrival - $port_skew_target / 2.0) / $port_delay_step))}]
@@ -109,6 +111,49 @@ proc balance_port_flops {clock estimate} {
     }
   }
 
+  # Late registers with no leaf to take them get a branch of their own: a copy
+  # of their leaf's buffer on the net above it, beside them, with only their
+  # load. In top_route_5 all 384 lane registers of u_hub_1 came 17 to 48 ps
+  # after the mean on the extracted wires, with no earlier leaf within reach.
+  set branches 0
+  set stranded_count 0
+  if {![info exists stranded]} {
+    set stranded {}
+  }
+  foreach {net_name terms} $stranded {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    set total_x 0
+    set total_y 0
+    foreach term $terms {
+      lassign [term_xy $term] x y
+      incr total_x $x
+      incr total_y $y
+    }
+    set name clk_port_branch_$branches
+    set branch [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    $branch setLocation [expr {$total_x / [llength $terms]}] [expr {$total_y / [llength $terms]}]
+    $branch setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block ${name}_net]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+    [$branch findITerm Y] connect $branch_net
+    foreach term $terms {
+      $term disconnect
+      $term connect $branch_net
+    }
+    incr branches
+    incr stranded_count [llength $terms]
+  }
+
   if {$estimate} {
     estimate_parasitics -placement
   }
@@ -116,6 +161,6 @@ proc balance_port_flops {clock estimate} {
   foreach name $flops {
     set worst [expr {max($worst, abs([get_property [dict get $clock_pins $name] arrival_max_rise] - $mean))}]
   }
-  puts [format "clock: %s, %d port registers: %d moved to earlier leaves, %d delayed, worst %.1f ps from the mean" \
-    $clock [llength $flops] $moved $delayed $worst]
+  puts [format "clock: %s, %d port registers: %d moved to earlier leaves, %d delayed, %d on %d branches of their own, worst %.1f ps from the mean" \
+    $clock [llength $flops] $moved $delayed $stranded_count $branches $worst]
 }

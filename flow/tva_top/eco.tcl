@@ -194,6 +194,7 @@ set port_flops [dict keys [port_registers]]
 set port_skew_target $eco_port_skew_target
 set port_leaf_reach 80.0
 set port_leaf_share 4
+set port_branch 1
 set port_delay_step $eco_clock_step
 balance_port_flops clk_core 0
 balance_port_flops clk_cfg 0
