@@ -879,6 +879,19 @@ logic, and the west sampler skids (``u_acc_west``, ``u_tgt_west``) beside their
 pins. The wire between a hub and the center then falls into the stage of
 register 3 of the score path, which has the whole cycle for it.
 
+The egress FIFO's registers (1,925 with the queue entries, the port registers
+and the control) are fixed as well, in columns under the egress data pins,
+25 um below the north edge at half the rows' density. They go in the order of
+their pins, so that every bit's port register and both of its queue entries
+stand in one column under the bit's pin. Left to the placer they stood beside
+the hubs' lane stages, from 166 to 1,117 um along the strip, and ``egr_tready``
+had to reach them all in the cycle (run top_signoff_3, 20 inverters and
+buffers and a 130 ps wire). Fixed, the 909 loads of ``egr_tready`` lie within
+84 by 16 um, and the lanes from the hubs to the center take the cycle of their
+lane stage. ``egr_tready`` then reaches them through a tree built on the first
+placement: a trunk buffer under the pin and one leaf for every 24 loads of one
+polarity in order along the column, which the repairs keep as built.
+
 Channels and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
 
