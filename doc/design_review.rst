@@ -260,8 +260,15 @@ statement of work and the changed plan alone.
      - Hang such a memory on the net that drives the clock pin of its input
        bank's gate. That net is on the free tree and never stops, and it
        leads the gated bank by the gate's lead (about 20 to 60 ps), which
-       covers more of the hold than one buffer.
-     - open
+       covers more of the hold than one buffer. Not done: the memories keep
+       the free leaf of their nearest input flops, and the hold at their
+       inputs is shown instead. The flow's clock report
+       (``flow/tva_top/clock_report.tcl``) gives each memory's worst input
+       hold at each corner.
+     - Closed by run top_route_6: at FF the score stores' inputs meet hold
+       by 15.1 and 14.6 ps and the bitmap memory's by 19.1 ps, with the
+       delay cells of the repairs; every memory input of the top meets it
+       by 5.7 ps or more.
 
 These cases were worked and found sound:
 

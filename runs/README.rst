@@ -280,6 +280,24 @@ the command's own. Area is the die.
      - 0
      - 0 judged
      - 0.228
+   * - top_route_5
+     - top
+     - six passes, four of them to GDS or the ECO
+     - +6.4 (pass 5)
+     - 0 (pass 5)
+     - +10.0 (pass 5)
+     - 127 to 647 edges
+     - 0 to 2,450 markers
+     - 0.228
+   * - top_route_6
+     - top
+     - routed, ECO in two rounds, GDS, views
+     - 0 (+3.1 slack)
+     - 0
+     - +5.7
+     - 128 edges left to detailed route
+     - 0 markers
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
@@ -297,3 +315,11 @@ sign-off's and how the flow now extracts its parasitics.
 ``top_reset_cross_1`` records the fix for a configuration write offered as
 the core enters reset, after which the core half of ``reset_cross`` rejoined
 the sign-off bench.
+
+``top_timing_2`` records why the flow read hold on the prefix inputs 4.3 ps
+better than sign-off (the port budgets' reference register chosen over both
+corners at once) and the per-corner references that followed.
+``top_egress_1`` records ``egr_tready``'s fan-out: the egress FIFO's
+registers fixed under their pins and the built tree. ``top_estimates_1``
+compares estimated and extracted wires before and after the calibration, and
+the ECO's size.

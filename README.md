@@ -7,7 +7,7 @@ prefix-cache partial and streams out one BF16 row and one FP32 log-sum-exp per n
 At the end of the step it returns the longest accepted path. It is one hard macro in
 ASAP7 at 943 ps (SS, 0.63 V, 100 C): 16 hardened tiles and a top with 12 SRAM macros.
 
-![Routed top, run top_route_4](doc/tva_top_routed.png)
+![Routed top, run top_route_6](doc/tva_top_routed.png)
 
 The design is specified in `doc/plan.rst` (units, pipeline, budgets, floorplan, clocks,
 resets, scan) and `doc/interface.rst` (ports, packets, registers and the outcome where
@@ -19,18 +19,17 @@ decided something. The routed tile is in `doc/tva_tile_routed.png`.
 ## Status
 
 The design is **not signed off**. The tile is signed off on the current limits
-and its rebuilt views (SIGNOFF PASS, run tile_signoff_3). The top now gates its
-enabled banks through clock gates, holds its egress FIFO beside the egress pins
-in the center, and is laid out by a flow whose parasitics are extracted as
-sign-off extracts them, so the flow's final timing reads within 2.3 ps of
-sign-off's (runs top_timing_1, top_route_4). Its third whole sign-off
-(top_signoff_3, layout of commit c6c2314, recorded before its clock and drop
-checks had reported) passes gate-level simulation, DRC, LVS, equivalence,
-bench, coverage, mutants and power, and misses setup by 25.8 ps on
-``egr_tready`` into the egress FIFO, hold by 1.2 ps at FF on two prefix lane
-registers, and the slew limit on six pins. These are open, each with its figure
-and cause, in `signoff/pending`. The scan-enable slew, hub-to-tile hold and
-static drop misses of top_signoff_2 are fixed at their causes, see `runs/`.
+and its rebuilt views (SIGNOFF PASS, run tile_signoff_3). The top's closing
+layout (top_route_6, commit 38e9cf1) meets setup and hold at every corner in
+the flow, whose timing reads within a few ps of sign-off's (top_timing_1,
+top_timing_2), and keeps its port registers within 43.4 ps of the mean (limit
+47.15 ps). It misses the 320 ps slew limit on 68 pins, all of them the loads
+of M6 wires of 200 to 240 um between two hubs across two tile columns, where
+the floorplan leaves no row for a repeater (top_estimates_1). That miss is
+open in `signoff/pending` with its cause and the three fixes tried. The
+egr_tready setup miss, the prefix hold miss and the large ECO of top_route_4
+are fixed at their causes (top_egress_1, top_timing_2, top_estimates_1). The
+whole sign-off of this layout is recorded in top_signoff_4.
 
 **RTL freeze.** The RTL is frozen at commit 3b566c0. From here on an RTL change needs a
 reason from a report, a review or a failing test. At that commit the tile's
@@ -41,19 +40,19 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | target (statement of work) | limit | measured | run (commit) |
 |---|---|---|---|
 | clk_core at SS with 5% OCV, tile | 943 ps | met: setup +31.1 ps, hold +7.1 ps (sign-off) | tile_signoff_3 (036a91e) |
-| clk_core at SS with 5% OCV, top | 943 ps | **open**: setup -25.8 ps on 167 endpoints (egr_tready), hold -1.2 ps at FF on 2 (sign-off); -28.1 ps and +3.1 ps by the flow | top_signoff_3, top_route_4 (c6c2314) |
+| clk_core at SS with 5% OCV, top | 943 ps | flow: setup +3.1 ps at SS, hold +5.7 ps at FF on the extracted layout; sign-off's reading in top_signoff_4 | top_route_6 (38e9cf1) |
 | flat timing across both levels | no negative slack, SS and FF, both modes | func SS setup +7.8 ps, hold +22.6 ps; FF hold +7.3 ps on the earlier layout; **not rerun** on top_route_4 | top_route_3 (dafe972), `make flat-timing` |
-| throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 in the sign-off bench; 536 with egress ready in every other cycle and 554 with ready low half the time (bench run backpressure) | top_signoff_3 (c6c2314), bench |
+| throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 in the sign-off bench; 526 with egress ready low once at every beat, 534 with ready in every other cycle and 560 with ready low half the time (bench run backpressure) | top_gating_2 (37266e3), bench |
 | throughput, random depth-8 tree | (second run) | 481 | top_signoff_3 (c6c2314), bench |
 | score latency, tile partial to score | at most 5 cycles | 5 on RTL and on the synthesized top of the merged RTL; final netlists of top_route_4 not checked | top_gating_1 (acd5c88), top_route_3 (dafe972), `make check-final` |
-| outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1; die-area goal 227,738.4 um2 | top_route_3 (dafe972), `make check-targets`; unchanged in top_route_4 (c6c2314) |
-| channels between tiles | at most 10 um | 8.652 um widest; the floorplan did not change in top_route_4, the check was not rerun | top_route_3 (dafe972), `make check-targets` |
+| outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1; die-area goal 227,738.4 um2 | top_route_6 (38e9cf1), `make check-targets-top` |
+| channels between tiles | at most 10 um | 8.652 um between the tile rows, 4.684 um between tile columns | top_route_6 (38e9cf1), `make check-targets-top` |
 | tile utilization | 58% | 58.0% at synthesis sizing, 67.5% routed with taps | tile_signoff_3 (036a91e), `make check-targets` |
 | layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow; routing checks pass at the tile; the top's routing check had not reported when top_signoff_3 landed | tile_signoff_3 (036a91e), top_signoff_1 (90cf817) |
-| SLVT share | at most 35% a level | tile 21.8%, top 5.5% on the earlier layout; **not rerun** on top_route_4 | top_route_3 (dafe972), `make check-targets` |
+| SLVT share | at most 35% a level | tile 21.8%, top 5.8% | tile_signoff_3 (036a91e) by top_route_3's check, top_route_6 (38e9cf1), `make check-targets-top` |
 | clock gating | full scan and clock gating | flip-flops behind a clock gate: tile 5,304 of 6,670 (79.5%), top 6,046 of 14,696 (41.1%), synthesized | tile (0125bca), top_gating_2 (37266e3), `scripts/gated_flops.py` |
-| slew and capacitance | Liberty's and the SDC's limits (slew 320 ps) | tile met; top **open**: 6 pins over at SS, worst 361.6 ps (233 in top_signoff_2) | tile_signoff_3 (036a91e), top_signoff_3 (c6c2314) |
-| port-register clock skew | within 5% of the period (47.15 ps) of the mean | **open**: top_signoff_3's clock check had not reported; the flow reads +30.3 and -17.0 ps at SS (54.7 ps in top_signoff_2) | top_route_4 (c6c2314), top_signoff_2 (dafe972) |
+| slew and capacitance | Liberty's and the SDC's limits (slew 320 ps) | tile met; top **open**: 68 pins over at SS in the flow, worst 403.8 ps, all M6 wires across two tile columns (6 in top_signoff_3) | tile_signoff_3 (036a91e), top_route_6 (38e9cf1) |
+| port-register clock skew | within 5% of the period (47.15 ps) of the mean | flow: worst +43.4 ps at SS and +22.6 ps at FF, both on `u_hub_1`'s lane registers (54.7 ps in top_signoff_2) | top_route_6 (38e9cf1), `flow/tva_top/clock_report.tcl` |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.155%; top 1.24% VDD and 2.16% VSS, sign-off ir check only (11.7% in top_signoff_2) | tile_signoff_2 (0125bca), top_ir_1 (b2436a3) |
 | power at TT | (reported) | tile 5.12 mW, whole macro 197.9 mW | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
 | coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.9% | tile_signoff_2 (0125bca), top function checks (acd5c88) |
