@@ -94,5 +94,31 @@ Worst hold at each memory's inputs at FF (design review R3-3): score stores
 hub memories +5.7 to +32.2 ps. All 70 inputs named in R3-3 meet the 5 ps
 margin with the delay cells of the repairs.
 
-Not rerun on this layout by the flow: flat timing across both levels, the
-target checks and the netlist simulations, which ``make signoff`` runs.
+The checks that ``make signoff`` runs beside the sign-off command were run
+one by one on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - outcome
+   * - ``make flat-timing`` (both netlists, each tile's SPEF under its path)
+     - pass in all four sessions: func SS setup +3.1 ps and hold +19.6 ps,
+       func FF hold +5.7 ps, shift SS and FF met
+   * - ``make check-targets-top``
+     - pass: SLVT 5.8%, outline exactly 7:1, channels 8.652 um between the
+       tile rows and 4.684 um between tile columns
+   * - ``make check-final``
+     - pass: reset from X on RTL and on the final netlists (589 cycles
+       checked), scan shift of every chain of both levels, score latency 5
+       cycles (the sixth register fails), reset from random starts 9 of 9,
+       reset across CONFIG writes and commands in both domains, the slot
+       queue seen full with entry 3 at its head 56 times
+
+The flat timing first failed on all four sessions with every slack met: its
+count of unmatched SPEF entries took in the timer's note that a capacitor of
+the tile's extraction joins two nodes of one net (``scan_in[1]``), once for
+each of the 16 tiles. That note now goes to the report and no longer counts
+as unmatched; an entry that matches no net or pin still fails the session.
+The tile's views and sign-off were not rerun (its GDS is that of
+tile_signoff_3, bit for bit).

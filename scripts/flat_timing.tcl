@@ -129,6 +129,10 @@ proc read_parasitics {file args} {
   foreach line [split $messages "\n"] {
     if {[string match {\[WARNING STA-3280\]*} $line]} {
       incr summed
+    } elseif {[string match {\[WARNING STA-3493\]*} $line]} {
+      # A coupling capacitor between two nodes of one net, which the timer
+      # counts at both: it is read, and reported, but matches its net
+      puts $report "spef: $line"
     } elseif {[string match {\[WARNING*} $line] || [string match {\[ERROR*} $line]} {
       if {$missing < 10} {
         puts $report "spef: $line"

@@ -41,10 +41,10 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 |---|---|---|---|
 | clk_core at SS with 5% OCV, tile | 943 ps | met: setup +31.1 ps, hold +7.1 ps (sign-off) | tile_signoff_3 (036a91e) |
 | clk_core at SS with 5% OCV, top | 943 ps | flow: setup +3.1 ps at SS, hold +5.7 ps at FF on the extracted layout; sign-off's reading in top_signoff_4 | top_route_6 (38e9cf1) |
-| flat timing across both levels | no negative slack, SS and FF, both modes | func SS setup +7.8 ps, hold +22.6 ps; FF hold +7.3 ps on the earlier layout; **not rerun** on top_route_4 | top_route_3 (dafe972), `make flat-timing` |
+| flat timing across both levels | no negative slack, SS and FF, both modes | func SS setup +3.1 ps, hold +19.6 ps; func FF hold +5.7 ps; shift SS and FF met (setup +906.0 and +2,465.2 ps) | top_route_6 (38e9cf1), `make flat-timing` |
 | throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 in the sign-off bench; 526 with egress ready low once at every beat, 534 with ready in every other cycle and 560 with ready low half the time (bench run backpressure) | top_gating_2 (37266e3), bench |
 | throughput, random depth-8 tree | (second run) | 481 | top_signoff_3 (c6c2314), bench |
-| score latency, tile partial to score | at most 5 cycles | 5 on RTL and on the synthesized top of the merged RTL; final netlists of top_route_4 not checked | top_gating_1 (acd5c88), top_route_3 (dafe972), `make check-final` |
+| score latency, tile partial to score | at most 5 cycles | 5 on the final netlists of both levels, and the sixth register fails | top_route_6 (38e9cf1), `make check-final` |
 | outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1; die-area goal 227,738.4 um2 | top_route_6 (38e9cf1), `make check-targets-top` |
 | channels between tiles | at most 10 um | 8.652 um between the tile rows, 4.684 um between tile columns | top_route_6 (38e9cf1), `make check-targets-top` |
 | tile utilization | 58% | 58.0% at synthesis sizing, 67.5% routed with taps | tile_signoff_3 (036a91e), `make check-targets` |
