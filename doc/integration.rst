@@ -284,8 +284,8 @@ tile and 2.5% to the top. Each of the 12 memories is counted at 2.5 mW.
      - top_signoff_2
    * - top, measured again
      - 2.5%
-     - pending
-     - top_signoff_3, running
+     - see top_signoff_4
+     - top_signoff_4
 
 The top's figure was measured on the layout of top_route_3, against the limit
 of 2.0% that applied then. The grid has changed since, as the M9 straps were
@@ -354,30 +354,27 @@ Open items
 ----------
 
 The tile is signed off (SIGNOFF PASS in run tile_signoff_3, setup +31.1 ps at
-SS and hold +7.1 ps at FF). The top is not signed off. Its last whole sign-off,
-top_signoff_2, failed, and top_signoff_3 is running. Besides the top's IR drop,
-whose new figure is pending, two misses stand on the sign-off's pending list
-(``signoff/pending``). Both are figures of the flow's final checks on
-the layout built at commit c6c2314, on the extraction that the sign-off uses,
-and that layout has no run record yet.
+SS and hold +7.1 ps at FF). The top is not signed off. Its closing layout,
+top_route_6 (commit 38e9cf1), meets setup and hold at every corner in the
+flow (+3.1 ps at SS, +5.7 ps at FF) and in flat timing across both levels,
+and its whole sign-off is recorded in top_signoff_4. One miss stands on the
+sign-off's pending list (``signoff/pending``):
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-     - last sign-off figure (top_signoff_2)
      - cause
-   * - setup from ``egr_tready`` into the egress FIFO in the center
-     - -28.1 ps at SS in the functional mode, 1,855 ps in all, worst at
-       ``u_center.u_io.u_egress.egr_tdata[80]``
-     - -41.2 ps, into the egress registers of hub 3 before the FIFO moved to
-       the center
-     - The repairs strung about 20 inverters and buffers between the pin and
-       the FIFO's 1,100 next-state muxes, one of them on a 130 ps wire. The
-       fan-out tree of ``egr_tready`` is to be built by design.
    * - slew over 320 ps at SS
-     - 6 pins, worst 361.6 ps (``rebuffer4444/A``)
-     - 233 pins, worst 415.8 ps
-     - Long nets that the estimates of the placement and routing stages put
-       under the limit and that the ECO's repair did not reach.
+     - 68 pins in the flow's final report, worst 403.8 ps
+       (``rebuffer12316/A``)
+     - Each is the load of about 220 um of M6 between two hubs, across two
+       tile columns. No row stands over the tiles or in the 4.7 um channel
+       between tile columns, so no repeater fits there. A floorplan whose
+       channel between tile columns holds a row of repeater sites would
+       cure it.
+
+For integration this means that these 68 nets switch more slowly than the
+library's limit allows. Their timing is included in every figure above, and
+no port of the macro is among them.
