@@ -284,7 +284,8 @@ tile and 2.5% to the top. Each of the 12 memories is counted at 2.5 mW.
      - top_signoff_2
    * - top, measured again
      - 2.5%
-     - see top_signoff_4
+     - 1.27% on VDD (8.9 mV) and 2.20% on VSS (15.4 mV, at the tree unit's
+       descriptor memory)
      - top_signoff_4
 
 The top's figure was measured on the layout of top_route_3, against the limit
@@ -357,8 +358,9 @@ The tile is signed off (SIGNOFF PASS in run tile_signoff_3, setup +31.1 ps at
 SS and hold +7.1 ps at FF). The top is not signed off. Its closing layout,
 top_route_6 (commit 38e9cf1), meets setup and hold at every corner in the
 flow (+3.1 ps at SS, +5.7 ps at FF) and in flat timing across both levels,
-and its whole sign-off is recorded in top_signoff_4. One miss stands on the
-sign-off's pending list (``signoff/pending``):
+and in its whole sign-off (top_signoff_4), which also passes the clock, drop,
+DRC and LVS checks. One miss stands on the sign-off's pending list
+(``signoff/pending``):
 
 .. list-table::
    :header-rows: 1

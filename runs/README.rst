@@ -298,6 +298,15 @@ the command's own. Area is the die.
      - 128 edges left to detailed route
      - 0 markers
      - 0.228
+   * - top_signoff_4
+     - top
+     - whole sign-off, SIGNOFF FAIL on record alone, slew open
+     - 0 (+3.1 slack)
+     - 0
+     - +5.6
+     - 0
+     - 0 judged
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head

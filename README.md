@@ -20,16 +20,20 @@ decided something. The routed tile is in `doc/tva_tile_routed.png`.
 
 The design is **not signed off**. The tile is signed off on the current limits
 and its rebuilt views (SIGNOFF PASS, run tile_signoff_3). The top's closing
-layout (top_route_6, commit 38e9cf1) meets setup and hold at every corner in
-the flow, whose timing reads within a few ps of sign-off's (top_timing_1,
-top_timing_2), and keeps its port registers within 43.4 ps of the mean (limit
-47.15 ps). It misses the 320 ps slew limit on 68 pins, all of them the loads
-of M6 wires of 200 to 240 um between two hubs across two tile columns, where
-the floorplan leaves no row for a repeater (top_estimates_1). That miss is
-open in `signoff/pending` with its cause and the three fixes tried. The
-egr_tready setup miss, the prefix hold miss and the large ECO of top_route_4
-are fixed at their causes (top_egress_1, top_timing_2, top_estimates_1). The
-whole sign-off of this layout is recorded in top_signoff_4.
+layout (top_route_6, commit 38e9cf1) passes every check of its whole sign-off
+(top_signoff_4) but two: the 320 ps slew limit on 68 pins, and the command's
+record check. Setup and hold are met at every corner (+3.1 ps at SS, +5.6 ps
+at FF, as the flow read them), port registers stay within 43.3 ps of the mean
+(limit 47.15 ps), the static drop is 2.20% (limit 2.5%), and DRC, LVS,
+equivalence, gate-level simulation, bench, coverage and mutants pass. The 68
+pins are all loads of M6 wires of 200 to 240 um between two hubs across two
+tile columns, where the floorplan leaves no row for a repeater
+(top_estimates_1); that miss is open in `signoff/pending` with its cause and
+the three fixes tried. The record check failed because the run was started
+without `--record`, so `runs/signoff.csv` still holds an earlier run's
+figures. The egr_tready setup miss, the prefix hold miss and the large ECO of
+top_route_4 are fixed at their causes (top_egress_1, top_timing_2,
+top_estimates_1).
 
 **RTL freeze.** The RTL is frozen at commit 3b566c0. From here on an RTL change needs a
 reason from a report, a review or a failing test. At that commit the tile's
@@ -40,7 +44,7 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | target (statement of work) | limit | measured | run (commit) |
 |---|---|---|---|
 | clk_core at SS with 5% OCV, tile | 943 ps | met: setup +31.1 ps, hold +7.1 ps (sign-off) | tile_signoff_3 (036a91e) |
-| clk_core at SS with 5% OCV, top | 943 ps | flow: setup +3.1 ps at SS, hold +5.7 ps at FF on the extracted layout; sign-off's reading in top_signoff_4 | top_route_6 (38e9cf1) |
+| clk_core at SS with 5% OCV, top | 943 ps | met: setup +3.1 ps at SS, hold +5.6 ps at FF (sign-off, 42 of 42 items); the flow read +3.1 and +5.7 ps | top_signoff_4, top_route_6 (38e9cf1) |
 | flat timing across both levels | no negative slack, SS and FF, both modes | func SS setup +3.1 ps, hold +19.6 ps; func FF hold +5.7 ps; shift SS and FF met (setup +906.0 and +2,465.2 ps) | top_route_6 (38e9cf1), `make flat-timing` |
 | throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 in the sign-off bench; 526 with egress ready low once at every beat, 534 with ready in every other cycle and 560 with ready low half the time (bench run backpressure) | top_gating_2 (37266e3), bench |
 | throughput, random depth-8 tree | (second run) | 481 | top_signoff_3 (c6c2314), bench |
@@ -48,13 +52,13 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1; die-area goal 227,738.4 um2 | top_route_6 (38e9cf1), `make check-targets-top` |
 | channels between tiles | at most 10 um | 8.652 um between the tile rows, 4.684 um between tile columns | top_route_6 (38e9cf1), `make check-targets-top` |
 | tile utilization | 58% | 58.0% at synthesis sizing, 67.5% routed with taps | tile_signoff_3 (036a91e), `make check-targets` |
-| layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow; routing checks pass at the tile; the top's routing check had not reported when top_signoff_3 landed | tile_signoff_3 (036a91e), top_signoff_1 (90cf817) |
+| layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow; sign-off's routing and DRC checks pass at both levels | tile_signoff_3 (036a91e), top_signoff_4 (38e9cf1) |
 | SLVT share | at most 35% a level | tile 21.8%, top 5.8% | tile_signoff_3 (036a91e) by top_route_3's check, top_route_6 (38e9cf1), `make check-targets-top` |
 | clock gating | full scan and clock gating | flip-flops behind a clock gate: tile 5,304 of 6,670 (79.5%), top 6,046 of 14,696 (41.1%), synthesized | tile (0125bca), top_gating_2 (37266e3), `scripts/gated_flops.py` |
-| slew and capacitance | Liberty's and the SDC's limits (slew 320 ps) | tile met; top **open**: 68 pins over at SS in the flow, worst 403.8 ps, all M6 wires across two tile columns (6 in top_signoff_3) | tile_signoff_3 (036a91e), top_route_6 (38e9cf1) |
-| port-register clock skew | within 5% of the period (47.15 ps) of the mean | flow: worst +43.4 ps at SS and +22.6 ps at FF, both on `u_hub_1`'s lane registers (54.7 ps in top_signoff_2) | top_route_6 (38e9cf1), `flow/tva_top/clock_report.tcl` |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.155%; top 1.24% VDD and 2.16% VSS, sign-off ir check only (11.7% in top_signoff_2) | tile_signoff_2 (0125bca), top_ir_1 (b2436a3) |
-| power at TT | (reported) | tile 5.12 mW, whole macro 197.9 mW | tile_signoff_2 (0125bca), top_signoff_1 (90cf817) |
+| slew and capacitance | Liberty's and the SDC's limits (slew 320 ps) | tile met; top **open**: 68 pins over at SS (60 at TT, 55 at FF), worst 403.8 ps, all M6 wires across two tile columns; capacitance met | tile_signoff_3 (036a91e), top_signoff_4 (38e9cf1) |
+| port-register clock skew | within 5% of the period (47.15 ps) of the mean | met: 43.3 ps at SS, 29.6 ps at TT, 22.6 ps at FF, worst on `u_hub_1`'s lane registers (54.7 ps in top_signoff_2) | top_signoff_4 (38e9cf1) |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.155%; top 1.27% VDD and 2.20% VSS | tile_signoff_2 (0125bca), top_signoff_4 (38e9cf1) |
+| power at TT | (reported) | tile 5.12 mW, whole macro 193.9 mW | tile_signoff_2 (0125bca), top_signoff_4 (38e9cf1) |
 | coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.9% | tile_signoff_2 (0125bca), top function checks (acd5c88) |
 | cells | planned 29,000 a tile and 66,000 top (at most 1.5 times that) | 28,931 a tile and 61,248 top synthesized (65,684 before the top's clock gates); 107,391 top cells placed in top_signoff_1 | tile_signoff_2 (0125bca), top synthesis (acd5c88), top_signoff_2 (dafe972) |
 | bit-exact results | model | every egress and path bit of the 12 top runs (16 bench items), on RTL and on both netlists (gatesim 24 of 24) | top_signoff_3 (c6c2314), bench and gatesim |
