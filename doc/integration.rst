@@ -288,10 +288,10 @@ tile and 2.5% to the top. Each of the 12 memories is counted at 2.5 mW.
        descriptor memory)
      - top_signoff_4
 
-The top's figure was measured on the layout of top_route_3, against the limit
-of 2.0% that applied then. The grid has changed since, as the M9 straps were
-widened to 2.0 um and the memories of the center column got M5 straps every
-0.54 um.
+The first top figure was measured on the layout of top_route_3, against the
+limit of 2.0% that applied then. The grid has changed since, as the M9 straps
+were widened to 2.0 um and the memories of the center column got M5 straps
+every 0.54 um, which top_signoff_4 measured on the closing layout.
 
 Views
 -----
