@@ -47,7 +47,7 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | clk_core at SS with 5% OCV, top | 943 ps | met: setup +3.1 ps at SS, hold +5.6 ps at FF (sign-off, 42 of 42 items); the flow read +3.1 and +5.7 ps | top_signoff_4, top_route_6 (38e9cf1) |
 | flat timing across both levels | no negative slack, SS and FF, both modes | func SS setup +3.1 ps, hold +19.6 ps; func FF hold +5.7 ps; shift SS and FF met (setup +906.0 and +2,465.2 ps) | top_route_6 (38e9cf1), `make flat-timing` |
 | throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 in the sign-off bench; 526 with egress ready low once at every beat, 534 with ready in every other cycle and 560 with ready low half the time (bench run backpressure) | top_gating_2 (37266e3), bench |
-| throughput, random depth-8 tree | (second run) | 481 | top_signoff_3 (c6c2314), bench |
+| throughput, random depth-8 tree | (second run) | 481 | top_signoff_4 (38e9cf1), bench |
 | score latency, tile partial to score | at most 5 cycles | 5 on the final netlists of both levels, and the sixth register fails | top_route_6 (38e9cf1), `make check-final` |
 | outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1; die-area goal 227,738.4 um2 | top_route_6 (38e9cf1), `make check-targets-top` |
 | channels between tiles | at most 10 um | 8.652 um between the tile rows, 4.684 um between tile columns | top_route_6 (38e9cf1), `make check-targets-top` |
@@ -61,7 +61,7 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | power at TT | (reported) | tile 5.12 mW, whole macro 193.9 mW | tile_signoff_2 (0125bca), top_signoff_4 (38e9cf1) |
 | coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.9% | tile_signoff_2 (0125bca), top function checks (acd5c88) |
 | cells | planned 29,000 a tile and 66,000 top (at most 1.5 times that) | 28,931 a tile and 61,248 top synthesized (65,684 before the top's clock gates); 107,391 top cells placed in top_signoff_1 | tile_signoff_2 (0125bca), top synthesis (acd5c88), top_signoff_2 (dafe972) |
-| bit-exact results | model | every egress and path bit of the 12 top runs (16 bench items), on RTL and on both netlists (gatesim 24 of 24) | top_signoff_3 (c6c2314), bench and gatesim |
+| bit-exact results | model | every egress and path bit of the 12 top runs (16 bench items), on RTL and on both netlists (gatesim 24 of 24) | top_signoff_4 (38e9cf1), bench and gatesim |
 
 The design is about 530,000 cells (29,000 a tile, 66,000 for the top), 31% over the statement of work's estimate of 404,000, mostly in the tiles' two merge units, the center core's store queues and log-sum-exp unit, and the top's kept prefix adders (see the Sizes section of `doc/plan.rst`).
 
