@@ -59,8 +59,8 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | port-register clock skew | within 5% of the period (47.15 ps) of the mean | met: 43.3 ps at SS, 29.6 ps at TT, 22.6 ps at FF, worst on `u_hub_1`'s lane registers (54.7 ps in top_signoff_2) | top_signoff_4 (38e9cf1) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.155%; top 1.27% VDD and 2.20% VSS | tile_signoff_2 (0125bca), top_signoff_4 (38e9cf1) |
 | power at TT | (reported) | tile 5.12 mW, whole macro 193.9 mW | tile_signoff_2 (0125bca), top_signoff_4 (38e9cf1) |
-| coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.9% | tile_signoff_2 (0125bca), top function checks (acd5c88) |
-| cells | planned 29,000 a tile and 66,000 top (at most 1.5 times that) | 28,931 a tile and 61,248 top synthesized (65,684 before the top's clock gates); 107,391 top cells placed in top_signoff_1 | tile_signoff_2 (0125bca), top synthesis (acd5c88), top_signoff_2 (dafe972) |
+| coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.9% | tile_signoff_2 (0125bca), top_signoff_4 (38e9cf1) |
+| cells | planned 29,000 a tile and 66,000 top (at most 1.5 times that) | 28,931 a tile and 60,376 top synthesized; 105,847 top cells placed, 523,053 over both levels | tile_signoff_2 (0125bca), top_signoff_4 (38e9cf1) |
 | bit-exact results | model | every egress and path bit of the 12 top runs (16 bench items), on RTL and on both netlists (gatesim 24 of 24) | top_signoff_4 (38e9cf1), bench and gatesim |
 
 The design is about 530,000 cells (29,000 a tile, 66,000 for the top), 31% over the statement of work's estimate of 404,000, mostly in the tiles' two merge units, the center core's store queues and log-sum-exp unit, and the top's kept prefix adders (see the Sizes section of `doc/plan.rst`).
