@@ -43,6 +43,7 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 
 | target (statement of work) | limit | measured | run (commit) |
 |---|---|---|---|
+| whole sign-off | SIGNOFF PASS at both levels | tile PASS; top **open**: FAIL, with the slew limit open on its pending row and the record check failed because the run was started without `--record` (pending row tva_top:record) | tile_signoff_3 (036a91e), top_signoff_4 (38e9cf1) |
 | clk_core at SS with 5% OCV, tile | 943 ps | met: setup +31.1 ps, hold +7.1 ps (sign-off) | tile_signoff_3 (036a91e) |
 | clk_core at SS with 5% OCV, top | 943 ps | met: setup +3.1 ps at SS, hold +5.6 ps at FF (sign-off, 42 of 42 items); the flow read +3.1 and +5.7 ps | top_signoff_4, top_route_6 (38e9cf1) |
 | flat timing across both levels | no negative slack, SS and FF, both modes | func SS setup +3.1 ps, hold +19.6 ps; func FF hold +5.7 ps; shift SS and FF met (setup +906.0 and +2,465.2 ps) | top_route_6 (38e9cf1), `make flat-timing` |
@@ -54,7 +55,7 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | tile utilization | 58% | 58.0% at synthesis sizing, 67.5% routed with taps | tile_signoff_3 (036a91e), `make check-targets` |
 | layers | tiles M1-M5, top M2-M7, power M8-M9 | as set in the flow; sign-off's routing and DRC checks pass at both levels | tile_signoff_3 (036a91e), top_signoff_4 (38e9cf1) |
 | SLVT share | at most 35% a level | tile 21.8%, top 5.8% | tile_signoff_3 (036a91e) by top_route_3's check, top_route_6 (38e9cf1), `make check-targets-top` |
-| clock gating | full scan and clock gating | flip-flops behind a clock gate: tile 5,304 of 6,670 (79.5%), top 6,046 of 14,696 (41.1%), synthesized | tile (0125bca), top_gating_2 (37266e3), `scripts/gated_flops.py` |
+| clock gating | full scan and clock gating | flip-flops behind a clock gate: tile 5,304 of 6,670 (79.5%), top 6,046 of 14,696 (41.1%), synthesized | tile synthesis of tile_signoff_2 (0125bca), top_gating_2 (37266e3), `scripts/gated_flops.py` |
 | slew and capacitance | Liberty's and the SDC's limits (slew 320 ps) | tile met; top **open**: 68 pins over at SS (60 at TT, 55 at FF), worst 403.8 ps, all M6 wires across two tile columns; capacitance met | tile_signoff_3 (036a91e), top_signoff_4 (38e9cf1) |
 | port-register clock skew | within 5% of the period (47.15 ps) of the mean | met: 43.3 ps at SS, 29.6 ps at TT, 22.6 ps at FF, worst on `u_hub_1`'s lane registers (54.7 ps in top_signoff_2) | top_signoff_4 (38e9cf1) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.155%; top 1.27% VDD and 2.20% VSS | tile_signoff_2 (0125bca), top_signoff_4 (38e9cf1) |
