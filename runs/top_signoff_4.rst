@@ -92,7 +92,7 @@ What is left
 
 - The slew limit on the 68 pins over the tiles, see top_estimates_1 and the
   pending row.
-- A whole run with ``--record``, so that ``runs/signoff.csv`` holds this
+- A whole run with ``--record`` (pending row ``tva_top:record``), so that ``runs/signoff.csv`` holds this
   layout's figures and the record check passes. A whole run takes 2 h 12 min
   here, so it was not repeated in the session that made this one.
 - ``make signoff`` from a clean checkout was not run; its other steps (flat
