@@ -7,7 +7,8 @@ FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 FLAT_TARGETS := $(addprefix flat-,$(FLAT_SESSIONS))
 SIGNOFF_STEPS_DIR := build/signoff/steps
 
-.PHONY: signoff signoff-summary flat-timing check-targets check-targets-tile check-targets-top $(FLAT_TARGETS)
+.PHONY: signoff signoff-summary flat-timing check-flat-plant check-targets check-targets-tile check-targets-top \
+        $(FLAT_TARGETS)
 
 # Flat timing of the final top with its 16 tiles, one session a mode and corner.
 # The final files are no prerequisites, so that a check never reruns the flow.
@@ -19,6 +20,22 @@ $(FLAT_TARGETS): flat-%:
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(PNR) scripts/flat_timing.tcl \
 	  > $(FLAT)/$*.log 2>&1 || { tail -n 3 $(FLAT)/$*.log; exit 1; }
 	cat $(FLAT)/$*.summary
+
+# Flat timing must fail on one SPEF entry that names no net of the design. The
+# middle net of the top's SPEF is renamed in a copy, and func at SS is timed on it.
+FLAT_PLANT := build/flat_plant
+PLANTED_NET := flat_plant_no_such_net
+check-flat-plant:
+	$(call need_files,$(TOP)/6_final.spef)
+	mkdir -p $(FLAT_PLANT) && rm -f $(FLAT_PLANT)/func_ss.summary
+	total=$$(grep -c '^\*D_NET ' $(TOP)/6_final.spef); \
+	awk -v target=$$((total / 2)) -v name=$(PLANTED_NET) \
+	  '/^\*D_NET / && ++count == target { print "planted: " $$0 " as " name; $$2 = name } { print > "$(FLAT_PLANT)/planted.spef" }' \
+	  $(TOP)/6_final.spef
+	if MODE=func CORNER=ss FLAT_TOP_SPEF=$(FLAT_PLANT)/planted.spef FLAT_OUT=$(FLAT_PLANT) $(PNR) scripts/flat_timing.tcl \
+	  > $(FLAT_PLANT)/func_ss.log 2>&1; then echo "flat timing passed with a planted SPEF entry"; exit 1; fi
+	grep ' FAIL .*1 unmatched SPEF entry, first .*$(PLANTED_NET)' $(FLAT_PLANT)/func_ss.summary \
+	  || { tail -n 3 $(FLAT_PLANT)/func_ss.log; echo "flat timing did not count the planted entry"; exit 1; }
 
 # Targets that the sign-off command does not measure, on the final layouts
 check-targets:

@@ -118,8 +118,9 @@ if {$unlinked > 0} {
 # Parasitics: the top's, then each tile's under its instance. A name that the
 # netlist lacks is an unlinked net. Two port nets of one tile that the top joins
 # (the tile's own scan chains) come in as two entries and are summed.
+set first_unmatched ""
 proc read_parasitics {file args} {
-  global report failures
+  global report failures first_unmatched
   if {[catch {with_output_to_variable messages {read_spef {*}$args $file}} message]} {
     lappend failures "reading $file $args failed ($message, see the session's log)"
     finish ""
@@ -137,14 +138,25 @@ proc read_parasitics {file args} {
       if {$missing < 10} {
         puts $report "spef: $line"
       }
-      incr missing
+      if {$first_unmatched eq ""} {
+        set first_unmatched $line
+        if {[regexp {^\[\w+ ([\w-]+)\] [^:]*: (.*)$} $line -> code text]} {
+          set first_unmatched "$code [string trimright $text .]"
+        }
+      }
+      # Nets that the timer finds by their pins under another name come in
+      # one note with their count
+      set entries 1
+      regexp {^\[WARNING STA-3499\] [^:]*: (\d+) net} $line -> entries
+      incr missing $entries
     }
   }
   puts $report [format "spef %s %s: %d unmatched, %d nets summed" $file [join $args] $missing $summed]
   return $missing
 }
 
-set unmatched [read_parasitics $top_spef]
+set top_unmatched [read_parasitics $top_spef]
+set unmatched $top_unmatched
 foreach tile $tiles {
   incr unmatched [read_parasitics $tile_spef -path $tile]
 }
@@ -214,10 +226,13 @@ if {$sdc_warnings > 0} {
 set_propagated_clock [all_clocks]
 
 # The constraints set loads on the output ports, which are timed right only
-# once the top's parasitics are read again
-incr unmatched [read_parasitics $top_spef]
+# once the top's parasitics are read again. The same file gives the same
+# notes, so only what the first reading lacked counts.
+set again [read_parasitics $top_spef]
+incr unmatched [expr {max(0, $again - $top_unmatched)}]
 if {$unmatched > 0} {
-  lappend failures "$unmatched SPEF entries match no net or pin"
+  lappend failures [format "%d unmatched SPEF %s, first %s" $unmatched \
+                      [expr {$unmatched == 1 ? "entry" : "entries"}] $first_unmatched]
 }
 
 # Drivers without parasitics. Nets without a load (unused outputs and inputs)
