@@ -332,3 +332,7 @@ corners at once) and the per-corner references that followed.
 registers fixed under their pins and the built tree. ``top_estimates_1``
 compares estimated and extracted wires before and after the calibration, and
 the ECO's size.
+
+``flat_plant_1`` records the flat timing on a planted SPEF entry, which now
+fails the session once with the entry named, and ``make check-flat-plant``,
+which repeats it.
