@@ -336,3 +336,7 @@ the ECO's size.
 ``flat_plant_1`` records the flat timing on a planted SPEF entry, which now
 fails the session once with the entry named, and ``make check-flat-plant``,
 which repeats it.
+
+``random_start_1`` records ``check-random-start`` running each entry of the
+bench's plusargs as one run with all its arguments, seen to fail on a planted
+entry of two arguments that the old splitting had passed.
