@@ -738,7 +738,7 @@ with room for the center column. With a tile die of w by h,
 .. code-block:: text
 
    H = 2 m + 2 h + c_row
-   W = 7 H = 2 m + w_west + 8 w + 4 w_hub + 8 c_pin + 5 c_edge + w_center
+   W = 7 H = 2 m + w_west + 8 w + 4 w_hub + 8 c_pin + 3 c_edge + 2 c_rep + w_center
 
 .. list-table:: Terms of the outline (um)
    :header-rows: 1
@@ -764,9 +764,13 @@ with room for the center column. With a tile die of w by h,
      - 6.0
      - channel between a tile's pin edge and the hub column
    * - c_edge
-     - 4.32 to 4.51
-     - channel between edges without pins, rounded up to the block step of
-       0.432 um
+     - 4.32 to 4.684
+     - channel between edges without pins at the west end and the center
+       column, rounded to the block step of 0.432 um
+   * - c_rep
+     - 7.276
+     - channel between groups 0 and 1 and between groups 2 and 3, 7.2 rounded
+       up, wide enough for a column of repeater rows (see Channels below)
    * - w_center
      - what is left
      - center column, at least 85 so that the center's cells sit at about
@@ -803,9 +807,10 @@ column by about 6.5 um:
      - 114.5
 
 We take 306 rows, a tile core of 104.706 x 82.62 um. The strip is then
-1,262.604 x 180.372 um (0.228 mm2) and the center column 94.608 um. Each
-percent of tile area costs the center column about 8.4 um, so the tile may grow
-by about 1% before the column falls to 85 um. Beyond that the tile must be made
+1,262.604 x 180.372 um (0.228 mm2). With the two repeater channels the center
+column is 89.424 um (94.608 um before they were widened, the figures of the
+table above). Each percent of tile area costs the center column about 8.4 um,
+so the tile may grow by about half a percent before the column falls to 85 um. Beyond that the tile must be made
 taller and the outline derived again. The outline is frozen with the RTL.
 
 Columns
@@ -829,18 +834,18 @@ Columns
      - tiles 0 and 1 (R0) at 30.672, hub 0 at 142.242, tiles 2 and 3 (MY)
        at 204.242
    * - group 1
-     - 314.496
+     - 317.088
      - 279.14
-     - tiles 4 and 5 at 314.496, hub 1 at 426.066, tiles 6 and 7 at 488.066
+     - tiles 4 and 5 at 317.088, hub 1 at 428.658, tiles 6 and 7 at 490.658
    * - center
-     - 598.32
-     - 94.608
+     - 600.912
+     - 89.424
      - center, tree unit, east sampler skids, core reset
    * - group 2
-     - 697.248
+     - 694.656
      - 279.14
-     - tiles 8 and 9 at 697.248, hub 2 at 808.818, tiles 10 and 11 at
-       870.818
+     - tiles 8 and 9 at 694.656, hub 2 at 806.226, tiles 10 and 11 at
+       868.226
    * - group 3
      - 981.072
      - 279.14
@@ -881,7 +886,8 @@ register 3 of the score path, which has the whole cycle for it.
 
 The egress FIFO's registers (1,925 with the queue entries, the port registers
 and the control) are fixed as well, in columns under the egress data pins,
-25 um below the north edge at half the rows' density. They go in the order of
+25 um below the north edge at half the rows' density, within 44 um of the
+middle of the pins (29 columns of 67 rows). They go in the order of
 their pins, so that every bit's port register and both of its queue entries
 stand in one column under the bit's pin. Left to the placer they stood beside
 the hubs' lane stages, from 166 to 1,117 um along the strip, and ``egr_tready``
@@ -895,17 +901,35 @@ polarity in order along the column, which the repairs keep as built.
 Channels and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every channel is at most 10 um. As laid out (run top_place_14, measured by
+Every channel is at most 10 um. As laid out (run top_route_7, measured by
 ``scripts/check_targets.py``), a tile's pin edge stands 4.60 to 6.40 um from
 the memories of its hub column, because the memories sit on the 0.432 um block
-step, edges without pins stand 4.684 um apart and the tile rows 8.652 um. Rows
-are cut 1.08 um around every tile and memory, and pieces of rows under 5 um
-are dropped when the taps go in. That empties the channels between groups,
-which carry wires only. Where a pin edge faces the hub's logic rather than a
-memory, rows of cells reach to the 1.08 um halo. The channel between the tile rows
-keeps 24 rows along the tile columns for the repair buffers of the long wires
-between the hubs and the center, under a soft blockage so that the placer puts
-no logic there. The tiles need no blockage of their own, since no rows lie
+step. The tiles of groups 0 and 1, and of groups 2 and 3, stand 7.276 um apart,
+the other edges without pins 4.32 to 4.684 um, and the tile rows 8.652 um. Rows
+are cut 1.08 um around every tile and memory, and pieces of rows under 4.5 um
+are dropped when the taps go in. That empties the pin channels and the
+channels at the center column, which carry wires only. Where a pin edge faces
+the hub's logic rather than a memory, rows of cells reach to the 1.08 um halo.
+
+The channels between groups 0 and 1 and between groups 2 and 3 keep a column of
+rows 5.076 um wide. Every wire between two hubs crosses one of them at its
+middle: the lanes from hubs 0 and 3 to the egress FIFO, the broadcasts from the
+center and the ingress to hubs 0 and 3, and their sums back. Before the
+channels were widened these wires ran 200 to 240 um on M6 over two tile columns
+with no row for a repeater, and 68 of their loads were over the 320 ps slew
+limit at SS (run top_route_6). After the first placement every net with its
+driver on one side of such a channel and loads on the other gets a buffer in
+the channel, on the straight line from the driver to the middle of the far
+loads, and the far loads move to its output (``flow/tva_top/repeaters.tcl``).
+The buffer is the smallest of BUFx4f, BUFx6f and BUFx12f whose reach covers
+the far loads' span (80, 160 um, more), placed at 60% of the row's sites so
+that its pins can be reached, fixed, and kept by the repairs as built. Run
+top_route_7 put 520 repeaters in the west channel and 429 in the east one, and
+the worst load of these nets came to 238.6 ps at SS.
+
+The channel between the tile rows keeps 24 rows along the tile columns for the
+repair buffers of the long wires between the hubs and the center, under a soft
+blockage so that the placer puts no logic there. The tiles need no blockage of their own, since no rows lie
 under them.
 
 The tiles use M1 to M5, so the top crosses them on M6 and M7. Over one tile

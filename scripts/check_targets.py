@@ -138,7 +138,9 @@ def overlap(low, high, box_low, box_high):
 # Channel of one tile edge: at each row's height along the edge, the gap to the
 # nearest tile, memory or row of cells across it, and the widest gap along the
 # edge counts. Rows stop a halo short of every block, so a block counts with its
-# halo above and below. Edges with nothing across face the die's margin.
+# halo above and below. A piece of row narrower than the channel limit stands
+# inside a channel (the repeater rows between groups) and is measured across.
+# Edges with nothing across face the die's margin.
 def edge_gaps(design, sizes, classes, targets, fault):
     tiles = tile_boxes(design, sizes, targets)
     if fault == "channel":
@@ -151,6 +153,7 @@ def edge_gaps(design, sizes, classes, targets, fault):
     ys = sorted({y for _, y, _, _ in design["rows"]})
     height = min(upper - lower for lower, upper in zip(ys, ys[1:]))
     halo = round(float(setting("flow/tva_top/setup.tcl", "macro_halo")) * design["dbu"])
+    column_least = round(CHANNEL_LIMIT * design["dbu"])
     rows = {}
     for x, y, count, step in design["rows"]:
         rows.setdefault(y, []).append((x, x + count * step))
@@ -164,7 +167,7 @@ def edge_gaps(design, sizes, classes, targets, fault):
             for y in ys:
                 if not overlap(y0, y1, y, y + height):
                     continue
-                spans = [("logic", span) for span in rows[y]]
+                spans = [("logic", span) for span in rows[y] if span[1] - span[0] >= column_least]
                 spans += [(kind, (other[0], other[2])) for kind, other in others
                           if overlap(y, y + height, other[1] - halo, other[3] + halo)]
                 nearest = None

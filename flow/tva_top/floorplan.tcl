@@ -43,15 +43,22 @@ set die_width [expr {$aspect * $die_height}]
 # east end, so the center column takes what is left of the width.
 set group_width [expr {2 * $tile_width + 2 * [dbu $pin_channel] + [dbu $hub_width]}]
 set x [snap_up [expr {$margin + [dbu $west_width] + [dbu $edge_channel]}] $column_step]
+# The channels between groups 0 and 1 and between groups 2 and 3 are wider,
+# because the wires between the hubs cross there and need repeater rows.
+# Each channel is named by the group that the loops below place just before it.
+set group_channel(0) $repeater_channel
+set group_channel(1) $edge_channel
+set group_channel(3) $repeater_channel
+set group_channel(2) $edge_channel
 foreach group {0 1} {
   set group_x($group) $x
-  set x [snap_up [expr {$x + $group_width + [dbu $edge_channel]}] $column_step]
+  set x [snap_up [expr {$x + $group_width + [dbu $group_channel($group)]}] $column_step]
 }
 set center_x $x
 set x [expr {$die_width - $margin}]
 foreach group {3 2} {
   set group_x($group) [snap_down [expr {$x - $group_width}] $column_step]
-  set x [expr {$group_x($group) - [dbu $edge_channel]}]
+  set x [expr {$group_x($group) - [dbu $group_channel($group)]}]
 }
 set center_width [expr {$x - $center_x}]
 set center_east [expr {$center_x + $center_width}]
@@ -127,10 +134,12 @@ foreach memory [list $store_1 $store_0 $bitmap $descriptors] {
   set y [snap_up [expr {$y + [[$memory getMaster] getHeight] + $gap}] $track_step]
 }
 
-# Channels. The pin channels beside the hub columns and the channels between
-# groups lose their rows to the taps' least row width below, so they carry wires
-# only. The channel between the tile rows keeps its rows for the repair buffers
-# of the long wires, but no logic.
+# Channels. The pin channels beside the hub columns and the channels at the
+# center column lose their rows to the taps' least row width below, so they carry
+# wires only. The channels between groups 0 and 1 and between groups 2 and 3 keep
+# a column of rows for the repeaters of the wires between the hubs, and the channel
+# between the tile rows keeps its rows for the repair buffers of the long wires,
+# but no logic.
 set channel_y1 [expr {double($lower_row_y + $tile_height) / $dbu}]
 set channel_y2 [expr {double($upper_row_y) / $dbu}]
 foreach group {0 1 2 3} {

@@ -40,10 +40,16 @@ set hub_width 56.0
 set center_least 85.0
 set pin_channel 6.0
 set edge_channel 4.32
+# Between groups 0 and 1 and between groups 2 and 3, a row of repeater sites must
+# stand between the tiles' halos (2 x 1.08 um)
+set repeater_channel 7.2
 set row_channel 8.64
 set memory_gap 1.08
 set macro_halo 1.08
-set row_least 5.0
+# Rows narrower than this are dropped, so that the pin channels and the channels
+# at the center column carry wires only. The taps count the end caps into the
+# width, and the 7.28 um channels between groups keep rows of 5.1 um.
+set row_least 4.5
 
 # Tiles west of a hub are R0 and east of it MY, and every memory keeps R0, so
 # its pin edge faces west
@@ -93,7 +99,7 @@ set relay_window 30.0
 # of the egress data pins, which spans the center column, and centered this far
 # below the pins at half the density of the rows. Packed at the north edge, the
 # lanes from the east hubs overflowed the two rows' channel above u_tile_8.
-set egress_half_width 48.0
+set egress_half_width 44.0
 set egress_depth 25.0
 set egress_density 0.5
 # egr_tready reaches the FIFO's next-state logic through a tree of its own: a
@@ -102,6 +108,12 @@ set egress_trunk_cell BUFx16f_ASAP7_75t_SL
 set egress_leaf_buffer BUFx6f_ASAP7_75t_SL
 set egress_leaf_inverter INVx6_ASAP7_75t_SL
 set egress_leaf_loads 24
+
+# Repeaters of the wires between the hubs: the smallest buffer whose reach in um
+# covers the far loads' span, placed at this density in the channel's rows so
+# that their pins can be reached
+set repeater_cells {80 BUFx4f_ASAP7_75t_L 160 BUFx6f_ASAP7_75t_L 100000 BUFx12f_ASAP7_75t_L}
+set repeater_density 0.6
 
 # Placement. The worst paths are deep logic inside a stage, which sizing alone
 # does not mend, so the repairs may rebuild it.

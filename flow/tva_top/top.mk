@@ -31,7 +31,8 @@ top-place: $(TOP)/reports/3_3_place.summary
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/tva_top/floorplan.tcl flow/tva_top/pins.tcl \
                         flow/tva_top/power.tcl flow/lib/scan.tcl
 $(TOP)/3_1_start.odb: $(TOP)/2_floorplan.odb flow/tva_top/place_start.tcl flow/tva_top/scan.tcl \
-                      flow/tva_top/sites.tcl flow/tva_top/anchors.tcl flow/tva_top/egress.tcl
+                      flow/tva_top/sites.tcl flow/tva_top/anchors.tcl flow/tva_top/egress.tcl \
+                      flow/tva_top/repeaters.tcl
 $(TOP)/3_2_global.odb: $(TOP)/3_1_start.odb flow/lib/place_global.tcl
 $(TOP)/3_3_place.odb: $(TOP)/3_2_global.odb flow/lib/place_detail.tcl
 
