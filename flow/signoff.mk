@@ -6,6 +6,10 @@ FLAT := build/flat
 FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 FLAT_TARGETS := $(addprefix flat-,$(FLAT_SESSIONS))
 SIGNOFF_STEPS_DIR := build/signoff/steps
+# Flags for the sign-off command at both levels (the release run passes
+# --release --record) and its cores
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff signoff-summary flat-timing check-flat-plant check-targets check-targets-tile check-targets-top \
         $(FLAT_TARGETS)
@@ -67,8 +71,10 @@ signoff:
 	@$(call signoff_step,build-top,$(MAKE) top-gds)
 	@$(call signoff_step,final-top,$(MAKE) top-final)
 	@$(call signoff_step,views,$(MAKE) views && git diff --exit-code --stat -- views)
-	@$(call signoff_step,signoff-tile,$(SIGNOFF) signoff/tva_tile.toml -j 4 --out build/signoff/tva_tile)
-	@$(call signoff_step,signoff-top,$(SIGNOFF) signoff/tva_top.toml -j 4 --out build/signoff/tva_top)
+	@$(call signoff_step,signoff-tile,$(SIGNOFF) signoff/tva_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/tva_tile)
+	@$(call signoff_step,signoff-top,$(SIGNOFF) signoff/tva_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/tva_top)
 	@$(call signoff_step,flat-func_ss,$(MAKE) flat-func_ss)
 	@$(call signoff_step,flat-func_ff,$(MAKE) flat-func_ff)
 	@$(call signoff_step,flat-shift_ss,$(MAKE) flat-shift_ss)
