@@ -13,19 +13,21 @@ tva_tile,timed_endpoints,34061
 tva_tile,wire_length_um,229380
 tva_top,bench_cycles_per_tree,525
 tva_top,bench_cycles_per_tree_random,481
-tva_top,bench_cycles_per_tree_ready_alternate,536
-tva_top,bench_cycles_per_tree_ready_comb,525
-tva_top,bench_cycles_per_tree_ready_random,554
-tva_top,cell_area_um2,13717.2
+tva_top,bench_cycles_per_tree_ready_alternate,534
+tva_top,bench_cycles_per_tree_ready_comb,526
+tva_top,bench_cycles_per_tree_ready_random,560
+tva_top,bench_cycles_per_tree_slots_0,1331
+tva_top,bench_cycles_per_tree_slots_8,1331
+tva_top,cell_area_um2,13675.8
 tva_top,core_area_um2,221503
 tva_top,die_area_um2,227738
 tva_top,excepted_endpoints,52
-tva_top,exceptions,8
-tva_top,hold_slack_ns,-0.006569
+tva_top,exceptions,7
+tva_top,hold_slack_ns,0.009101
 tva_top,max_delays_ns,5.943
 tva_top,period_ns,0.943
-tva_top,power_mw,197.974
-tva_top,setup_slack_ns,-0.041239
-tva_top,synth_cells,65684
-tva_top,timed_endpoints,71640
-tva_top,wire_length_um,1.81893e+06
+tva_top,power_mw,193.846
+tva_top,setup_slack_ns,0.003679
+tva_top,synth_cells,60376
+tva_top,timed_endpoints,91335
+tva_top,wire_length_um,1.93844e+06
