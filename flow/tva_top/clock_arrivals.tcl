@@ -26,12 +26,28 @@ proc term_xy {term} {
   return [list $x $y]
 }
 
+# Leaves of the tree whose nets clock only registers. A leaf net that also
+# drives the next level of the tree or a memory's clock pin arrives early because
+# it sits a level up, and its load makes it slow: four egress port registers
+# moved onto the net of the tree unit's memories had 103 ps of clock slew at TT
+# (top_signoff_5), against the limit of 60 ps.
 proc leaf_drivers {clock} {
   global block
   set drivers {}
   foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_*_$clock [$inst getName]]} {
-      lappend drivers [$inst findITerm Y]
+    if {![string match clkbuf_leaf_*_$clock [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set registers_only 1
+    foreach load [[$output getNet] getITerms] {
+      set master [[$load getInst] getMaster]
+      if {$load ne $output && ([$master isBlock] || [$master findMTerm SI] eq "NULL")} {
+        set registers_only 0
+      }
+    }
+    if {$registers_only} {
+      lappend drivers $output
     }
   }
   return $drivers

@@ -51,6 +51,22 @@ lappend lines [spread "tile pins" $tile_pins 0.0]
 lappend lines [spread "tile flops" $tile_pins $tile_insertion]
 lappend lines [spread "memory pins" [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "is_clock == 1"] 0.0]
 
+# Clock slew at the registers' clock pins, which sign-off holds to 60 ps at TT
+set slowest ""
+set worst_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {$cell eq "tva_tile" || [string match {fake*} $cell]} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set slowest [get_full_name $pin]
+  }
+}
+lappend lines "" [format "register clock slew: worst %.1f ps at %s" $worst_slew $slowest]
+
 # Port registers against the mean of the top's registers, each midway between
 # its early and late arrival as the clock check takes them, by group
 source flow/tva_top/port_registers.tcl
