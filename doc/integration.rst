@@ -355,28 +355,20 @@ Open items
 ----------
 
 The tile is signed off (SIGNOFF PASS in run tile_signoff_3, setup +31.1 ps at
-SS and hold +7.1 ps at FF). The top is not signed off. Its closing layout,
-top_route_6 (commit 38e9cf1), meets setup and hold at every corner in the
-flow (+3.1 ps at SS, +5.7 ps at FF) and in flat timing across both levels,
-and in its whole sign-off (top_signoff_4), which also passes the clock, drop,
-DRC and LVS checks. One miss stands on the sign-off's pending list
-(``signoff/pending``):
+SS and hold +7.1 ps at FF). The top is not signed off. Its whole sign-off of
+top_route_7 (top_signoff_5) passed every check but the clock slew at TT:
+setup and hold at every corner (+3.7 ps at SS, +9.1 ps at FF), the signal
+slew limit at every pin (worst 252.9 ps), the port registers' skew, the drop,
+DRC and LVS. Four egress port registers had 102.7 ps of clock slew at TT,
+against 60 ps, because the clock-tree stage had moved them onto the net of the
+tree unit's memory clocks. The flow now moves port registers only onto leaves
+that clock registers alone, and the layout rebuilt that way, top_route_8, has
+36.7 ps at TT in the flow's clock report. The committed views are those of
+top_route_8. Its whole sign-off in release mode is what remains before
+release 1.0 (Lacombe-TVA release notes).
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - cause
-   * - slew over 320 ps at SS
-     - 68 pins in the flow's final report, worst 403.8 ps
-       (``rebuffer12316/A``)
-     - Each is the load of about 220 um of M6 between two hubs, across two
-       tile columns. No row stands over the tiles or in the 4.7 um channel
-       between tile columns, so no repeater fits there. A floorplan whose
-       channel between tile columns holds a row of repeater sites would
-       cure it.
-
-For integration this means that these 68 nets switch more slowly than the
-library's limit allows. Their timing is included in every figure above, and
-no port of the macro is among them.
+The pins of the committed LEF moved with top_route_7, when the channels
+between groups 0 and 1 and between groups 2 and 3 were widened to 7.276 um for
+repeater rows: lanes 1 and 2 shifted by about 2.6 um toward the center column,
+and the west edge's pins were placed again. Pin edges, layers and counts are
+as in the table above.

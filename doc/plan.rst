@@ -720,8 +720,8 @@ in group m, the even tiles in the upper row.
 .. figure:: tva_top_placed.png
    :width: 100%
 
-   The placed top of run top_place_14, with the tiles (pink), the memories
-   (green) and the pins (red north and south, green west). The power grid is
+   The placed top of runs top_route_7 and top_route_8, with the tiles (pink),
+   the memories (green) and the pins (red north and south, green west). The power grid is
    left out, and the standard cells are too small to be drawn at this size.
 
 The script ``flow/tva_top/floorplan.tcl`` derives every position below from
@@ -1078,6 +1078,17 @@ delay cells. Only leaves of the free clk_core tree are taken. Several memories
 are driven by gated registers (the score store's write data, the bitmap read
 address), and a leaf behind a gate would stop the memory's clock whenever the
 gate is shut.
+
+Port registers must arrive within 5% of the period of the mean of the top's
+registers. After the tree is built, a port register more than 20 ps late moves
+to a leaf within 40 um that arrives up to 10 ps before the mean, at most four
+to a leaf, and the ECO repeats this on the extracted wires. A leaf counts only
+if its net clocks registers alone. The net that also carries the tree unit's
+memory clocks arrives early, because it sits a level up, and four egress port
+registers moved onto it had 102.7 ps of clock slew at TT, against 60 ps (run
+top_signoff_5). A branch of its own for each hub's port registers was tried
+at the tree stage and left them further from the mean on the extracted wires
+than the builder's tree (run top_route_7).
 
 Verification
 ------------

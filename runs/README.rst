@@ -307,6 +307,33 @@ the command's own. Area is the die.
      - 0
      - 0 judged
      - 0.228
+   * - top_route_7
+     - top
+     - repeater channels, routed, ECO in one round, GDS, views
+     - 0 (+5.0 slack)
+     - 0
+     - +9.1
+     - 252 edges left to detailed route
+     - 0 markers
+     - 0.228
+   * - top_signoff_5
+     - top
+     - whole sign-off, recorded, SIGNOFF FAIL on clock slew at TT alone
+     - 0 (+3.7 slack)
+     - 0
+     - +9.1
+     - 0
+     - 0 judged
+     - 0.228
+   * - top_route_8
+     - top
+     - port registers on true leaves, from the clock tree to GDS, views
+     - 0 (+16.9 slack)
+     - 0
+     - +5.8
+     - 271 edges left to detailed route
+     - 0 markers
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
@@ -340,3 +367,10 @@ which repeats it.
 ``random_start_1`` records ``check-random-start`` running each entry of the
 bench's plusargs as one run with all its arguments, seen to fail on a planted
 entry of two arguments that the old splitting had passed.
+
+``top_route_7`` records the channels between groups 0 and 1 and between groups
+2 and 3, widened to hold repeater rows, and the repeaters of the wires between
+the hubs, which closed the slew limit. It also records a branch of the clock
+tree for each hub's port registers that was tried and not kept.
+``top_signoff_5`` is the recorded whole sign-off of that layout, and
+``top_route_8`` the rebuild from the clock tree after its one miss.

@@ -149,7 +149,7 @@ The worst offset is 31.4 ps, 15.7 ps inside the limit, where top_route_6 had
 A branch of its own for each hub's port registers
 -------------------------------------------------
 
-A second build (top_route_8, not kept) gave each hub's 384 port registers a
+A second build (top_branch_1, not kept) gave each hub's 384 port registers a
 branch of their own at the clock-tree stage: from the clock pin along the
 channel between the tile rows, a buffer for each half of the hub column, 17
 leaves of equal load, and delay buffers at the branch's root up to the tree's
@@ -161,5 +161,5 @@ the limit, against 15.7 ps for the builder's tree above. The setup figure was
 +7.0 ps and hold +5.0 ps at FF. The branch code was not kept; the builder's
 tree with the moves of the clock-tree stage and the ECO stays.
 
-Not checked here: the whole sign-off of this layout (top_signoff_5) and its
-views.
+The views of this layout were rebuilt and committed in f8db660, and its whole
+sign-off is top_signoff_5.
