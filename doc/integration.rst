@@ -363,8 +363,8 @@ DRC and LVS. Four egress port registers had 102.7 ps of clock slew at TT,
 against 60 ps, because the clock-tree stage had moved them onto the net of the
 tree unit's memory clocks. The flow now moves port registers only onto leaves
 that clock registers alone, and the layout rebuilt that way, top_route_8, has
-36.7 ps at TT in the flow's clock report. The committed views are those of
-top_route_8. Its whole sign-off in release mode is what remains before
+36.7 ps at TT, where its partial sign-off (top_check_1) also passes slack and
+the signal slew limit. The committed views are those of top_route_8. Its whole sign-off in release mode is what remains before
 release 1.0 (Lacombe-TVA release notes).
 
 The pins of the committed LEF moved with top_route_7, when the channels

@@ -32,9 +32,11 @@ on it yet.
      - SIGNOFF FAIL on the clock slew of four registers at TT (102.7 ps
        against 60 ps); every other check passed
    * - top
-     - the partial run of ``runs/top_route_8.rst``
+     - top_check_1, ``--only clocks,slack,electrical``
      - top_route_8, the candidate
-     - see that record; the flow's clock report reads 36.7 ps at TT
+     - SIGNOFF PARTIAL: clocks 16 of 16 (36.7 ps of clock slew at TT),
+       slack 42 of 42 (setup +15.4 ps at SS, hold +5.8 ps at FF),
+       electrical 13 of 13; the other checks not run
 
 Rebuilding it
 -------------
@@ -107,9 +109,8 @@ Figures against the statement of work
      - top_signoff_5
    * - clock slew at registers
      - 60 ps at TT
-     - 102.7 ps on four pins in top_signoff_5; 36.7 ps in the flow on
-       top_route_8
-     - top_signoff_5, top_route_8
+     - 102.7 ps on four pins in top_signoff_5; 36.7 ps on top_route_8
+     - top_signoff_5, top_check_1
    * - port registers from the mean
      - 47.15 ps
      - 31.3 ps at SS

@@ -373,4 +373,5 @@ entry of two arguments that the old splitting had passed.
 the hubs, which closed the slew limit. It also records a branch of the clock
 tree for each hub's port registers that was tried and not kept.
 ``top_signoff_5`` is the recorded whole sign-off of that layout, and
-``top_route_8`` the rebuild from the clock tree after its one miss.
+``top_route_8`` the rebuild from the clock tree after its one miss, with its
+partial sign-off ``top_check_1`` (clocks, slack and electrical, all passed).

@@ -89,3 +89,40 @@ func FF hold +5.8 ps, shift SS setup +438.3 ps, shift FF setup +2,238.3 ps),
 ``make check-targets-top`` and ``make check-final`` (four-state reset on RTL
 and both netlists, scan shift of both levels, score latency 5 with the sixth
 register failing, reset from random starts 9 of 9, reset crossing, slot fill).
+
+Partial sign-off (top_check_1)
+------------------------------
+
+``signoff run signoff/tva_top.toml -j 12 --only clocks,slack,electrical
+--out build/signoff/top_check`` on this layout (commit 02aaf8f), in 89 minutes.
+The partial run signs nothing off; the other checks were not run on this
+layout.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1499 s
+   PASS  slack        42 of 42 items passed, 1500 s
+   PASS  clocks       16 of 16 items passed, 5320 s
+   SIGNOFF PARTIAL tva_top (not signed off): 3 passed; not run: lock, design, bench, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_signoff_5 (top_route_7)
+     - top_check_1 (top_route_8)
+   * - setup at SS, func
+     - +3.7 ps
+     - +15.4 ps (``smp_tgt_data[1]`` to ``u_tgt_west.head_data[1]``)
+   * - hold at FF, func
+     - +9.1 ps
+     - +5.8 ps
+   * - worst signal slew
+     - 252.9 ps
+     - 241.4 ps, none over 320 ps
+   * - register clock slew at TT
+     - 102.7 ps, 4 pins over 60 ps
+     - 36.7 ps (``u_hub_0.ing_lane[175]``), none over
+   * - port registers from the mean, SS / TT / FF
+     - 31.3 / 20.2 / 18.5 ps
+     - 31.3 / 24.2 / 23.9 ps (limit 47.15)

@@ -33,8 +33,10 @@ and mutants pass.
 
 The clock-slew miss is fixed in the flow, and the layout rebuilt from the clock
 tree (top_route_8, commit 5ae693e, views 02aaf8f) has 36.7 ps there at TT by the
-flow's clock report. That layout has not had a whole sign-off yet; its partial
-run is in `runs/top_route_8.rst`. Release 1.0 is the run of `make signoff` in
+flow's clock report. Its partial sign-off of clocks, slack and electrical
+(top_check_1) passes all three: 36.7 ps of clock slew at TT, setup +15.4 ps at
+SS, hold +5.8 ps at FF, no slew miss. That layout has not had a whole sign-off
+yet (`runs/top_route_8.rst`). Release 1.0 is the run of `make signoff` in
 release mode from a clean checkout (`doc/release.rst`).
 
 **RTL freeze.** The RTL is frozen at commit 3b566c0. From here on an RTL change needs a
@@ -60,7 +62,7 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | clock gating | full scan and clock gating | flip-flops behind a clock gate: tile 5,304 of 6,670 (79.5%), top 6,046 of 14,696 (41.1%), synthesized | tile synthesis of tile_signoff_2 (0125bca), top_gating_2 (37266e3), `scripts/gated_flops.py` |
 | slew and capacitance | Liberty's and the SDC's limits (slew 320 ps) | met at both levels: top worst 252.9 ps at SS, none over at any corner (68 pins over in top_signoff_4); capacitance met | tile_signoff_3 (036a91e), top_signoff_5 (048b700) |
 | port-register clock skew | within 5% of the period (47.15 ps) of the mean | met: 31.3 ps at SS, 20.2 ps at TT, 18.5 ps at FF (sign-off); 31.4 ps at SS in the flow's report of top_route_8 | top_signoff_5 (048b700), top_route_8 (5ae693e) |
-| clock slew at registers | 60 ps at TT (sign-off's limit) | **missed** in top_signoff_5: 102.7 ps on four egress port registers moved onto the tree unit's memory clock net; 36.7 ps at TT (52.2 at SS) in the flow's clock report of top_route_8 | top_signoff_5 (048b700), top_route_8 (5ae693e) |
+| clock slew at registers | 60 ps at TT (sign-off's limit) | missed in top_signoff_5 (102.7 ps on four egress port registers moved onto the tree unit's memory clock net); met on top_route_8: 36.7 ps (partial sign-off top_check_1) | top_signoff_5 (048b700), top_check_1 (02aaf8f) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.155%; top 1.35% VDD and 2.19% VSS | tile_signoff_2 (0125bca), top_signoff_5 (048b700) |
 | power at TT | (reported) | tile 5.12 mW, whole macro 193.8 mW | tile_signoff_2 (0125bca), top_signoff_5 (048b700) |
 | coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.9% | tile_signoff_2 (0125bca), top_signoff_5 (048b700) |
