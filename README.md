@@ -36,7 +36,14 @@ tree (top_route_8, commit 5ae693e, views 02aaf8f) has 36.7 ps there at TT by the
 flow's clock report. Its partial sign-off of clocks, slack and electrical
 (top_check_1) passes all three: 36.7 ps of clock slew at TT, setup +15.4 ps at
 SS, hold +5.8 ps at FF, no slew miss. That layout has not had a whole sign-off
-yet (`runs/top_route_8.rst`). Release 1.0 is the run of `make signoff` in
+yet (`runs/top_route_8.rst`). Figures credited to top_signoff_5 below are of
+top_route_7, which shares its placement with top_route_8 but not its clock tree,
+routes or ECO; on top_route_8 the drop, DRC, LVS, power and the function checks
+are not yet judged. `runs/signoff.csv` holds top_route_7's figures, so a whole
+run of top_route_8 without `--record` would fail the record check (setup +3.7
+against +15.4 ps); the release run writes the record anew. `signoff/pending` is
+empty, because no check is known to fail on top_route_8 and the release bars
+allow no open item. Release 1.0 is the run of `make signoff` in
 release mode from a clean checkout (`doc/release.rst`).
 
 **RTL freeze.** The RTL is frozen at commit 3b566c0. From here on an RTL change needs a
