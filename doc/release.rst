@@ -46,7 +46,7 @@ command installed:
 
 .. code-block:: text
 
-   make signoff SIGNOFF_FLAGS="--release --record" SIGNOFF_JOBS=12
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
 
 This builds the tile and the top from their RTL to GDS, writes and checks the
 views, runs the sign-off command on each level in release mode, flat timing,
@@ -54,8 +54,10 @@ the target checks and the netlist and reset simulations, and ends with one
 table of all steps in ``build/signoff/steps/summary.txt``. The views step fails
 if the rebuilt LEF or Liberty views differ from the committed ones, so the
 release run also shows that the committed views are those of the released
-layouts. With ``--record`` both levels' figures are written to
-``runs/signoff.csv``, which is then committed with the run's record. The run
+layouts. The release bars compare both levels' figures with the record,
+``runs/signoff.csv``, within 2% (2% of the period for a slack); the sign-off
+command writes that record only in a run of its own with ``--record``, never
+in a release run. The run
 takes about three and a half hours on 15 cores, most of it in the top's
 sign-off. The outputs stay under ``build/``: ``build/LEVEL/6_final.gds``,
 ``build/LEVEL/views/`` and ``build/signoff/``.

@@ -40,9 +40,12 @@ every check, one after the other:
      - the sign-off command on each level, into ``build/signoff/tva_tile``
        and ``build/signoff/tva_top``, on ``SIGNOFF_JOBS`` cores (4 unless
        set) and with ``SIGNOFF_FLAGS``. The release run is
-       ``make signoff SIGNOFF_FLAGS="--release --record" SIGNOFF_JOBS=12``,
-       which applies the release bars at both levels and writes both levels'
-       figures to ``runs/signoff.csv``.
+       ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12``, which
+       applies the release bars at both levels and compares both levels'
+       figures with ``runs/signoff.csv``. The sign-off command refuses
+       ``--record`` together with ``--release`` (SIGNOFF ERROR: the record is
+       written in a run of its own), so the record comes from an earlier
+       recorded run.
    * - ``flat-func_ss``, ``flat-func_ff``, ``flat-shift_ss``, ``flat-shift_ff``
      - flat timing, one session a mode and corner
    * - ``check-targets-tile``, ``check-targets-top``

@@ -6,8 +6,10 @@ FLAT := build/flat
 FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 FLAT_TARGETS := $(addprefix flat-,$(FLAT_SESSIONS))
 SIGNOFF_STEPS_DIR := build/signoff/steps
-# Flags for the sign-off command at both levels (the release run passes
-# --release --record) and its cores
+# Flags for the sign-off command at both levels and its cores. The release run
+# passes --release, which compares the figures with runs/signoff.csv; the
+# command writes that record only in a run of its own (--record), never in a
+# release run
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 

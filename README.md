@@ -108,9 +108,10 @@ each level, flat timing at SS and FF in both modes, the target checks
 reset runs from random start states, and ends with one table of all steps
 (`doc/signoff.rst`). Only SIGNOFF PASS at both levels
 signs the design off. The release run is
-`make signoff SIGNOFF_FLAGS="--release --record" SIGNOFF_JOBS=12`, which applies the
-sign-off command's release bars at both levels and records their figures in
-`runs/signoff.csv` (`doc/release.rst`). On 15 cores the layouts take about 7 minutes, the tile's
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`, which applies the
+sign-off command's release bars at both levels and compares their figures with
+the record in `runs/signoff.csv` (`doc/release.rst`); the command writes that
+record only in a run of its own (`--record`). On 15 cores the layouts take about 7 minutes, the tile's
 sign-off 15 minutes and the top's about two hours, most of it in DRC and timing.
 
 `tb/run.sh` runs the testbenches alone, `python3 model/gen_cases.py` rewrites the test
