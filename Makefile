@@ -15,7 +15,7 @@ TILE_FILES := $(call design_files,tva_tile)
 TILE_STAGES := $(TILE)/2_floorplan.odb $(TILE)/3_1_start.odb $(TILE)/3_2_global.odb $(TILE)/3_3_place.odb \
                $(TILE)/4_cts.odb
 
-.PHONY: all test lint tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-equiv tile-views tile-picture \
+.PHONY: all test lint tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-gds tile-equiv tile-views tile-picture gds-pictures \
         clean-tile views check-views
 
 all: tile-place
@@ -133,6 +133,12 @@ doc/tva_tile_routed.png: $(TILE)/6_final.def flow/lib/picture.tcl
 	LEVEL=tva_tile STAGE=6_final PICTURE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TILE)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TILE)/logs/picture.log; exit 1; }
+
+# Pictures of both levels' final GDS, the streams that are handed over
+gds-pictures: doc/tva_tile_gds.png doc/tva_top_gds.png
+
+doc/tva_%_gds.png: build/tva_%/6_final.gds scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen python3 scripts/gds_picture.py $< tva_$* $@ --width $(if $(filter top,$*),3200,1200)
 
 # Views of the routed tile, one corner a session, and the files handed off with them
 VIEW_CORNERS := ss tt ff
