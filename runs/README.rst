@@ -334,6 +334,16 @@ the command's own. Area is the die.
      - 271 edges left to detailed route
      - 0 markers
      - 0.228
+   * - release_1
+     - both
+     - release run from a clean checkout (commit 5214812), SIGNOFF PASS at
+       both levels in release mode, 20 of 20 steps
+     - 0 (+15.4 slack; tile +31.1)
+     - 0
+     - +5.8 (tile +7.1)
+     - 0
+     - 0 judged
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
@@ -375,3 +385,7 @@ tree for each hub's port registers that was tried and not kept.
 ``top_signoff_5`` is the recorded whole sign-off of that layout, and
 ``top_route_8`` the rebuild from the clock tree after its one miss, with its
 partial sign-off ``top_check_1`` (clocks, slack and electrical, all passed).
+
+``release_1`` is the release run of both levels from a clean checkout in
+release mode: SIGNOFF PASS at both levels and every step of ``make signoff``
+passed. It rebuilt the layouts of tile_signoff_3 and top_route_8 exactly.
