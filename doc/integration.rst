@@ -276,7 +276,7 @@ tile and 2.5% to the top. Each of the 12 memories is counted at 2.5 mW.
    * - tile
      - 0.5%
      - 0.155%
-     - tile_signoff_3
+     - tile_signoff_3, release_1
    * - top
      - 2.5%
      - 11.733% on VDD (82.1 mV, at the tree unit's bitmap memory), neither
@@ -287,6 +287,11 @@ tile and 2.5% to the top. Each of the 12 memories is counted at 2.5 mW.
      - 1.27% on VDD (8.9 mV) and 2.20% on VSS (15.4 mV, at the tree unit's
        descriptor memory)
      - top_signoff_4
+   * - top, released layout
+     - 2.5%
+     - 1.43% on VDD (10 mV) and 2.19% on VSS (15.4 mV, at the tree unit's
+       descriptor memory); the tile 0.150% and 0.155%
+     - release_1
 
 The first top figure was measured on the layout of top_route_3, against the
 limit of 2.0% that applied then. The grid has changed since, as the M9 straps
@@ -354,18 +359,17 @@ views (see Lacombe-TVA sign-off, section Views against the layout).
 Open items
 ----------
 
-The tile is signed off (SIGNOFF PASS in run tile_signoff_3, setup +31.1 ps at
-SS and hold +7.1 ps at FF). The top is not signed off. Its whole sign-off of
-top_route_7 (top_signoff_5) passed every check but the clock slew at TT:
-setup and hold at every corner (+3.7 ps at SS, +9.1 ps at FF), the signal
-slew limit at every pin (worst 252.9 ps), the port registers' skew, the drop,
-DRC and LVS. Four egress port registers had 102.7 ps of clock slew at TT,
-against 60 ps, because the clock-tree stage had moved them onto the net of the
-tree unit's memory clocks. The flow now moves port registers only onto leaves
-that clock registers alone, and the layout rebuilt that way, top_route_8, has
-36.7 ps at TT, where its partial sign-off (top_check_1) also passes slack and
-the signal slew limit. The committed views are those of top_route_8. Its whole sign-off in release mode is what remains before
-release 1.0 (Lacombe-TVA release notes).
+Both levels are signed off: release 1.0 is commit 5214812, whose release run
+(release_1) gave SIGNOFF PASS at the tile and at the top in release mode, with
+nothing open (Lacombe-TVA release notes). The committed views are those of the
+released layouts: the release run rebuilt them and found them unchanged
+(02aaf8f), 6 of 6 view checks within 1.1 ps of the sign-off timer. At the top,
+setup is +15.4 ps at SS and hold +5.8 ps at FF, the port registers lie within
+31.3 ps of the mean (47.15 ps allowed), and clock slew at registers is 36.7 ps
+at TT. What stays open for integration is listed in the release note's known
+limits, chiefly the memories' typical-only timing, so that paths through
+them are estimates. The views' clock-to-output arcs carry no derate (section
+Views), so the chip applies its own.
 
 The pins of the committed LEF moved with top_route_7, when the channels
 between groups 0 and 1 and between groups 2 and 3 were widened to 7.276 um for

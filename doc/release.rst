@@ -10,33 +10,35 @@ release mode at both levels, ends with every step passed.
 Status
 ------
 
-1.0 is **not released**. This note describes the release candidate, the
-layouts of commit 5ae693e (flow) with the views of 02aaf8f: the tile of
-tile_signoff_3 and the top of top_route_8. The release run has not been made
-on it yet.
+1.0 is **released**. It is commit 5214812 (flow of 5ae693e, views of
+02aaf8f): the tile of tile_signoff_3 and the top of top_route_8. Its release
+run, release_1, was one ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=12`` from a clean checkout of that commit. It gave SIGNOFF PASS at
+both levels in release mode, with nothing on the pending list, and passed all
+20 steps in 2 h 49 min (``runs/release_1.rst``). The rebuild gave the same
+DEF, netlists and GDS as the candidate's runs, and the views step found the
+committed views unchanged.
 
 .. list-table:: Sign-off verdicts
    :header-rows: 1
 
    * - level
      - run
-     - layout
      - verdict
    * - tile
-     - tile_signoff_3
-     - the candidate's tile
-     - SIGNOFF PASS (not in release mode)
+     - release_1, release mode
+     - SIGNOFF PASS tva_tile: 28 passed; not applicable: lock, frozen,
+       macros, antenna, levels, faults
    * - top
-     - top_signoff_5, recorded in ``runs/signoff.csv``
-     - top_route_7
-     - SIGNOFF FAIL on the clock slew of four registers at TT (102.7 ps
-       against 60 ps); every other check passed
-   * - top
-     - top_check_1, ``--only clocks,slack,electrical``
-     - top_route_8, the candidate
-     - SIGNOFF PARTIAL: clocks 16 of 16 (36.7 ps of clock slew at TT),
-       slack 42 of 42 (setup +15.4 ps at SS, hold +5.8 ps at FF),
-       electrical 13 of 13; the other checks not run
+     - release_1, release mode
+     - SIGNOFF PASS tva_top: 30 passed; not applicable: lock, frozen,
+       antenna, faults
+
+The lock check is not applicable in a clean clone, which has the locked
+limits nowhere beside it; ``signoff lock`` in the working checkout passed on
+the same files. Antennas (the kit has none), frozen (nothing frozen), faults
+(no project fault listed), and at the tile macros and levels, have nothing to
+judge.
 
 Rebuilding it
 -------------
@@ -57,83 +59,95 @@ release run also shows that the committed views are those of the released
 layouts. The release bars compare both levels' figures with the record,
 ``runs/signoff.csv``, within 2% (2% of the period for a slack); the sign-off
 command writes that record only in a run of its own with ``--record``, never
-in a release run. The run
-takes about three and a half hours on 15 cores, most of it in the top's
-sign-off. The outputs stay under ``build/``: ``build/LEVEL/6_final.gds``,
+in a release run. release_1 took 2 h 49 min on 15 cores, 2 h 22 min of it in
+the top's sign-off. The flow's thread count (8) and the sign-off command's
+cores (12) are fixed, and the flow gave the same layouts from a clean
+checkout as in the candidate's runs. The outputs stay under ``build/``: ``build/LEVEL/6_final.gds``,
 ``build/LEVEL/views/`` and ``build/signoff/``.
 
 Figures against the statement of work
 -------------------------------------
+
+All from release_1 (commit 5214812).
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - limit
-     - candidate
-     - run
+     - release 1.0
    * - clk_core at SS, 5% OCV
      - 943 ps
-     - top setup +3.7 ps at SS, hold +9.1 ps at FF (sign-off); tile +31.1
-       and +7.1 ps
-     - top_signoff_5, tile_signoff_3
+     - top setup +15.4 ps at SS, hold +5.8 ps at FF; tile +31.1 and +7.1 ps
+       (sign-off); flat across both levels func SS +12.4 ps, FF hold +5.8 ps
    * - throughput, worst depth-8 tree
      - 600 cycles a head
-     - 525
-     - top_signoff_5
+     - 525 (481 on a random depth-8 tree)
    * - score latency
      - 5 cycles
-     - 5, and a sixth register fails the check
-     - top_route_8
+     - 5 on the final netlists, and a sixth register fails the check
    * - outline
      - 7:1
      - 1,262.604 x 180.372 um
-     - top_route_8
    * - channels between tiles
      - 10 um
      - 8.652 um between rows, 7.276 um between groups
-     - top_route_8
    * - tile utilization
      - 58%
-     - 58.0% at synthesis sizing
-     - tile_signoff_3
+     - 58.0% at synthesis sizing, 67.5% routed with taps
    * - SLVT share
      - 35% a level
      - tile 21.8%, top 5.0%
-     - top_route_8
    * - static IR drop
      - 3% a rail, shared as 0.5% tile and 2.5% top
-     - tile 0.155%, top 2.19%
-     - tile_signoff_2, top_signoff_5
+     - tile 0.155%, top 2.19% (VSS; VDD 1.43%)
    * - signal slew
      - 320 ps
-     - top worst 252.9 ps, none over
-     - top_signoff_5
+     - top worst 241.4 ps, tile 167.0 ps, none over
    * - clock slew at registers
      - 60 ps at TT
-     - 102.7 ps on four pins in top_signoff_5; 36.7 ps on top_route_8
-     - top_signoff_5, top_check_1
+     - top 36.7 ps, tile 24.7 ps
    * - port registers from the mean
      - 47.15 ps
-     - 31.3 ps at SS
-     - top_signoff_5
+     - top 31.3 ps at SS, tile 12.8 ps
+   * - power at TT
+     - (reported)
+     - whole macro 194.2 mW, tile 5.12 mW
+   * - coverage, lines and branches
+     - 90%
+     - tile 99.1% and 98.9%, top 98.6% and 98.9%
 
 Known limits and open items
 ---------------------------
 
-- The top's whole sign-off of the candidate layout has not been run. Until it
-  passes in release mode, the design is not signed off.
-- The memories are the kit's fake macros: their timing is typical only, their
-  layout is empty in the GDS, and their power and drop are estimates.
-- The ECO still adds or changes about 3,500 cells (3,506 in top_route_8);
-  in top_route_6, 3,403 of 3,691 were hold buffers to its 5 ps margin.
-- Coverage leaves out one unreachable guard in ``tva_tree`` with its reason.
-- The tile's sign-off (tile_signoff_3) was not run in release mode.
+- The memories are the kit's fake macros. Their timing views are typical
+  only, so every path that touches them is an estimate, as are their power and
+  the drop near them. Their layout is empty in the GDS, and DRC and LVS take
+  them as black boxes at their LEF pins.
+- The top's last stage is an ECO that adds, moves or resizes about 3,500 cells
+  (3,506 in top_route_8, touching 5,041 nets). It does more than a
+  last-violation fix.
+- Hold repair at the top puts in many buffers: 7,181 hold buffers at global
+  route in top_route_8, besides those of the ECO. The top's hold slack at FF is
+  +5.8 ps.
+- Coverage leaves out one unreachable guard in ``tva_tree`` (2 of 992 points),
+  with its reason in the sign-off configuration: the ingress ends every tree
+  packet at its eighth beat, so a ninth is never counted.
+- ``runs/signoff.csv`` holds the recorded figures of tile_signoff_3 and of
+  top_signoff_5 (top_route_7), not the released top's own. release_1 compared
+  its figures with it and found all within 2%. The sign-off command writes the
+  record only in a recorded run of its own, which was not made after the
+  release.
+- DRC ran the deck on a drawn subset of windows (483 of the top's 2,413), and
+  LVS traces metal and vias to the cells' pins, since the kit has no
+  device-level deck.
 
 Reset table
 -----------
 
 Every row of the reset table in the plan (section Resets) passes on the
-candidate's netlists or RTL, so no reset case is listed as a miss. The last
-runs were ``make check-final`` on top_route_8 and the sign-off bench of
-top_signoff_5.
+released netlists or RTL, so no reset case is listed as a miss. In release_1
+the four-state reset runs passed on RTL and on both final netlists, the reset
+runs from random start states passed, the reset crossing passed, and the
+sign-off bench's reset runs (reset_core, reset_cfg, reset_both, reset_cross,
+reset_groups) passed.
