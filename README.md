@@ -67,6 +67,7 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.9% | release_1 (5214812) |
 | cells | planned 29,000 a tile and 66,000 top (at most 1.5 times that) | 28,931 a tile and 60,376 top synthesized; 105,725 top standard cells placed (taps, fill and decap left out), 523,053 over both levels | release_1 (5214812) |
 | bit-exact results | model | every egress and path bit of the 12 top runs (16 bench items), on RTL and on both netlists (gatesim 24 of 24) | release_1 (5214812), bench and gatesim |
+| recorded figures | `runs/signoff.csv` holds the signed-off layouts' figures | **open**: it holds tile_signoff_3's tile figures (the released tile) and top_signoff_5's top figures (top_route_7, not the released top); the release run's record check passed against it, 14 of 14 and 22 of 22 within 2% (top setup +15.4 ps against +3.7 ps recorded); a recorded run of the released top is still to be made | release_1 (5214812), top_signoff_5 (048b700) |
 
 The design is about 530,000 cells (29,000 a tile, 66,000 for the top), 31% over the statement of work's estimate of 404,000, mostly in the tiles' two merge units, the center core's store queues and log-sum-exp unit, and the top's kept prefix adders (see the Sizes section of `doc/plan.rst`).
 
