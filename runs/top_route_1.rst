@@ -33,8 +33,9 @@ extracted wires and sees no crosstalk, so the top's setup now sets
 the tables alone. The tile keeps the default. On the tables the same routes
 read -90.1 ps, and the extracted final design -57.2 ps.
 
-The paths do show what the brief of this step expected. The repeater chains
-from the hubs to the center run in the channel between the tile rows, and
+The worst routed paths are the long wires that top_place_13 had already
+shown at global route. The repeater chains from the hubs to the center run in
+the channel between the tile rows, and
 there the router put 30 to 40 um stretches of them on M2 and M4, at 46 and
 20 ohm/um against 12 on M6. The nets from the tiles east of a hub to the hub's
 logic must cross the hub's memories, which block M2 to M4. The router sent

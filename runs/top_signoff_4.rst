@@ -94,7 +94,7 @@ What is left
   pending row.
 - A whole run with ``--record`` (pending row ``tva_top:record``), so that ``runs/signoff.csv`` holds this
   layout's figures and the record check passes. A whole run takes 2 h 12 min
-  here, so it was not repeated in the session that made this one.
+  here, and it was not repeated for this record.
 - ``make signoff`` from a clean checkout was not run; its other steps (flat
   timing, target checks, the final-netlist simulations) were run one by one on
   the same layout and pass (top_route_6).
