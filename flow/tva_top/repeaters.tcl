@@ -26,24 +26,8 @@ proc repeater_skip {net} {
   return 0
 }
 
-# Pieces of the rows that cross a channel, each with a cursor that moves east by
-# a pitch for every cell placed
-proc channel_rows {x1 x2} {
-  global block
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set low [expr {max($x1, [$box xMin])}]
-    set high [expr {min($x2, [$box xMax])}]
-    if {$high > $low} {
-      set step [[$row getSite] getWidth]
-      set start [expr {[$box xMin] + (($low - [$box xMin] + $step - 1) / $step) * $step}]
-      lappend rows [list $row $start $high]
-    }
-  }
-  return $rows
-}
-
+# The rows are pieces of the channel, each with a cursor that moves east by a
+# pitch for every cell placed
 proc place_repeater {inst rows_name target_y x1 x2} {
   global repeater_density
   upvar $rows_name rows
@@ -87,7 +71,7 @@ proc hub_repeaters {west_tile east_tile label} {
   set west [[[$block findInst $west_tile] getBBox] xMax]
   set east [[[$block findInst $east_tile] getBBox] xMin]
   set middle [expr {($west + $east) / 2}]
-  set rows [channel_rows $west $east]
+  set rows [row_pieces $west $east]
   if {![llength $rows]} {
     error "repeaters: no row between $west_tile and $east_tile"
   }

@@ -52,6 +52,23 @@ proc place_near {insts x y half_width} {
   place_in_window $insts $x1 $x2 $y "near [expr {$x / $dbu}] [expr {$y / $dbu}]"
 }
 
+# Pieces of the rows within a window, as {row first_site_x end_x}
+proc row_pieces {x1 x2} {
+  global block
+  set pieces {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set low [expr {max($x1, [$box xMin])}]
+    set high [expr {min($x2, [$box xMax])}]
+    if {$high > $low} {
+      set step [[$row getSite] getWidth]
+      set start [expr {[$box xMin] + (($low - [$box xMin] + $step - 1) / $step) * $step}]
+      lappend pieces [list $row $start $high]
+    }
+  }
+  return $pieces
+}
+
 proc place_in_window {insts x1 x2 target_y where} {
   global block taken
   set boxes [taken_in $x1 $x2]
@@ -59,21 +76,17 @@ proc place_in_window {insts x1 x2 target_y where} {
   # Rows nearest to the point first, each with the boxes that cross it and a
   # cursor that only moves east
   set rows {}
-  foreach row [$block getRows] {
+  foreach piece [row_pieces $x1 $x2] {
+    lassign $piece row start hi
     set box [$row getBBox]
-    set lo [expr {max($x1, [$box xMin])}]
-    set hi [expr {min($x2, [$box xMax])}]
-    if {$hi > $lo} {
-      set step [[$row getSite] getWidth]
-      set start [expr {[$box xMin] + (($lo - [$box xMin] + $step - 1) / $step) * $step}]
-      set crossing {}
-      foreach taken_box $boxes {
-        if {[lindex $taken_box 1] < [$box yMax] && [lindex $taken_box 3] > [$box yMin]} {
-          lappend crossing $taken_box
-        }
+    set step [[$row getSite] getWidth]
+    set crossing {}
+    foreach taken_box $boxes {
+      if {[lindex $taken_box 1] < [$box yMax] && [lindex $taken_box 3] > [$box yMin]} {
+        lappend crossing $taken_box
       }
-      lappend rows [list [expr {abs([$box yCenter] - $target_y)}] $row $start $hi $step $crossing]
     }
+    lappend rows [list [expr {abs([$box yCenter] - $target_y)}] $row $start $hi $step $crossing]
   }
   set rows [lsort -integer -index 0 $rows]
 
