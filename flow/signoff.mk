@@ -53,6 +53,33 @@ check-targets-tile:
 check-targets-top:
 	python3 scripts/check_targets.py tva_top $(TOP)/6_final.def
 
+# The hold-buffer classes of a small netlist against its hand count, and the
+# script refusing a changed hand count and netlists that it cannot read
+HOLD_CLASSES := build/hold_classes
+HOLD_TESTDATA := scripts/testdata
+HOLD_TEST_LIBS := $(addprefix $(LIB_DIR)/asap7sc7p5t_,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  SEQ_LVT_SS_nldm_220123.lib)
+hold_classes_small = python3 scripts/hold_classes.py $(1) $(addprefix --liberty ,$(HOLD_TEST_LIBS)) --expect $(2)
+# hold_classes_refuses NETLIST, HAND COUNT, MESSAGE: fails unless the script fails with MESSAGE
+hold_classes_refuses = if $(call hold_classes_small,$(1),$(2)) > $(HOLD_CLASSES)/refused.log 2>&1; then \
+  echo "hold classes passed on $(1) with $(2)"; exit 1; fi; \
+  grep -F 'hold_classes: FAIL' $(HOLD_CLASSES)/refused.log | grep -F '$(3)' \
+  || { tail -n 3 $(HOLD_CLASSES)/refused.log; echo "hold classes failed on $(1) for another reason"; exit 1; }
+
+.PHONY: check-hold-classes check-hold-classes-refused
+
+check-hold-classes:
+	$(call hold_classes_small,$(HOLD_TESTDATA)/hold_small.v,$(HOLD_TESTDATA)/hold_small.expected)
+
+check-hold-classes-refused:
+	mkdir -p $(HOLD_CLASSES)
+	sed 's/^classes | register -> scan in | 3$$/classes | register -> scan in | 4/' $(HOLD_TESTDATA)/hold_small.expected \
+	  > $(HOLD_CLASSES)/changed.expected
+	$(call hold_classes_refuses,$(HOLD_TESTDATA)/hold_small.v,$(HOLD_CLASSES)/changed.expected,1 of 29 figures differ)
+	$(call hold_classes_refuses,$(HOLD_TESTDATA)/hold_bad.v,$(HOLD_TESTDATA)/hold_small.expected,hold_bad.v:61:)
+	$(call hold_classes_refuses,$(HOLD_TESTDATA)/hold_empty.v,$(HOLD_TESTDATA)/hold_small.expected,no module)
+	$(call hold_classes_refuses,$(HOLD_TESTDATA)/no_such.v,$(HOLD_TESTDATA)/hold_small.expected,cannot read the netlist)
+
 # signoff_step NAME, COMMAND: runs COMMAND with its output in NAME.log and keeps
 # its exit status, so that a failure never stops the steps after it
 signoff_step = echo "signoff: $(1)"; mkdir -p $(SIGNOFF_STEPS_DIR); \

@@ -43,6 +43,10 @@ step tile-views pass make tile-views
 step top-synth pass make top-synth
 step top-early pass signoff run signoff/tva_top.toml --early build/tva_top/1_synth.v -j 8 --out $out/top-early
 
+# Hold-buffer classes on a hand-counted netlist, and on netlists that it must refuse
+step hold-classes pass make check-hold-classes
+step hold-classes-refused pass make check-hold-classes-refused
+
 # Four-state reset and score latency on the synthesized netlists
 step reset-x-rtl pass make check-reset-x NETLIST=rtl
 step reset-x-synth pass make check-reset-x NETLIST=build/tva_top/1_synth.v TILE_NETLIST=build/tva_tile/1_synth.v

@@ -1,0 +1,1 @@
+// Structural netlist of the small case with its module left out

@@ -84,10 +84,12 @@ It runs the sign-off command's lock, design, bench and coverage checks on both l
 synthesis and global placement, checks the placed tile against its floorplan and scan
 targets (and sees that check fail on a planted fault), proves the placed netlist equal
 to the RTL, shifts the placed tile's scan chains (and sees a planted swap fail), holds
-the constraints of both levels to their limits (`signoff run --early`), and runs the
-four-state reset and score latency simulations on the synthesized netlists. It ends
-with a line `N passed, M failed`. CI calls it through `.ci/run`, which installs what
-it needs first.
+the constraints of both levels to their limits (`signoff run --early`), checks the
+hold-buffer classes of `scripts/hold_classes.py` against a hand-counted netlist in
+`scripts/testdata/` (and sees the script refuse a changed count and netlists that it
+cannot read), and runs the four-state reset and score latency simulations on the
+synthesized netlists. It ends with a line `N passed, M failed`. CI calls it through
+`.ci/run`, which installs what it needs first.
 
 The whole sign-off is
 
