@@ -43,19 +43,33 @@ check-flat-plant:
 	grep ' FAIL .*1 unmatched SPEF entry, first .*$(PLANTED_NET)' $(FLAT_PLANT)/func_ss.summary \
 	  || { tail -n 3 $(FLAT_PLANT)/func_ss.log; echo "flat timing did not count the planted entry"; exit 1; }
 
-# Targets that the sign-off command does not measure, on the final layouts
+# Targets that the sign-off command does not measure, on the final layouts, with
+# the hold buffers of each level by class. The target check runs last, so that
+# its verdict stays the step's last line, and either failing fails the step.
+HOLD_CLASSES := build/hold_classes
+TOP_HOLD_LIBS := $(SS_LIBS) $(TOP_MEMORIES) $(TILE_VIEWS)/tva_tile_ss.lib
+
 check-targets:
 	status=0; for level in tile top; do $(MAKE) --no-print-directory check-targets-$$level || status=1; done; exit $$status
 
 check-targets-tile:
-	python3 scripts/check_targets.py tva_tile $(TILE)/6_final.def --netlist $(TILE)/1_synth.v
+	mkdir -p $(HOLD_CLASSES)
+	status=0; \
+	python3 scripts/hold_classes.py $(TILE)/6_final.v $(addprefix --liberty ,$(SS_LIBS)) \
+	  --json $(HOLD_CLASSES)/tva_tile.json --buffers $(HOLD_CLASSES)/tva_tile.buffers || status=1; \
+	python3 scripts/check_targets.py tva_tile $(TILE)/6_final.def --netlist $(TILE)/1_synth.v || status=1; \
+	exit $$status
 
 check-targets-top:
-	python3 scripts/check_targets.py tva_top $(TOP)/6_final.def
+	mkdir -p $(HOLD_CLASSES)
+	status=0; \
+	python3 scripts/hold_classes.py $(TOP)/6_final.v $(addprefix --liberty ,$(TOP_HOLD_LIBS)) \
+	  --json $(HOLD_CLASSES)/tva_top.json --buffers $(HOLD_CLASSES)/tva_top.buffers || status=1; \
+	python3 scripts/check_targets.py tva_top $(TOP)/6_final.def || status=1; \
+	exit $$status
 
 # The hold-buffer classes of a small netlist against its hand count, and the
 # script refusing a changed hand count and netlists that it cannot read
-HOLD_CLASSES := build/hold_classes
 HOLD_TESTDATA := scripts/testdata
 HOLD_TEST_LIBS := $(addprefix $(LIB_DIR)/asap7sc7p5t_,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz \
   SEQ_LVT_SS_nldm_220123.lib)

@@ -99,10 +99,11 @@ make signoff
 
 It builds both levels to GDS from a clean checkout, runs the sign-off command on
 each level, flat timing at SS and FF in both modes, the target checks
-(`scripts/check_targets.py`), the netlist simulations (reset, scan, latency) and the
-reset runs from random start states, and ends with one table of all steps
-(`doc/signoff.rst`). Only SIGNOFF PASS at both levels
-signs the design off. The release run is
+(`scripts/check_targets.py`, which also print each level's hold buffers by launching
+cell, capturing pin and unit from `scripts/hold_classes.py`), the netlist simulations
+(reset, scan, latency) and the reset runs from random start states, and ends with one
+table of all steps (`doc/signoff.rst`). Only SIGNOFF PASS at both levels signs the
+design off. The release run is
 `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`, which applies the
 sign-off command's release bars at both levels and compares their figures with
 the record in `runs/signoff.csv` (`doc/release.rst`); the command writes that
