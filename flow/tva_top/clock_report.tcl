@@ -1,4 +1,5 @@
-# Clock arrivals of a saved top stage at one corner: top flops, tile pins and memories
+# Clock arrivals of a saved top stage at one corner: top flops, tile pins and memories,
+# and at FF the hold paths between hubs and tiles
 
 source flow/lib/setup.tcl
 set stage $::env(STAGE)
@@ -115,6 +116,94 @@ foreach memory [lsort [lmap cell [get_cells -filter "ref_name =~ fake*"] {get_fu
     }
   }
   lappend lines [format "%-36s %6d  %s" $memory $count [expr {$worst eq "" ? "untimed" : [format %.1f $worst]}]]
+}
+
+# Hold between the hubs and their tiles at FF: where the launch and capture
+# clocks part, and how late each arrives below that point. The sample is fixed
+# by name, so that every layout reads the same pins: in each group the first
+# tile's q_data[15] and the last tile's pfx_data[15] toward the tiles, and the
+# second tile's out_data[15] and the third tile's part_data[15] toward the hub.
+# A tile's own clock lies in its view's arcs and is not counted here.
+proc pin_list {path} {
+  return [lreverse [lmap pin [$path pins] {get_full_name $pin}]]
+}
+
+# A clock port arrives at its source latency, none in these constraints
+proc clock_at {name side} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  return [get_property $pin arrival_${side}_rise]
+}
+
+proc crossing {path_end} {
+  set pins [pin_list [$path_end path]]
+  set start [get_full_name [get_property $path_end startpoint]]
+  set launch [lindex $pins [expr {[lsearch -exact $pins $start] - 1}]]
+  set capture_pins [pin_list [$path_end target_clk_path]]
+  set capture [lindex $capture_pins end]
+  set common ""
+  foreach pin $capture_pins {
+    if {$pin in $pins} {
+      set common $pin
+    }
+  }
+  set shared [expr {[clock_at $common max] - [clock_at $common min]}]
+  set launch_branch [expr {[clock_at $launch min] - [clock_at $common min]}]
+  set capture_branch [expr {[clock_at $capture max] - [clock_at $common max]}]
+  set derate [expr {([clock_at $launch max] - [clock_at $launch min] - $shared
+                     + [clock_at $capture max] - [clock_at $capture min] - $shared) / 2.0}]
+  return [format "%-40s %-36s %-26s %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $start [get_full_name [$path_end pin]] $common \
+    [clock_at $launch min] $launch_branch [clock_at $capture max] $capture_branch $derate \
+    [sta::time_sta_ui [$path_end slack]]]
+}
+
+proc crossing_header {title} {
+  return [format "%-40s %-36s %-26s %7s %7s %7s %7s %7s %7s" $title end "common point" launch branch capture branch derate slack]
+}
+
+if {$corners eq "ff"} {
+  set toward_tiles {}
+  set toward_hubs {}
+  foreach group {0 1 2 3} {
+    lappend toward_tiles u_tile_[expr {4 * $group}]/q_data[15] u_tile_[expr {4 * $group + 3}]/pfx_data[15]
+    lappend toward_hubs u_tile_[expr {4 * $group + 1}]/out_data[15] u_tile_[expr {4 * $group + 2}]/part_data[15]
+  }
+  lappend lines "" "Hold between hubs and tiles: the launching pin's early clock and the capturing pin's late clock," \
+    "each also below the common point (branch), and the hold that the derate takes below it" \
+    [crossing_header "hub to tile"]
+  set worst [dict create]
+  foreach path_end [find_timing_paths -path_delay min -to [get_pins $toward_tiles] -endpoint_path_count 1 -group_path_count 100] {
+    dict set worst [get_full_name [$path_end pin]] $path_end
+  }
+  foreach name $toward_tiles {
+    if {[dict exists $worst $name]} {
+      lappend lines [crossing [dict get $worst $name]]
+    } else {
+      error "clock report: no hold path at $name"
+    }
+  }
+
+  # The worst path through each tile output, from one search through all of them
+  set worst [dict create]
+  foreach path_end [find_timing_paths -path_delay min -through [get_pins $toward_hubs] -endpoint_path_count 1 \
+                      -group_path_count 100000] {
+    set pins [pin_list [$path_end path]]
+    foreach name $toward_hubs {
+      if {$name in $pins && (![dict exists $worst $name] || [$path_end slack] < [[dict get $worst $name] slack])} {
+        dict set worst $name $path_end
+      }
+    }
+  }
+  lappend lines [crossing_header "tile to hub"]
+  foreach name $toward_hubs {
+    if {[dict exists $worst $name]} {
+      lappend lines [crossing [dict get $worst $name]]
+    } else {
+      error "clock report: no hold path at $name"
+    }
+  }
 }
 
 set report [open $build/reports/$stage.clock_$corners.rpt w]

@@ -11,7 +11,7 @@ TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,tva_tile.lef tva_tile_ss.lib tva_t
 export TILE_VIEWS
 
 .PHONY: top-synth top-floorplan top-place top-check top-congestion top-picture clean-top \
-        top-cts top-route top-final top-gds top-clocks top-routed-picture top-views
+        top-cts top-route top-final top-gds top-clocks top-final-clocks top-routed-picture top-views
 
 # Top synthesis, the tile timed by its slow view
 top-synth: $(TOP)/1_synth.v
@@ -76,8 +76,9 @@ $(TOP)/4_cts.odb: $(TOP)/3_3_place.odb flow/tva_top/cts.tcl flow/tva_top/clock.t
 	LEVEL=tva_top $(PNR) flow/tva_top/cts.tcl > $(TOP)/logs/4_cts.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/4_cts.log; exit 1; }
 
-# Clock arrivals, one corner a session
+# Clock arrivals, one corner a session, of the clock tree stage and of the final layout
 top-clocks: $(TOP)/reports/4_cts.clocks
+top-final-clocks: $(TOP)/reports/6_final.clocks
 
 $(TOP)/reports/%.clocks: $(TOP)/%.odb flow/tva_top/clock_report.tcl
 	for corner in ss ff; do \
