@@ -389,3 +389,10 @@ partial sign-off ``top_check_1`` (clocks, slack and electrical, all passed).
 ``release_1`` is the release run of both levels from a clean checkout in
 release mode: SIGNOFF PASS at both levels and every step of ``make signoff``
 passed. It rebuilt the layouts of tile_signoff_3 and top_route_8 exactly.
+
+``hold_paths_1`` reads the hold paths of release 1.0 at FF by hold-buffer
+class, on sign-off's own inputs (``scripts/hold_paths.tcl``). Hubs and tiles
+part at the clock port, and the derate takes 35 to 44 ps of hold below it,
+but at sign-off most buffers between them are not needed. The largest class
+sits on the ingress and prefix lanes behind input ports, and the clock tree
+stage's hold repair ends 24 to 35 ps past its margin.
