@@ -44,7 +44,7 @@ $(TILE)/2_floorplan.odb: $(TILE)/1_synth.v flow/lib/floorplan.tcl flow/lib/power
 $(TILE)/3_1_start.odb: $(TILE)/2_floorplan.odb flow/lib/place_start.tcl
 $(TILE)/3_2_global.odb: $(TILE)/3_1_start.odb flow/lib/place_global.tcl
 $(TILE)/3_3_place.odb: $(TILE)/3_2_global.odb flow/lib/place_detail.tcl
-$(TILE)/4_cts.odb: $(TILE)/3_3_place.odb flow/lib/cts.tcl flow/tva_tile/clock.tcl
+$(TILE)/4_cts.odb: $(TILE)/3_3_place.odb flow/lib/cts.tcl flow/tva_tile/clock.tcl flow/lib/scan.tcl
 
 $(TILE_STAGES): flow/lib/setup.tcl flow/lib/technology.tcl constraints/tva_tile/func.sdc $(STAGE_HOOKS)
 	mkdir -p $(TILE)/logs

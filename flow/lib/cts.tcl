@@ -1,6 +1,7 @@
 # Clock tree, then timing repair against the port budgets of the built tree
 
 source flow/lib/setup.tcl
+source flow/lib/scan.tcl
 load_design 3_3_place
 read_constraints
 set_wire_models

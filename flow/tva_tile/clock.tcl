@@ -5,6 +5,12 @@
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -max_skew 25 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
+# Chains by clock leaf. Stitched by location, 4,767 of the 6,670 hops changed
+# leaf, and a hop between leaves under different gates needs hold delay. Each
+# level of tree that a hop climbs above a shared buffer costs it as much as
+# 10 um of wire.
+scan_reorder -penalty 10
+
 set setup_margin 10
 # Hold inside a block reads a few picoseconds worse in flat timing than alone,
 # so the tile keeps 5 ps of its own

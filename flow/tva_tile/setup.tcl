@@ -35,8 +35,9 @@ set scan_skip {}
 set place_density 0.66
 
 # Global route. Every pin sits on M4 at the east edge, so the horizontal layers
-# are the tight ones and little of M2 and M4 is held back.
-set route_adjustments {M2 0.1 M3 0.15 M4 0.05 M5 0.1}
+# are the tight ones and little of M2 and none of M4 is held back. With 0.05 on
+# M4 the chains by clock leaf left one or two edges over beside the pins.
+set route_adjustments {M2 0.1 M3 0.15 M4 0 M5 0.1}
 set route_setup_margin 10
 set route_hold_margin 8
 
