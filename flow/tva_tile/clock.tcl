@@ -12,6 +12,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 scan_reorder -penalty 10
 
 set setup_margin 10
-# Hold inside a block reads a few picoseconds worse in flat timing than alone,
-# so the tile keeps 5 ps of its own
-set hold_margin 5
+# Hold is repaired to zero here and to its margin at global route, on the
+# estimate that is closer to the extraction. A buffer added here for a margin
+# stays even where the route's estimate then finds the hold met.
+set hold_margin 0

@@ -39,7 +39,12 @@ set place_density 0.66
 # M4 the chains by clock leaf left one or two edges over beside the pins.
 set route_adjustments {M2 0.1 M3 0.15 M4 0 M5 0.1}
 set route_setup_margin 10
-set route_hold_margin 8
+# The hold margin covers what the route's estimate reads above sign-off and
+# what flat timing of the top reads below the tile alone. On the 1.0 tile at FF
+# the estimate read at most 1.97 ps more than sign-off at any endpoint, and flat
+# timing read the tile's own paths at most 0.03 ps worse (+7.1 ps at worst in
+# both). The final extraction read every endpoint 0.15 ps or more below sign-off.
+set route_hold_margin 2
 
 # Filler only, in both flavours, because a gap takes the implant of its
 # neighbours. Sign-off judges the static drop, which decap cells leave as it is,
