@@ -263,8 +263,9 @@ proc distance {first second} {
 # that it feeds. The flops of one leaf net form a group. The groups start in the
 # order of the stitch by location, out along the lower half of the run and back
 # along the upper half. A hop between groups costs its length and the penalty
-# for each level of clock tree that it climbs above a shared parent buffer.
-proc run_order {flops head tail penalty} {
+# for each level of clock tree that it climbs above a shared parent buffer, and
+# far more for each um over the longest hop allowed.
+proc run_order {flops head tail penalty limit} {
   foreach flop $flops {
     set position($flop) [inst_center $flop]
     lappend group([[$flop findITerm CLK] getNet]) $flop
@@ -291,7 +292,8 @@ proc run_order {flops head tail penalty} {
   set ends {head tail}
   foreach first [concat $ends $groups] {
     foreach second [concat $ends $groups] {
-      set cost($first,$second) [distance $centre($first) $centre($second)]
+      set length [distance $centre($first) $centre($second)]
+      set cost($first,$second) [expr {$length + 1000 * max(0, $length - $limit)}]
       if {$first in $ends || $second in $ends} {
         continue
       }
@@ -436,11 +438,14 @@ proc hop_length {head flops tail} {
 # Options: -fixed patterns of flops that keep their place (a chain's end and
 # relay flops), -keep_off_end patterns of flops that may not drive scan_out
 # (a synchronizer's first stage), -penalty in um that a hop between two leaves
-# costs for each level of clock tree above their parent
+# costs for each level of clock tree above their parent, and -longest in um, the
+# hop between leaves that the order keeps under wherever it can
 proc scan_reorder {args} {
-  set options [dict merge {-fixed {} -keep_off_end {} -penalty 10} $args]
+  set options [dict merge {-fixed {} -keep_off_end {} -penalty 10 -longest 1e6} $args]
   set block [ord::get_db_block]
-  set penalty [expr {round([dict get $options -penalty] * [$block getDbUnitsPerMicron])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set penalty [expr {round([dict get $options -penalty] * $dbu)}]
+  set limit [expr {round([dict get $options -longest] * $dbu)}]
   set chains 0
   while {[$block findBTerm scan_out\[$chains\]] ne "NULL"} {
     incr chains
@@ -478,7 +483,7 @@ proc scan_reorder {args} {
       lassign $item flops next
       set head [term_center [net_driver [[[lindex $flops 0] findITerm SI] getNet]]]
       set tail [term_center [lindex $next 2]]
-      set order [run_order $flops $head $tail $penalty]
+      set order [run_order $flops $head $tail $penalty $limit]
 
       # A flop that may not end the chain changes place with the last that may
       if {[lindex $next 0] eq "port"} {
@@ -524,7 +529,7 @@ proc scan_reorder {args} {
       sweep_nets [lsort -unique $old_nets]
     }
   }
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set dbu [expr {double($dbu)}]
   puts [format "scan: %d chains by clock leaf, leaf changes %d before and %d after, hops %.0f um before and %.0f um after, longest %.1f um before and %.1f um after" \
           $chains $changes_before $changes_after [expr {$length_before / $dbu}] [expr {$length_after / $dbu}] \
           [expr {$longest_before / $dbu}] [expr {$longest_after / $dbu}]]
