@@ -549,7 +549,12 @@ Scan and clock gating
 
 After the floorplan every flip-flop but the synchronizers' is swapped for its
 scan twin, and chains are stitched by location after the first global
-placement, one clock domain a chain. The tile has four chains. At the top,
+placement, one clock domain a chain. The tile has four chains. Once the
+tile's clock tree is built, each chain is put in order by clock leaf with the
+same flip-flops and ends: the flip-flops of one leaf buffer follow each other,
+and the chain passes from a leaf to its sibling where it can. A hop between
+leaves under different clock gates needs hold delay, and stitched by location
+about three hops in four changed leaf. At the top,
 each tile's four chains are joined into one top chain (chains 0 to 15), the
 clk_core flip-flops of the top form chains 16 to 21 and the clk_cfg ones
 chains 22 and 23, each of at most 4,000 flip-flops. Every top chain starts and
