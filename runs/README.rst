@@ -344,6 +344,16 @@ the command's own. Area is the die.
      - 0
      - 0 judged
      - 0.228
+   * - tile_route_2
+     - tile
+     - chains by clock leaf, from the clock tree to GDS and views, whole
+       sign-off (SIGNOFF FAIL on uncommitted views, the 1.0 limits and record)
+     - 0 (+43.3 extracted, +43.4 sign-off)
+     - 0
+     - +4.6 extracted at FF, +5.3 sign-off
+     - 0
+     - 0
+     - 0.00884
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
@@ -396,3 +406,8 @@ part at the clock port, and the derate takes 35 to 44 ps of hold below it,
 but at sign-off most buffers between them are not needed. The largest class
 sits on the ingress and prefix lanes behind input ports, and the clock tree
 stage's hold repair ends 24 to 35 ps past its margin.
+
+``tile_route_2`` records the tile's chains put in order by clock leaf once its
+tree is built, and its hold margins set from the flow's difference to sign-off
+and from flat timing: 1,467 hold buffers instead of 4,994, and 5,598.6 um2 of
+cells and 5.059 mW instead of 5,807.6 um2 and 5.122 mW.
