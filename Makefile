@@ -58,7 +58,7 @@ tile-route: $(TILE)/reports/5_1_grt.summary $(TILE)/reports/5_2_route.summary
 tile-final: $(TILE)/reports/5_3_fill.summary $(TILE)/reports/6_final.summary
 	$(call final_check,$(TILE))
 
-$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/lib/route_global.tcl
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/lib/route_global.tcl flow/lib/hold_fix.tcl flow/lib/hold_trim.tcl
 $(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/lib/route_detail.tcl
 $(TILE)/5_3_fill.odb: $(TILE)/5_2_route.odb flow/lib/fill.tcl
 $(TILE)/6_final.odb: $(TILE)/5_3_fill.odb flow/lib/final.tcl

@@ -11,8 +11,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 # 10 um of wire.
 scan_reorder -penalty 10
 
+# Hold waits for global route, whose estimate is closer to the extraction. A
+# buffer added here for a margin stays even where the route's estimate then
+# finds the hold met.
 set setup_margin 10
-# Hold is repaired to zero here and to its margin at global route, on the
-# estimate that is closer to the extraction. A buffer added here for a margin
-# stays even where the route's estimate then finds the hold met.
-set hold_margin 0
