@@ -154,7 +154,7 @@ proc net_loads {net} {
 }
 
 proc repeater {inst} {
-  expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$inst findITerm A] ne "NULL"}
+  expr {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]] && [$inst findITerm A] ne "NULL"}
 }
 
 # One chain from its scan_in port to its scan_out port. Each element is a list
