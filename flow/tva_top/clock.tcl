@@ -4,6 +4,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_buffer BUFx16f_ASAP7_75t_L
+set hub_root_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 source flow/tva_top/clock_arrivals.tcl
 
@@ -67,9 +68,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each hub's registers hang below the tap of its four tiles, so that the paths
+# between a hub and its tiles share the trunk and differ only below the tap. The
+# OCV derate on a clock path that is not common costs hold both ways, and in 1.0
+# the hub registers shared only the clock port with the tiles.
+#
+# The placement pulls some of the outer hubs' lane and operand registers more
+# than 100 um toward the center, into the channels beside their groups. Those
+# take a subtree of their own below the same tap, because in one tree with the
+# rest they made it eight levels deep, 130 ps later than the others.
 set port_net [$block findNet clk_core]
-set port_box [[lindex [$port_net getBTerms] 0] getBBox]
-set port_x [expr {double([$port_box xMin]) / $dbu}]
 set lower_tile [[$block findInst u_tile_1] getBBox]
 set upper_tile [[$block findInst u_tile_0] getBBox]
 set trunk_y [expr {([$lower_tile yMax] + [$upper_tile yMin]) / 2.0 / $dbu}]
@@ -83,9 +91,34 @@ foreach group {0 1 2 3} {
   }
   set tap_pins($group) $pins
   set tap_x($group) [expr {$total_x / 4 / $dbu}]
+  foreach part {near far} {
+    set hub_net($group,$part) [odb::dbNet_create $block clk_hub_${part}_$group]
+    $hub_net($group,$part) setSigType CLOCK
+  }
+}
+set hub_part [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_hub_(\d)\.} [$inst getName] -> group] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set part near
+  if {abs([lindex [$inst getLocation] 0] / double($dbu) - $tap_x($group)) > $hub_clock_reach} {
+    set part far
+  }
+  foreach term [clock_terms $inst] {
+    if {[[$term getNet] getName] eq "clk_core"} {
+      $term disconnect
+      $term connect $hub_net($group,$part)
+      dict set hub_part [$inst getName] ${part}_$group
+      lassign [term_xy $term] x y
+      lappend hub_sink_x($group,$part) [expr {$x / double($dbu)}]
+    }
+  }
 }
 
 # The tiles come off the clock net too, for the trunk below
+set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+set port_x [expr {double([$port_box xMin]) / $dbu}]
 set tile_terms {}
 foreach group {0 1 2 3} {
   foreach term $tap_pins($group) {
@@ -158,30 +191,104 @@ foreach group {0 1 2 3} {
 }
 
 # A tile's flops are clocked the view's insertion delay after its pin, which is
-# read at 20 ps of slew. Whichever side comes early is delayed at its root, where
-# the path is shared and costs no variation between the registers below.
+# read at 20 ps of slew
 set view [open $tile_view_dir/tva_tile_ss.lib]
 regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]+)"} [read $view] found table
 close $view
 set tile_insertion [lindex [split $table ,] 3]
-proc mean_tile_arrival {} {
+proc mean_tile_arrival {{terms ""}} {
   global tile_terms tile_insertion
+  if {$terms eq ""} {
+    set terms $tile_terms
+  }
   set total 0.0
-  foreach term $tile_terms {
+  foreach term $terms {
     set name [[$term getInst] getName]/[[$term getMTerm] getName]
     set total [expr {$total + [pin_arrival $name] + $tile_insertion}]
   }
-  return [expr {$total / [llength $tile_terms]}]
+  return [expr {$total / [llength $terms]}]
 }
-set core_flops [mean_register_arrival clk_core]
+
+# Hub subtrees: a root beside each tap, a tree from the builder below it, and
+# delay ahead of the root until the hub's registers meet its tiles' flops
+set hub_nets {}
+foreach group {0 1 2 3} {
+  foreach part {near far} {
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clk_hub_root_${part}_$group]
+    set root_x $tap_x($group)
+    if {$part eq "far"} {
+      set root_x [expr {[tcl::mathop::+ {*}$hub_sink_x($group,$part)] / [llength $hub_sink_x($group,$part)]}]
+    }
+    $root setLocation [expr {round($root_x * $dbu)}] [expr {round(($trunk_y + 1.08) * $dbu)}]
+    $root setPlacementStatus PLACED
+    # The far registers' own tree came out up to 42 ps late from the tap, so
+    # it starts one trunk buffer earlier, on the tap's input
+    if {$part eq "far"} {
+      [$root findITerm A] connect [[[$block findInst clk_tile_tap_$group] findITerm A] getNet]
+    } else {
+      [$root findITerm A] connect $tap_net($group)
+    }
+    [$root findITerm Y] connect $hub_net($group,$part)
+    lappend hub_nets clk_hub_${part}_$group
+  }
+}
+global_connect
+clock_tree_synthesis -clk_nets $hub_nets -root_buf $hub_root_buffer \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+estimate_parasitics -placement
+proc mean_hub_arrival {part} {
+  global hub_part
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    if {[dict exists $hub_part $name] && [dict get $hub_part $name] eq $part} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+foreach group {0 1 2 3} {
+  foreach part {near far} {
+    delay_chain [get_pins clk_hub_root_${part}_$group/A] clk_hub_delay_${part}_$group \
+      [list mean_hub_arrival ${part}_$group] [mean_tile_arrival $tap_pins($group)]
+  }
+}
+
+# The other registers are on the register tree. Whichever side comes early is
+# delayed at its root, where the path is shared and costs no variation between
+# the registers below. The trunk's wires extract later than their estimate here,
+# so the register tree aims that much after the tiles.
+proc mean_tree_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match {u_hub_*} [get_full_name $cell]]
+        || [string match {tva_tile} [get_property $cell ref_name]]
+        || [string match {fake*} [get_property $cell ref_name]]
+        || [string match {ICG*} [get_property $cell ref_name]]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+set core_flops [mean_tree_arrival]
 set tile_flops [mean_tile_arrival]
-puts [format "clock: top flops %.1f ps, tile flops %.1f ps at SS, tile insertion %.1f ps" \
-  $core_flops $tile_flops $tile_insertion]
-if {$core_flops > $tile_flops} {
-  delay_chain [get_pins clk_tile_center/A] clk_tile_delay mean_tile_arrival $core_flops
+puts [format "clock: top flops %.1f ps, tile flops %.1f ps at SS, tile insertion %.1f ps, trunk lag %.1f ps" \
+  $core_flops $tile_flops $tile_insertion $trunk_extraction_lag]
+if {$core_flops > $tile_flops + $trunk_extraction_lag} {
+  delay_chain [get_pins clk_tile_center/A] clk_tile_delay mean_tile_arrival [expr {$core_flops - $trunk_extraction_lag}]
 } else {
-  delay_chain [get_pins clkbuf_0_clk_core/A] clk_core_delay \
-    {mean_register_arrival clk_core} $tile_flops
+  delay_chain [get_pins clkbuf_0_clk_core/A] clk_core_delay mean_tree_arrival [expr {$tile_flops + $trunk_extraction_lag}]
+}
+foreach group {0 1 2 3} {
+  puts [format "clock: hub %d registers %.1f ps near, %.1f ps far, its tiles' flops %.1f ps at SS" $group \
+    [mean_hub_arrival near_$group] [mean_hub_arrival far_$group] [mean_tile_arrival $tap_pins($group)]]
 }
 
 # Memory clocks on the input net of the nearest leaf buffer that clocks some of
@@ -192,16 +299,21 @@ if {$core_flops > $tile_flops} {
 # takes the nearest leaf of the whole clk_core tree, whose arrival is the same
 # within the tree's skew. Only leaves of the free clk_core tree count, because a
 # leaf behind a clock gate would stop the memory's clock whenever its gate is shut.
+# A hub's memories take the leaves of that hub's subtree.
 set memory_clock_reach 60.0
-set core_leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_clk_core [$inst getName]]} {
-    foreach term [$inst getITerms] {
-      if {[$term isOutputSignal]} {
-        lappend core_leaves $term
+proc tree_leaves {tree} {
+  global block
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_$tree [$inst getName]]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+          lappend leaves $term
+        }
       }
     }
   }
+  return $leaves
 }
 proc nearest_leaf {drivers x0 y0} {
   set best ""
@@ -219,11 +331,15 @@ proc nearest_leaf {drivers x0 y0} {
 foreach entry $memory_clocks {
   lassign $entry term flops
   lassign [term_xy $term] memory_x memory_y
+  set tree clk_core
+  if {[regexp {^u_hub_(\d)\.} [[$term getInst] getName] -> group]} {
+    set tree clk_hub_near_$group
+  }
   set drivers {}
   foreach flop $flops {
     foreach pin [clock_terms $flop] {
       foreach load [[$pin getNet] getITerms] {
-        if {[$load isOutputSignal] && [string match clkbuf_leaf_*_clk_core [[$load getInst] getName]]} {
+        if {[$load isOutputSignal] && [string match clkbuf_leaf_*_$tree [[$load getInst] getName]]} {
           lappend drivers $load
         }
       }
@@ -231,7 +347,7 @@ foreach entry $memory_clocks {
   }
   lassign [nearest_leaf $drivers $memory_x $memory_y] best nearest
   if {$nearest / $dbu > $memory_clock_reach} {
-    lassign [nearest_leaf $core_leaves $memory_x $memory_y] best nearest
+    lassign [nearest_leaf [tree_leaves $tree] $memory_x $memory_y] best nearest
   }
   set target ""
   foreach input [$best getITerms] {
@@ -257,6 +373,7 @@ delay_chain [get_pins -of_objects [get_nets clk_cfg] -filter "direction == input
 # behind delay buffers.
 source flow/tva_top/port_registers.tcl
 set port_flops [dict keys [port_registers]]
+set arrival_offsets [dict map {name part} $hub_part {set trunk_extraction_lag}]
 # The extraction put u_hub_1's leaves about 20 ps later than the placement
 # estimate of this stage (top_route_5), so the tree leaves that much in hand
 # below the ECO's 42 ps
@@ -268,7 +385,7 @@ balance_port_flops clk_core 1
 balance_port_flops clk_cfg 1
 
 # The repairs must keep the hand-built parts of the trees
-set_dont_touch [get_cells {clk_tile_* clk_tap_delay_* clk_core_delay* clk_cfg_delay* clk_tile_delay* clk_port_delay*}]
+set_dont_touch [get_cells {clk_tile_* clk_tap_delay_* clk_core_delay* clk_cfg_delay* clk_tile_delay* clk_port_delay* clk_hub_root_* clk_hub_delay_*}]
 
 set setup_margin 10
 set hold_margin 0

@@ -6,6 +6,22 @@ proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
+# Registers expected later than the estimate reads, by their names in the
+# database: at the clock tree stage, those under the trunk's taps
+set arrival_offsets [dict create]
+
+proc register_offset {pin} {
+  global arrival_offsets
+  if {![dict size $arrival_offsets]} {
+    return 0.0
+  }
+  set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+  if {[dict exists $arrival_offsets $name]} {
+    return [dict get $arrival_offsets $name]
+  }
+  return 0.0
+}
+
 proc mean_register_arrival {clock} {
   set total 0.0
   set count 0
@@ -15,7 +31,7 @@ proc mean_register_arrival {clock} {
         || [string match {ICG*} [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [get_property $pin arrival_max_rise] + [register_offset $pin]}]
     incr count
   }
   return [expr {$total / $count}]
@@ -82,7 +98,7 @@ proc balance_port_flops {clock estimate} {
   foreach name $flops {
     set pin [dict get $clock_pins $name]
     set clock_term [[$block findInst $name] findITerm CLK]
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [expr {[get_property $pin arrival_max_rise] + [register_offset $pin]}]
     lassign [term_xy $clock_term] x y
     if {$arrival > $mean + $port_skew_target} {
       # The leaf within reach that comes nearest the mean and not more than half
@@ -92,9 +108,17 @@ proc balance_port_flops {clock estimate} {
       # registers ended 95 ps early (top_route_5). A leaf takes only a few more
       # registers, since their load makes it later, and a register with no such
       # leaf stays.
+      # A hub's register stays on its own subtree below the tap, which the
+      # leaves of the register tree would leave again
       set best ""
       set closest 1e12
-      foreach leaf $leaves {
+      set on_tree 0
+      foreach term [[$clock_term getNet] getITerms] {
+        if {[$term isOutputSignal] && [string match clkbuf_leaf_*_$clock [[$term getInst] getName]]} {
+          set on_tree 1
+        }
+      }
+      foreach leaf [expr {$on_tree ? $leaves : {}}] {
         lassign $leaf driver leaf_arrival leaf_x leaf_y
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
         if {$leaf_arrival < $mean && $leaf_arrival > $mean - $port_skew_target / 2.0
@@ -109,7 +133,7 @@ proc balance_port_flops {clock estimate} {
         $clock_term connect [$best getNet]
         incr taken($best)
         incr moved
-      } elseif {[info exists ::port_branch]} {
+      } elseif {[info exists ::port_branch] && $on_tree} {
         dict lappend stranded [[$clock_term getNet] getName] $clock_term
       }
     } elseif {$arrival < $mean - $port_skew_target} {
@@ -175,7 +199,8 @@ proc balance_port_flops {clock estimate} {
   }
   set worst 0.0
   foreach name $flops {
-    set worst [expr {max($worst, abs([get_property [dict get $clock_pins $name] arrival_max_rise] - $mean))}]
+    set pin [dict get $clock_pins $name]
+    set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] + [register_offset $pin] - $mean))}]
   }
   puts [format "clock: %s, %d port registers: %d moved to earlier leaves, %d delayed, %d on %d branches of their own, worst %.1f ps from the mean" \
     $clock [llength $flops] $moved $delayed $stranded_count $branches $worst]

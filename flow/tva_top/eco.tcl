@@ -147,7 +147,7 @@ global_route -start_incremental
 # leaves the tiles' flops late against the top's and the hub-to-tile paths short
 # of hold at FF. The top's register trees are delayed at their roots until the
 # two meet again at SS. A tile's flops follow its pin by the view's insertion
-# delay.
+# delay. The hubs' registers are on the trunk with their tiles and do not count.
 set view [open $tile_view_dir/tva_tile_ss.lib]
 regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]+)"} [read $view] found table
 close $view
@@ -161,7 +161,8 @@ proc mean_late {pins} {
 }
 set top_flops {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
-  if {![string match {tva_tile} [get_property [get_cells -of_objects $pin] ref_name]]
+  if {![string match {u_hub_*} [get_full_name [get_cells -of_objects $pin]]]
+      && ![string match {tva_tile} [get_property [get_cells -of_objects $pin] ref_name]]
       && ![string match {fake*} [get_property [get_cells -of_objects $pin] ref_name]]
       && ![string match {ICG*} [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend top_flops $pin
@@ -191,6 +192,9 @@ source flow/tva_top/port_registers.tcl
 set dbu [$block getDbUnitsPerMicron]
 set delay_buffer $eco_clock_buffer
 set port_flops [dict keys [port_registers]]
+source flow/lib/hold_trim.tcl
+source flow/tva_top/clock_balance.tcl
+shift_hub_subtrees $port_flops $eco_port_skew_target
 set port_skew_target $eco_port_skew_target
 set port_leaf_reach 80.0
 set port_leaf_share 4
@@ -217,12 +221,12 @@ snapshot
 remove_fillers
 global_route -start_incremental
 
-# Long nets whose slew the estimates of the earlier stages put under the limit
+# Long nets whose slew the estimates of the earlier stages put under the limit,
+# then each hold miss with the delay it needs
 repair_design {*}$eco_design_margins
-# The hold repair may stop at its buffer count on endpoints that it cannot
-# bring to the margin; what it leaves shows in the final report
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 3} message]} {
-  puts "eco: hold repair stopped: $message"
+source flow/lib/hold_fix.tcl
+for {set pass 0} {$pass < 2} {incr pass} {
+  fix_hold_misses $eco_hold_margin $eco_setup_margin
 }
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 detailed_placement
@@ -240,9 +244,7 @@ for {set round 2} {$round <= $eco_rounds && $markers == 0 && [worst_slack] < 0} 
   remove_fillers
   global_route -start_incremental
   repair_design {*}$eco_design_margins
-  if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 3} message]} {
-    puts "eco: hold repair stopped: $message"
-  }
+  fix_hold_misses $eco_hold_margin $eco_setup_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   detailed_placement
   check_placement

@@ -132,13 +132,24 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+source flow/tva_top/clock_balance.tcl
+rebalance_trees $eco_clock_step $eco_clock_buffer
+report_worst_slack -max
+report_worst_slack -min
+
 # Design repair on the routes, where a net's detour around the memories and its
 # way over the tiles show, with the wide slew margin of the setup. Then hold,
 # and the legal placement that follows. Setup is repaired on the routed
 # database: the routes' estimate read the worst slack 150 ps below what the
 # extraction of the routed layout gave in top_route_5.
 repair_design {*}$route_design_margins
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
+
+# Hold by the router's repair, which times an end at both corners with the fast
+# corner's delay a buffer and took the ingress and prefix lanes 20 to 50 ps past
+# the margin at FF. On the routes of the repaired layout the buffers beyond the
+# need go again, and the ends that the new routes leave short get just the delay
+# they need.
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40 -hold_beyond 0 -hold_missed_only
 detailed_placement
 check_placement
 
@@ -146,8 +157,23 @@ check_placement
 # overflow that a full route clears. The router writes its congestion report
 # only where it finds some, so an old report is removed first.
 set congestion_report $reports/5_1_grt.congestion.rpt
-file delete $congestion_report
-global_route -verbose -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion
+proc route_afresh {} {
+  global congestion_report
+  file delete $congestion_report
+  global_route -verbose -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion
+  estimate_parasitics -global_routing
+  report_worst_slack -min
+}
+route_afresh
+source flow/lib/hold_fix.tcl
+trim_hold_buffers $route_trim_margin
+detailed_placement
+check_placement
+route_afresh
+fix_hold_misses $route_hold_margin $route_setup_margin
+detailed_placement
+check_placement
+route_afresh
 set overflow 0
 if {[file exists $congestion_report]} {
   set congestion [open $congestion_report]

@@ -144,18 +144,19 @@ set route_setup_margin 10
 set route_design_margins {-slew_margin 40 -cap_margin 5}
 # Hold is repaired to 5 ps at global route: with none, a scan stitch in u_hub_0
 # missed hold at FF by 0.3 ps on the extracted wires
-set route_hold_margin 5
+set route_hold_margin 0
+set route_trim_margin 2
 
 # The ECO on the filled layout repairs to these margins on the extracted wires,
 # which time within 1 ps of sign-off (top_timing_1), and the final stage starts
 # from its database
 set eco_setup_margin 4
-set eco_hold_margin 5
+set eco_hold_margin 1
 # The ECO's new wires are estimated until they are routed
 set eco_design_margins {-slew_margin 10 -cap_margin 5}
-# A BUFx4 on a short net adds about 15 ps at SS
+# A BUFx4 on a short net adds 20 to 23 ps at SS on the extracted wires
 set eco_clock_buffer BUFx4_ASAP7_75t_L
-set eco_clock_step 15.0
+set eco_clock_step 22.0
 # Port registers are held within 5% of the period (47 ps) of the mean at sign-off,
 # which takes each register midway between its early and late arrival. The ECO
 # measures late arrivals, 5% further apart, and moves a register only beyond
@@ -165,6 +166,12 @@ set eco_port_skew_target 42.0
 # Rounds of the ECO, each routed and extracted again, while any slack misses
 set eco_rounds 3
 set final_from 5_4_eco
+
+# Hub registers further than this from their tap, in x, take the hub's far subtree
+set hub_clock_reach 60.0
+# The register tree aims this much after the tiles' flops at the clock tree
+# stage, for what the trunk's extracted wires add over their estimate
+set trunk_extraction_lag 18.0
 
 # Filler only, as in the tile
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

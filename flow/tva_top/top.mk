@@ -70,7 +70,7 @@ doc/tva_top_placed.png: $(TOP)/reports/3_3_place.summary flow/lib/picture.tcl
 # Clock trees and the repairs behind them
 top-cts: $(TOP)/reports/4_cts.summary
 
-$(TOP)/4_cts.odb: $(TOP)/3_3_place.odb flow/tva_top/cts.tcl flow/tva_top/clock.tcl flow/tva_top/clock_arrivals.tcl \
+$(TOP)/4_cts.odb: $(TOP)/3_3_place.odb flow/tva_top/cts.tcl flow/tva_top/clock.tcl flow/tva_top/clock_arrivals.tcl flow/lib/scan.tcl \
                   flow/tva_top/port_registers.tcl flow/lib/setup.tcl flow/lib/technology.tcl \
                   flow/tva_top/setup.tcl constraints/tva_top/func.sdc constraints/tva_top/flow.sdc
 	LEVEL=tva_top $(PNR) flow/tva_top/cts.tcl > $(TOP)/logs/4_cts.log 2>&1 \
@@ -94,10 +94,10 @@ top-route: $(TOP)/reports/5_1_grt.summary $(TOP)/reports/5_2_route.summary
 top-final: $(TOP)/reports/6_final.summary
 	$(call final_check,$(TOP))
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tva_top/route_global.tcl $(STAGE_HOOKS)
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tva_top/route_global.tcl flow/tva_top/clock_balance.tcl flow/lib/hold_fix.tcl flow/lib/hold_trim.tcl $(STAGE_HOOKS)
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tva_top/route_detail.tcl
 $(TOP)/5_3_fill.odb: $(TOP)/5_2_route.odb flow/lib/fill.tcl
-$(TOP)/5_4_eco.odb: $(TOP)/5_3_fill.odb flow/tva_top/eco.tcl flow/lib/extract.tcl flow/tva_top/clock_arrivals.tcl \
+$(TOP)/5_4_eco.odb: $(TOP)/5_3_fill.odb flow/tva_top/eco.tcl flow/lib/hold_fix.tcl flow/lib/extract.tcl flow/tva_top/clock_arrivals.tcl \
                    flow/tva_top/port_registers.tcl
 $(TOP)/6_final.odb: $(TOP)/5_4_eco.odb flow/lib/final.tcl
 
