@@ -1,10 +1,9 @@
 # Hold buffers that the repair put in beyond the need
 #
-# Hold repair on two corners buffers an end for its worst slack at either
-# corner with the fast corner's delay per buffer, so an end that misses most at
-# the slow corner gets about 1.6 times the delay it needs. The input paths of
-# the hubs' lane registers came out of repair with 20 to 50 ps of hold slack at
-# FF and 80 to 110 ps at SS. Each chain of hold buffers is walked back from its
+# Hold repair on two corners gives an end more delay than its worse corner
+# needs. The input paths of the hubs' lane registers came out of repair with
+# 20 to 50 ps of hold slack at FF and 80 to 110 ps at SS, which reads as an end
+# buffered for its slow corner's miss at the fast corner's delay a buffer. Each chain of hold buffers is walked back from its
 # end, and a buffer goes while every corner keeps the margin without it.
 
 # Delay of a hold buffer at each corner, the most that the extracted wires of a

@@ -16,8 +16,7 @@ file mkdir $reports
 global_route -verbose
 
 # Repairs and the legal placement that follows them. Hold is mended end by end
-# with the delay that each needs: the router's own repair buffered an end for
-# its worse corner with the fast corner's delay a buffer, and left the tile's
+# with the delay that each needs: the router's own repair left the tile's
 # input ports and scan hops up to 30 ps past the margin. A second pass meets
 # the ends whose next path came up.
 estimate_parasitics -global_routing

@@ -144,9 +144,8 @@ report_worst_slack -min
 # extraction of the routed layout gave in top_route_5.
 repair_design {*}$route_design_margins
 
-# Hold by the router's repair, which times an end at both corners with the fast
-# corner's delay a buffer and took the ingress and prefix lanes 20 to 50 ps past
-# the margin at FF. On the routes of the repaired layout the buffers beyond the
+# Hold by the router's repair, which took the ingress and prefix lanes 20 to
+# 50 ps past the margin at FF. On the routes of the repaired layout the buffers beyond the
 # need go again, and the ends that the new routes leave short get just the delay
 # they need.
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40 -hold_beyond 0 -hold_missed_only
