@@ -63,6 +63,16 @@ tracks inside each region, and only ``clk_core`` and ``rst_core_n`` are placed a
 fixed points. Exact positions therefore come from the layout, and the LEF view
 (``views/tva_top.lef``) is the authority for them.
 
+The views of release 1.1 (layout top_route_9) keep every pin on the edge and
+layer of 1.0, with the same names and counts, but the pin placer chose other
+tracks for 1,886 of the 2,404 signal pins, since the synthesized netlist that it reads
+changed with the tile's new timing views. Most moved along their edge by at
+most 4.4 um. The largest moves are ``ing_tready`` (40.1 um), ``rst_cfg_n``
+(9.9 um), ``pfx_user`` (up to 7.1 um) and ``pfx_valid`` (6.8 um). A chip that
+placed 1.0 must take the new LEF. The 518 signal pins that did not move are
+``clk_core``, ``rst_core_n``, ``pfx_ready``, every ``egr_tdata`` bit and three
+``egr_tuser`` bits.
+
 Note that egress and prefix beats are not in row order. Beat b of lane m carries
 dims 32m+8b to 32m+8b+7, so dim 45 travels in beat 1, lane 1, bits [223:208]. A
 neighbour that packs or unpacks in row order misplaces 96 of the 128 dims. Q, K
