@@ -8,7 +8,9 @@ covers it. The first group of rows (DR) came from the review of the first
 plan. The second group (R2) came from a later reading of the plan and the
 requirements, and was checked against the design as it then stood. The third
 group (R3) came from a review of two later changes, and a row marked open
-there gives a fix that the plan has not taken yet.
+there gives a fix that the plan has not taken yet. The fourth group (R11)
+came from the review of the plan for release 1.1, the recovery of the area
+and power that hold repair spends.
 
 First review
 ------------
@@ -308,3 +310,82 @@ These cases were worked and found sound:
 - The move brings about 1,700 flip-flops and their selects (about
   1,000 um2) into the center, which leaves it at about half of the 94.6 um
   column's rows but uses up the 1% of tile growth that the outline allowed.
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 moves the hubs' registers onto the clock trunk below
+their tiles' tap, puts the scan chains in order by clock leaf, sets the hold
+margins from measured differences and makes the ECO a last-violation fix. It
+was reviewed once, from the statement of work, the plan and release 1.0's
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11-1
+     - Only the tile-facing hub registers move under the tap. In tva_hub
+       ``t_q_data`` loads straight from ``ing_lane`` (256 bits) and
+       ``t_pfx_data`` from ``pfx_lane`` through one gate (128 bits), and
+       ``ing_lane`` writes both hub memories (512 pins, 50 ps of hold). These
+       paths would then cross between the tap subtree and the register tree,
+       which share only the clock port.
+     - serious
+     - Every hub register and the clock pins of both hub memories go under
+       the hub's tap, and the memory step of the clock script uses that
+       subtree's leaves. The registers that placement pulls more than 60 um
+       from the tap take a second subtree of the same hub, which starts one
+       trunk buffer earlier (on the tap's input).
+     - Hold at FF in the top's sign-off; the hold-buffer classes of the
+       final netlist (``make check-targets``); the clock report's hub and
+       tile paths, which part at the tap (run top_route_9).
+   * - R11-2
+     - Dropping the ECO's root delay. The trunk came out about 30 ps late on
+       extracted wires (two 15 ps buffers at the roots in top_route_8). With
+       1,536 hub port registers on the trunk and 798 not, the mean moves
+       about 20 ps, and the center's port registers go from -15.6 to about
+       -35 ps at SS.
+     - serious
+     - A delay at the register tree's root, common to every register not
+       under a tap, stays. The clock-tree stage builds it from an estimate
+       calibrated by a measured lag, and the global-route stage completes it
+       on the routes' estimate, which reads the trunk against the register
+       tree within a few picoseconds of the extraction.
+     - Sign-off clocks check (port skew, 47.15 ps) at SS, TT and FF.
+   * - R11-3
+     - A hold margin set from the flow's difference to sign-off (about
+       1 ps) leaves nothing for flat timing. Hold inside a tile reads 4 to
+       6 ps worse flat than alone (tile_route_1), and 1.0 lost 1.3 ps
+       (5.8 flat against 7.1 alone).
+     - serious
+     - The tile's margin covers the measured flat-timing loss inside the
+       tiles on 1.0 as well as the flow's difference to sign-off. Measured
+       endpoint by endpoint: the route's estimate reads at most 1.97 ps above
+       sign-off, and flat timing loses at most 0.03 ps on the tile's own
+       paths (the 1.3 ps of 1.0 is a top path), so the margin is 2 ps.
+     - flat-func_ff and flat-shift_ff at FF (run tile_route_2 for the
+       measurement).
+   * - R11-4
+     - Both power goals were already met by 1.0 layouts (top_route_7
+       193.85 mW against 194.0; the tile 5.122 against 5.15), so they could
+       not fail.
+     - serious
+     - The goals are 5.11 mW for the tile and 192.5 mW for the macro, about
+       half the saving that the aimed hold-buffer cut gives.
+     - power_mw goals of both levels.
+   * - R11-5
+     - The xp cells are not used at either level, so BUFx2 (0.073 um2) is
+       already the smallest hold buffer. Replacing every BUFx4 saves at most
+       258 um2 at the top and 30 um2 in a tile.
+     - minor
+     - The area goals rest on the clock and scan fixes. The cell choice is
+       counted at those figures. BUFx2 and BUFx4 give the same delay for
+       their area, so the mender of the last misses uses BUFx2 for its finer
+       step.
+     - cell_area_um2 goals.

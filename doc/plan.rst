@@ -1084,6 +1084,30 @@ are driven by gated registers (the score store's write data, the bitmap read
 address), and a leaf behind a gate would stop the memory's clock whenever the
 gate is shut.
 
+Each hub's registers and both of its memories hang on subtrees below the tap
+of its four tiles, so that a path between a hub and its tiles parts from the
+other end's clock only below the tap. In 1.0 they sat on the register tree and
+parted from the tiles at the clock port, and the 5% derate on the 390 ps of
+clock below it cost 39 to 43 ps of hold at FF in both directions. Delay
+buffers ahead of each subtree's root meet the tiles' insertion delay. The hub
+registers that placement pulls more than 60 um from the tap (lane and operand
+registers of the outer hubs, up to 300 um toward the center) take a second
+subtree, which starts on the tap's input. The other registers stay on the
+register tree, whose roots take the delay that brings it level with the tiles.
+
+The estimates disagree on the balance. Against the extraction the placement
+estimate reads the trunk about 30 ps early and the register tree about 34 ps
+late, while the global routes' estimate keeps the two within a few
+picoseconds. The trees are therefore balanced again on the global routes, by
+a delay buffer more or fewer ahead of each hub subtree and by delay at the
+register tree's roots, before hold is repaired there (run top_route_9).
+
+Hold is repaired on the global routes alone. The router's repair is followed
+by a trim that takes out the hold buffers that each path does not need, and
+by a mender that gives each end still short a chain of BUFx2 as long as its
+worse corner needs. The router's repair alone had left the input lanes 20 to
+50 ps past their margin at FF. The ECO mends the last misses the same way.
+
 Port registers must arrive within 5% of the period of the mean of the top's
 registers. After the tree is built, a port register more than 20 ps late moves
 to a leaf within 40 um that arrives up to 10 ps before the mean, at most four
@@ -1093,7 +1117,10 @@ memory clocks arrives early, because it sits a level up, and four egress port
 registers moved onto it had 102.7 ps of clock slew at TT, against 60 ps (run
 top_signoff_5). A branch of its own for each hub's port registers was tried
 at the tree stage and left them further from the mean on the extracted wires
-than the builder's tree (run top_route_7).
+than the builder's tree (run top_route_7). A hub's registers are never moved
+to a leaf of the register tree. Where a hub subtree's port registers come
+more than 42 ps after the mean on the extracted wires, the ECO takes a delay
+buffer from ahead of that subtree instead.
 
 Verification
 ------------
