@@ -354,6 +354,26 @@ the command's own. Area is the die.
      - 0
      - 0
      - 0.00884
+   * - tile_route_3
+     - tile
+     - hold mended by need, from synthesis to views, whole sign-off (SIGNOFF
+       FAIL on uncommitted views and the 1.0 record; goals 4 of 4)
+     - 0 (+41.0 extracted, +41.3 sign-off)
+     - 0
+     - +1.7 extracted at FF, +3.7 sign-off
+     - 0
+     - 0
+     - 0.00884
+   * - top_route_9
+     - top
+     - hubs below their taps, hold to the need, from the clock tree to GDS,
+       views
+     - 0 (+5.0 slack after the ECO)
+     - 0
+     - +1.0 (FF), +6.5 (SS)
+     - 269 edges left to detailed route
+     - 0 markers
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
@@ -411,3 +431,15 @@ stage's hold repair ends 24 to 35 ps past its margin.
 tree is built, and its hold margins set from the flow's difference to sign-off
 and from flat timing: 1,467 hold buffers instead of 4,994, and 5,598.6 um2 of
 cells and 5.059 mW instead of 5,807.6 um2 and 5.122 mW.
+
+``tile_route_3`` records the tile with hold mended end by end by need at
+global route and none repaired at the clock tree: 490 hold buffers,
+5,455.2 um2 of cells and 5.073 mW, with the tile's whole sign-off under the
+1.1 limits (goals 4 of 4; the committed views and the record were still 1.0's).
+
+``top_route_9`` records the top of release 1.1: every hub register on a subtree
+below its tiles' tap, the trees balanced again on the global routes, hold
+repaired there, trimmed to the need and mended by need, and the ECO as a
+last-violation fix. Ten trials from 1.0's placement led to it: 7,696 hold
+buffers against 27,955, 11,842.5 um2 of cells against 13,795.0, and an ECO
+of 117 cells against 3,506.

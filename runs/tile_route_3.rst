@@ -19,7 +19,7 @@ one, after the layout is routed again, those that the new routes change. The
 margin stays 2 ps, as tile_route_2 measured it.
 
 The tile was rebuilt from synthesis by ``make tile-final tile-views`` at
-8 threads (1 min 40 s), and gave the same DEF and netlist as a rebuild at
+8 threads, and gave the same DEF and netlist as a rebuild at
 4 threads in another build folder. The whole sign-off ran on that rebuild
 with the 1.1 limits (``signoff run signoff/tva_tile.toml -j 4``, 12 min 38 s).
 
@@ -88,6 +88,12 @@ area 5,455.2 um2, power 5.0725 mW). It failed two, both outside the layout:
 ``rebuilt``, since the committed views are still those of 1.0, and
 ``record``, since runs/signoff.csv holds 1.0's cell area (5,807.6 um2, 2%
 allowed). Frozen, macros, antenna, levels and faults were not applicable.
+
+Once the views were committed (f17f6cf), the tile's whole sign-off ran again
+in the working build (``signoff run signoff/tva_tile.toml -j 12 --out
+build/signoff/tva_tile``, about 7 minutes) on the same layout: 28 checks
+passed, goals 4 of 4, and only ``record`` failed, on the cell area that
+runs/signoff.csv still holds from 1.0 (5,455.2 against 5,807.6 um2).
 
 The 378 buffers behind the tile's input ports remain. The input budget counts
 its 20 ps minimum delay from the tile's mean clock arrival on the early

@@ -36,6 +36,26 @@ known limits of the release (memories with typical-only timing, the ECO's
 size, hold buffers at the top, the coverage exclusion) are listed in the
 release note.
 
+**Release 1.1 is in progress and not signed off.** It recovers the area and
+power that hold repair spent in 1.0, with the function, the RTL, the outline and
+every 1.0 target unchanged. Each hub's registers now hang below the clock tap of
+its four tiles, the scan chains run in order by clock leaf, hold is repaired on
+the global routes and trimmed and mended to what each path needs, and the ECO
+is a last-violation fix (runs tile_route_3 and top_route_9, commits 479fc22 to
+64ff293). On the candidate layouts the hold buffers fell from 4,994 to 490 a
+tile and from 27,955 to 7,696 at the top, and the committed views are theirs
+(pins on the same edges and layers, 1,886 of them on other tracks, listed in
+`doc/integration.rst`). The tile's whole sign-off under the 1.1 limits failed
+only on its record and the views then uncommitted, with its goals met. The top
+has passed a partial sign-off (top_check_2 and top_check_3: timing, clocks,
+electrical, power, area) and the project's own steps; DRC, LVS, equivalence,
+IR drop and the bench were not run on its layout.
+Still to come: a recorded whole sign-off of both levels, so that
+`runs/signoff.csv` holds the 1.1 layouts' figures (the file still holds 1.0's,
+and the record check fails on the new cell areas until then), and the release
+run from a clean checkout. Until both pass, 1.0 (commit 5214812) is the
+signed-off release.
+
 ![Final GDS of the top, run release_1](doc/tva_top_gds.png)
 
 **RTL freeze.** The RTL is frozen at commit 3b566c0. From here on an RTL change needs a
@@ -68,6 +88,18 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | cells | planned 29,000 a tile and 66,000 top (at most 1.5 times that) | 28,931 a tile and 60,376 top synthesized; 105,725 top standard cells placed (taps, fill and decap left out), 523,053 over both levels | release_1 (5214812) |
 | bit-exact results | model | every egress and path bit of the 12 top runs (16 bench items), on RTL and on both netlists (gatesim 24 of 24) | release_1 (5214812), bench and gatesim |
 | recorded figures | `runs/signoff.csv` holds the signed-off layouts' figures | **open**: it holds tile_signoff_3's tile figures (the released tile) and top_signoff_5's top figures (top_route_7, not the released top); the release run's record check passed against it, 14 of 14 and 22 of 22 within 2% (top setup +15.4 ps against +3.7 ps recorded); a recorded run of the released top is still to be made | release_1 (5214812), top_signoff_5 (048b700) |
+
+Release 1.1's goals on its candidate layouts (not signed off until the
+recorded and release runs pass):
+
+| goal (locked limits, from 1.1) | limit | candidate | run (commit) |
+|---|---|---|---|
+| tile cell area | at most 5,620 um2 | 5,455.2 um2 (1.0: 5,807.6) | tile_route_3, tile sign-off goals (f17f6cf) |
+| tile power at TT | at most 5.11 mW | 5.072 mW (1.0: 5.122) | tile_route_3, tile sign-off goals (f17f6cf) |
+| top cell area | at most 12,600 um2 | 11,842.5 um2 (1.0: 13,795.0) | top_route_9, top_check_2 (f17f6cf) |
+| macro power at TT | at most 192.5 mW | 191.62 mW (1.0: 194.22) | top_route_9, top_check_3 (f17f6cf) |
+| hold buffers (own aim, a third of 1.0) | tile 1,665, top 9,318 | tile 490, top 7,696 | `make check-targets` on tile_route_3 and top_route_9 |
+| top timing | as 1.0 | setup +14.2 ps at SS, hold +1.0 ps at FF (sign-off, 42 of 42); flat timing 4 of 4 | top_check_2, flat steps |
 
 The design is about 530,000 cells (29,000 a tile, 66,000 for the top), 31% over the statement of work's estimate of 404,000, mostly in the tiles' two merge units, the center core's store queues and log-sum-exp unit, and the top's kept prefix adders (see the Sizes section of `doc/plan.rst`).
 
