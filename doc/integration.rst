@@ -381,6 +381,13 @@ limits, chiefly the memories' typical-only timing, so that paths through
 them are estimates. The views' clock-to-output arcs carry no derate (section
 Views), so the chip applies its own.
 
+The committed views are now those of the release 1.1 candidate (tile_route_3,
+top_route_9), which is not signed off yet: its recorded whole sign-off and its
+release run are still to be made. A chip that needs signed-off views takes
+those of release 1.0 from commit 5214812. On the candidate, setup is +14.2 ps
+at SS and hold +1.0 ps at FF at the top (run top_check_2), and the pins moved
+as listed in the Pins section.
+
 The pins of the committed LEF moved with top_route_7, when the channels
 between groups 0 and 1 and between groups 2 and 3 were widened to 7.276 um for
 repeater rows: lanes 1 and 2 shifted by about 2.6 um toward the center column,
