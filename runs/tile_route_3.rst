@@ -95,6 +95,19 @@ build/signoff/tva_tile``, about 7 minutes) on the same layout: 28 checks
 passed, goals 4 of 4, and only ``record`` failed, on the cell area that
 runs/signoff.csv still holds from 1.0 (5,455.2 against 5,807.6 um2).
 
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  power        3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   FAIL  record       13 of 14 items passed
+           fail cell_area_um2: 5455.2, recorded as 5807.6 (within 116)
+   SIGNOFF FAIL tva_tile (not signed off): 28 passed; failed: record; not applicable: frozen, macros, antenna, levels, faults
+   figures: cell_area_um2=5455.2 power_mw=5.0725 setup_slack_ns=0.041325 hold_slack_ns=0.003686
+
+The record's row stands in signoff/pending until a recorded run renews it.
+
 The 378 buffers behind the tile's input ports remain. The input budget counts
 its 20 ps minimum delay from the tile's mean clock arrival on the early
 derate, while the capturing register takes the late one, so each such path

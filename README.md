@@ -98,8 +98,11 @@ recorded and release runs pass):
 | tile power at TT | at most 5.11 mW | 5.072 mW (1.0: 5.122) | tile_route_3, tile sign-off goals (f17f6cf) |
 | top cell area | at most 12,600 um2 | 11,842.5 um2 (1.0: 13,795.0) | top_route_9, top_check_2 (f17f6cf) |
 | macro power at TT | at most 192.5 mW | 191.62 mW (1.0: 194.22) | top_route_9, top_check_3 (f17f6cf) |
-| hold buffers (own aim, a third of 1.0) | tile 1,665, top 9,318 | tile 490, top 7,696 | `make check-targets` on tile_route_3 and top_route_9 |
-| top timing | as 1.0 | setup +14.2 ps at SS, hold +1.0 ps at FF (sign-off, 42 of 42); flat timing 4 of 4 | top_check_2, flat steps |
+| hold buffers (own aim, a third of 1.0) | tile 1,665, top 9,318 | tile 490, top 7,696 | `make check-targets` on tile_route_3 and top_route_9 (f17f6cf) |
+| top timing | as 1.0 | setup +14.2 ps at SS, hold +1.0 ps at FF (sign-off, 42 of 42); flat timing 4 of 4 | top_check_2, flat steps (f17f6cf) |
+| whole sign-off of the 1.1 top | SIGNOFF PASS | **open**: not run; DRC, LVS, equivalence, IR drop and the bench not run on this layout | none yet |
+| recorded figures | `runs/signoff.csv` holds the 1.1 layouts' figures | **open**: it holds 1.0's; the record check fails on both levels' cell area (rows in `signoff/pending`) | tile_route_3, top_route_9 |
+| release 1.1 | clean-checkout `make signoff` in release mode, SIGNOFF PASS | **open**: not run; release mode cannot pass while `signoff/pending` holds rows | none yet |
 
 The design is about 530,000 cells (29,000 a tile, 66,000 for the top), 31% over the statement of work's estimate of 404,000, mostly in the tiles' two merge units, the center core's store queues and log-sum-exp unit, and the top's kept prefix adders (see the Sizes section of `doc/plan.rst`).
 
