@@ -57,6 +57,7 @@ check-targets-tile:
 	status=0; \
 	python3 scripts/hold_classes.py $(TILE)/6_final.v $(addprefix --liberty ,$(SS_LIBS)) \
 	  --json $(HOLD_CLASSES)/tva_tile.json --buffers $(HOLD_CLASSES)/tva_tile.buffers || status=1; \
+	$(call check_pins,tva_tile,$(TILE)/6_final.def,$(TILE)/views/tva_tile.lef views/tva_tile.lef) || status=1; \
 	python3 scripts/check_targets.py tva_tile $(TILE)/6_final.def --netlist $(TILE)/1_synth.v || status=1; \
 	exit $$status
 
@@ -65,8 +66,57 @@ check-targets-top:
 	status=0; \
 	python3 scripts/hold_classes.py $(TOP)/6_final.v $(addprefix --liberty ,$(TOP_HOLD_LIBS)) \
 	  --json $(HOLD_CLASSES)/tva_top.json --buffers $(HOLD_CLASSES)/tva_top.buffers || status=1; \
+	$(call check_pins,tva_top,$(TOP)/6_final.def,$(TOP)/views/tva_top.lef views/tva_top.lef) || status=1; \
 	python3 scripts/check_targets.py tva_top $(TOP)/6_final.def || status=1; \
 	exit $$status
+
+# Pins. Each level's signal pins stand where release 1.0's abstract has them, as
+# the committed pin table flow/LEVEL/pins.csv gives them: the top places its pins
+# from it, and the tile's pin placer is checked against it. check_pins LEVEL, DEF,
+# LEFS compares a final DEF, the LEF of make views and the committed LEF with the
+# table, exactly to the database unit.
+PIN_RELEASE := 5214812
+PIN_CHECKS := build/pins
+check_pins = python3 scripts/pins.py check flow/$(1)/pins.csv $(if $(2),--def $(2)) $(addprefix --lef ,$(3))
+
+.PHONY: pin-tables check-pins-placed check-pins-moved
+
+# The tables, generated once from release 1.0's LEF views; run again only to
+# renew them from a later release that changes the abstract
+pin-tables:
+	mkdir -p $(PIN_CHECKS)
+	for level in tva_tile tva_top; do \
+	  git show $(PIN_RELEASE):views/$$level.lef > $(PIN_CHECKS)/$${level}_$(PIN_RELEASE).lef && \
+	  python3 scripts/pins.py table $(PIN_CHECKS)/$${level}_$(PIN_RELEASE).lef --out flow/$$level/pins.csv \
+	    --source "views/$$level.lef at commit $(PIN_RELEASE) (release 1.0)" || exit 1; \
+	done
+
+# Without a final layout: the committed LEF views, and the tile's placed DEF
+check-pins-placed:
+	$(call check_pins,tva_tile,$(TILE)/3_3_place.def,views/tva_tile.lef)
+	$(call check_pins,tva_top,,views/tva_top.lef)
+
+# The check must fail on one pin moved by one database unit, in a DEF and in a LEF,
+# and name that pin
+PIN_MOVED_DEF := part_data[20]
+PIN_MOVED_LEF := ing_tready
+PIN_MOVED_FROM ?= $(TILE)/3_3_place.def
+check-pins-moved:
+	mkdir -p $(PIN_CHECKS)
+	awk -v pin='$(PIN_MOVED_DEF)' '$$1 == "-" && $$2 == pin { inside = 1 } \
+	  inside && ($$2 == "PLACED" || $$2 == "FIXED") { $$4 = $$4 + 1; inside = 0; moved = 1 } { print } \
+	  END { if (!moved) exit 1 }' $(PIN_MOVED_FROM) > $(PIN_CHECKS)/moved.def
+	if $(call check_pins,tva_tile,$(PIN_CHECKS)/moved.def,) > $(PIN_CHECKS)/moved_def.log 2>&1; then \
+	  echo "pins: the check passed a DEF with $(PIN_MOVED_DEF) moved"; exit 1; fi
+	grep -F 'pins: DEF $(PIN_CHECKS)/moved.def: $(PIN_MOVED_DEF) ' $(PIN_CHECKS)/moved_def.log
+	grep -F 'pins: DEF $(PIN_CHECKS)/moved.def: 1 of ' $(PIN_CHECKS)/moved_def.log
+	awk -v pin='$(PIN_MOVED_LEF)' '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.001); $$4 = sprintf("%.3f", $$4 + 0.001); inside = 0; moved = 1 } \
+	  { print } END { if (!moved) exit 1 }' views/tva_top.lef > $(PIN_CHECKS)/moved.lef
+	if $(call check_pins,tva_top,,$(PIN_CHECKS)/moved.lef) > $(PIN_CHECKS)/moved_lef.log 2>&1; then \
+	  echo "pins: the check passed a LEF with $(PIN_MOVED_LEF) moved"; exit 1; fi
+	grep -F 'pins: LEF $(PIN_CHECKS)/moved.lef: $(PIN_MOVED_LEF) ' $(PIN_CHECKS)/moved_lef.log
+	grep -F 'pins: LEF $(PIN_CHECKS)/moved.lef: 1 of ' $(PIN_CHECKS)/moved_lef.log
 
 # The hold-buffer classes of a small netlist against its hand count, and the
 # script refusing a changed hand count and netlists that it cannot read

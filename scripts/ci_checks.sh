@@ -47,6 +47,11 @@ step top-early pass signoff run signoff/tva_top.toml --early build/tva_top/1_syn
 step hold-classes pass make check-hold-classes
 step hold-classes-refused pass make check-hold-classes-refused
 
+# Pins against the committed tables of release 1.0's pins: the committed LEF views
+# and the tile's placed DEF, and the check failing on one pin moved in a DEF and a LEF
+step pins-placed pass make check-pins-placed
+step pins-moved pass make check-pins-moved
+
 # Four-state reset and score latency on the synthesized netlists
 step reset-x-rtl pass make check-reset-x NETLIST=rtl
 step reset-x-synth pass make check-reset-x NETLIST=build/tva_top/1_synth.v TILE_NETLIST=build/tva_tile/1_synth.v
