@@ -60,6 +60,7 @@ proc trim_hold_buffers {margin} {
   # A chain goes as soon as it is judged, so that the timer reads the next
   # chain on the same path without it
   set removed 0
+  set refused 0
   foreach chain $chains {
     set tail [lindex $chain end]
     if {[llength [[[$tail findITerm Y] getNet] getBTerms]]} continue
@@ -70,8 +71,8 @@ proc trim_hold_buffers {margin} {
     foreach term [hold_chain_ends $block $tail] {
       set pin [get_pins [timer_name [[$term getInst] getName]]/[[$term getMTerm] getName]]
       foreach corner $corners {
-        set path [find_timing_paths -through $pin -path_delay min -corner $corner]
-        if {$path ne ""} {
+        # One path a path group, so a pin that two clocks' paths pass gives two
+        foreach path [find_timing_paths -through $pin -path_delay min -corner $corner] {
           set slack($corner) [expr {min($slack($corner), [get_property $path slack])}]
           set timed 1
         }
@@ -97,8 +98,16 @@ proc trim_hold_buffers {margin} {
     }
     if {[llength $names]} {
       remove_buffers [get_cells [lmap name $names {timer_name $name}]]
-      incr removed [llength $names]
+      # The remover refuses some buffers with a warning (a buffer between ports,
+      # or a constrained one); only those gone count
+      foreach name $names {
+        if {[$block findInst $name] eq "NULL"} {
+          incr removed
+        } else {
+          incr refused
+        }
+      }
     }
   }
-  puts "hold trim: [llength $chains] chains, $removed buffers removed with $margin ps kept"
+  puts "hold trim: [llength $chains] chains, $removed buffers removed with $margin ps kept, $refused refused"
 }
