@@ -171,6 +171,21 @@ foreach {side near far} {west 1 0 east 2 3} {
   }
 }
 global_connect
+
+# The trunk's nets keep twice the spacing to other wires. Without it their
+# delay after routing hung on whatever ran beside them: with the same length on
+# the same layers, the west trunk of one layout (top_route_10, first pass)
+# extracted 7 to 10 fF more than top_route_9's, arrived about 25 ps later at
+# the west taps than the global routes had estimated, and left the hubs' lane
+# registers of groups 0 and 1 that much late against the port budgets' reference.
+# With the rule the four taps came 13 to 18 ps earlier extracted than on the
+# routes, within 5 ps of each other (top_route_10).
+create_ndr -name clk_trunk -spacing *2
+foreach net [$block getNets] {
+  if {[string match clk_tile_*_out [$net getName]]} {
+    assign_ndr -ndr clk_trunk -net [$net getName]
+  }
+}
 estimate_parasitics -placement
 
 # Taps that come early wait for the latest

@@ -100,8 +100,13 @@ proc rebalance_trees {step buffer} {
       set gap [expr {[late_mean $tiles] + $tile_insertion - [late_mean $pins]}]
       set delays [get_cells -quiet clk_hub_delay_${part}_$group*]
       if {$gap > $step / 2} {
+        # The buffer goes ahead of the root, which the tree stage keeps from
+        # the repairs, and the insertion refuses a load that is kept
+        set root [get_cells clk_hub_root_${part}_$group]
+        unset_dont_touch $root
         insert_buffer -buffer_cell $buffer -load_pins [get_pins clk_hub_root_${part}_$group/A] \
           -buffer_name clk_hub_delay_${part}_$group -net_name clk_hub_delay_${part}_${group}_net
+        set_dont_touch $root
         set_dont_touch [get_cells clk_hub_delay_${part}_$group*]
         incr moves
       } elseif {$gap < -$step / 2 && [llength $delays] && $part eq "near"} {
