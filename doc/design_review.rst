@@ -318,7 +318,7 @@ The plan for release 1.1 moves the hubs' registers onto the clock trunk below
 their tiles' tap, puts the scan chains in order by clock leaf, sets the hold
 margins from measured differences and makes the ECO a last-violation fix. It
 was reviewed once, from the statement of work, the plan and release 1.0's
-records.
+records. R11-6 came later, from the candidate's own integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +389,15 @@ records.
        their area, so the mender of the last misses uses BUFx2 for its finer
        step.
      - cell_area_um2 goals.
+   * - R11-6
+     - The candidate's integration notes list 1,886 of the top's 2,404
+       signal pins on other tracks than in 1.0. The pin placer picks tracks
+       from the synthesized netlist, which changes with every new tile view,
+       so each such change moves pins, and a chip that routed to 1.0's
+       abstract would route its top level again.
+     - major
+     - Each level's pins in a committed table generated from 1.0's LEF
+       views; the top places every pin from it with ``place_pin`` and checks
+       its regions and groups against the pins (run top_route_10).
+     - ``make check-targets`` (final DEF, built and committed LEF against the
+       table, exact); ``make test`` steps pins-placed and pins-moved.

@@ -56,22 +56,29 @@ The counts are those of the committed LEF view.
      - 232
      - along the edge, each interface kept together
 
-The pins are placed by ``flow/tva_top/pins.tcl``. It gives each group a region
-of its edge, taken from the hub and center columns of the floorplan, and keeps
-each data lane together in bit order. The router's pin placer then chooses the
-tracks inside each region, and only ``clk_core`` and ``rst_core_n`` are placed at
-fixed points. Exact positions therefore come from the layout, and the LEF view
-(``views/tva_top.lef``) is the authority for them.
+Every signal pin stands where release 1.0's abstract has it. The committed pin
+tables ``flow/tva_top/pins.csv`` (2,404 pins) and ``flow/tva_tile/pins.csv``
+(649) give each pin's direction, layer, lower left corner and size; they were
+generated once from 1.0's LEF views (commit 5214812) by ``scripts/pins.py``
+(``make pin-tables``). The top's floorplan places every pin from its table
+(``flow/tva_top/pins.tcl``), whose regions and groups above stay the design
+and are checked against the placed pins. The tile's pins are placed by the
+pin placer against its edge, and its table is only checked against.
+``make check-targets`` compares each level's final DEF, the LEF that
+``make views`` writes and the committed LEF with the table, names, layers and
+rectangles exact to the database unit, so a pin that moves fails the
+project's steps. The LEF view (``views/tva_top.lef``) and the tables agree.
 
-The views of release 1.1 (layout top_route_9) keep every pin on the edge and
-layer of 1.0, with the same names and counts, but the pin placer chose other
-tracks for 1,886 of the 2,404 signal pins, since the synthesized netlist that it reads
-changed with the tile's new timing views. Most moved along their edge by at
-most 4.4 um. The largest moves are ``ing_tready`` (40.1 um), ``rst_cfg_n``
-(9.9 um), ``pfx_user`` (up to 7.1 um) and ``pfx_valid`` (6.8 um). A chip that
-placed 1.0 must take the new LEF. The 518 signal pins that did not move are
-``clk_core``, ``rst_core_n``, ``pfx_ready``, every ``egr_tdata`` bit and three
-``egr_tuser`` bits.
+The views of release 1.1 (layouts tile_route_3 and top_route_10) have both LEF
+views byte for byte equal to 1.0's: the same pins, outline, obstructions and
+supply pins. A chip that placed and routed to 1.0's abstract takes 1.1 as a
+drop-in. What differs from 1.0's views is the timing and the layout behind the
+pins: the Liberty views of both levels (new arcs and values at each corner,
+from the new layouts, within 0.9 ps of the sign-off timer, run top_route_10),
+and the GDS, netlists and SPEF of the build. Release 1.1's candidate top of
+top_route_9 had moved 1,886 of the pins, because the pin placer read the
+synthesized netlist; that layout was replaced by top_route_10 and its views
+were never released.
 
 Note that egress and prefix beats are not in row order. Beat b of lane m carries
 dims 32m+8b to 32m+8b+7, so dim 45 travels in beat 1, lane 1, bits [223:208]. A
@@ -382,14 +389,12 @@ them are estimates. The views' clock-to-output arcs carry no derate (section
 Views), so the chip applies its own.
 
 The committed views are now those of the release 1.1 candidate (tile_route_3,
-top_route_9), which is not signed off yet: its recorded whole sign-off and its
-release run are still to be made. A chip that needs signed-off views takes
-those of release 1.0 from commit 5214812. On the candidate, setup is +14.2 ps
-at SS and hold +1.0 ps at FF at the top (run top_check_2), and the pins moved
-as listed in the Pins section.
+top_route_10), which is not signed off yet until its recorded whole sign-off
+and its release run pass. A chip that needs signed-off views takes those of
+release 1.0 from commit 5214812; 1.1's LEF views equal 1.0's (section Pins).
 
-The pins of the committed LEF moved with top_route_7, when the channels
-between groups 0 and 1 and between groups 2 and 3 were widened to 7.276 um for
-repeater rows: lanes 1 and 2 shifted by about 2.6 um toward the center column,
-and the west edge's pins were placed again. Pin edges, layers and counts are
-as in the table above.
+The pins of the committed LEF moved last with top_route_7, before release
+1.0, when the channels between groups 0 and 1 and between groups 2 and 3 were
+widened to 7.276 um for repeater rows: lanes 1 and 2 shifted by about 2.6 um
+toward the center column, and the west edge's pins were placed again. Since
+1.0 they are held by the pin tables.

@@ -990,6 +990,12 @@ Each lane is kept in bit order. Pins stand at least two tracks apart, so the
 column (the egress lanes, stream control and sidebands) have 985 and the 234
 west pins have 1,800.
 
+These regions are where the pin placer put the pins for release 1.0. Since
+then each pin stands on its 1.0 track, from a committed table generated from
+1.0's LEF view, and the regions above are checked against the pins at the
+floorplan, so a chip that routed to 1.0's pins needs no change
+(Lacombe-TVA integration notes, section Pins).
+
 Scan ends
 ~~~~~~~~~
 
@@ -1101,6 +1107,11 @@ late, while the global routes' estimate keeps the two within a few
 picoseconds. The trees are therefore balanced again on the global routes, by
 a delay buffer more or fewer ahead of each hub subtree and by delay at the
 register tree's roots, before hold is repaired there (run top_route_9).
+The trunk's nets keep twice the usual spacing (a non-default rule), so that
+their extracted delay does not hang on the wires beside them: without it, one
+layout's west trunk extracted 7 to 10 fF more than another's on the same
+wires and came about 25 ps later than the routes' estimate, which the hubs'
+lanes paid in hold (run top_route_10).
 
 Hold is repaired on the global routes alone. The router's repair is followed
 by a trim that takes out the hold buffers that each path does not need, and

@@ -374,6 +374,16 @@ the command's own. Area is the die.
      - 269 edges left to detailed route
      - 0 markers
      - 0.228
+   * - top_route_10
+     - top
+     - 1.1 flow on release 1.0's pins, trunk at double spacing, from the
+       floorplan to GDS, views
+     - 0 (+21.3 slack after the ECO)
+     - 0
+     - +1.1 (FF), +2.4 (SS)
+     - 284 edges left to detailed route
+     - 0 markers
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
@@ -443,3 +453,10 @@ repaired there, trimmed to the need and mended by need, and the ECO as a
 last-violation fix. Ten trials from 1.0's placement led to it: 7,696 hold
 buffers against 27,955, 11,842.5 um2 of cells against 13,795.0, and an ECO
 of 117 cells against 3,506.
+
+``top_route_10`` records the top of release 1.1 on release 1.0's pins, placed
+from a committed table, in two passes from the floorplan. The first kept the
+1.1 flow as it was and needed an ECO of 2,372 cells, because the west trunk
+extracted about 25 ps later than the routes' estimate; with the trunk's nets
+at double spacing the ECO is 55 cells, with 8,771 hold buffers and
+11,885.5 um2 of cells.
