@@ -97,7 +97,7 @@ check-pins-placed:
 	$(call check_pins,tva_top,,views/tva_top.lef)
 
 # The check must fail on one pin moved by one database unit, in a DEF and in a LEF,
-# and name that pin
+# and name that pin, and must refuse a LEF line that it does not read
 PIN_MOVED_DEF := part_data[20]
 PIN_MOVED_LEF := ing_tready
 PIN_MOVED_FROM ?= $(TILE)/3_3_place.def
@@ -117,6 +117,11 @@ check-pins-moved:
 	  echo "pins: the check passed a LEF with $(PIN_MOVED_LEF) moved"; exit 1; fi
 	grep -F 'pins: LEF $(PIN_CHECKS)/moved.lef: $(PIN_MOVED_LEF) ' $(PIN_CHECKS)/moved_lef.log
 	grep -F 'pins: LEF $(PIN_CHECKS)/moved.lef: 1 of ' $(PIN_CHECKS)/moved_lef.log
+	awk -v pin='$(PIN_MOVED_LEF)' '{ print } $$1 == "PIN" && $$2 == pin { print "    TAPER ;"; added = 1 } \
+	  END { if (!added) exit 1 }' views/tva_top.lef > $(PIN_CHECKS)/unread.lef
+	if $(call check_pins,tva_top,,$(PIN_CHECKS)/unread.lef) > $(PIN_CHECKS)/unread_lef.log 2>&1; then \
+	  echo "pins: the check passed a LEF with a line that it does not read"; exit 1; fi
+	grep -F "pins: FAIL: $(PIN_CHECKS)/unread.lef:" $(PIN_CHECKS)/unread_lef.log | grep -F "unexpected 'TAPER ;' in pin $(PIN_MOVED_LEF)"
 
 # The hold-buffer classes of a small netlist against its hand count, and the
 # script refusing a changed hand count and netlists that it cannot read
