@@ -122,7 +122,10 @@ to the RTL, shifts the placed tile's scan chains (and sees a planted swap fail),
 the constraints of both levels to their limits (`signoff run --early`), checks the
 hold-buffer classes of `scripts/hold_classes.py` against a hand-counted netlist in
 `scripts/testdata/` (and sees the script refuse a changed count and netlists that it
-cannot read), and runs the four-state reset and score latency simulations on the
+cannot read), compares the committed LEF views and the placed tile's pins with the
+pin tables of release 1.0 (`scripts/pins.py`, and sees the check fail on one pin
+moved by one database unit and on a LEF line that it does not read), and runs the
+four-state reset and score latency simulations on the
 synthesized netlists. It ends with a line `N passed, M failed`. CI calls it through
 `.ci/run`, which installs what it needs first.
 
@@ -135,7 +138,8 @@ make signoff
 It builds both levels to GDS from a clean checkout, runs the sign-off command on
 each level, flat timing at SS and FF in both modes, the target checks
 (`scripts/check_targets.py`, which also print each level's hold buffers by launching
-cell, capturing pin and unit from `scripts/hold_classes.py`), the netlist simulations
+cell, capturing pin and unit from `scripts/hold_classes.py`, and compare each level's
+final DEF and LEF views with its pin table), the netlist simulations
 (reset, scan, latency) and the reset runs from random start states, and ends with one
 table of all steps (`doc/signoff.rst`). Only SIGNOFF PASS at both levels signs the
 design off. The release run is
