@@ -388,10 +388,14 @@ limits, chiefly the memories' typical-only timing, so that paths through
 them are estimates. The views' clock-to-output arcs carry no derate (section
 Views), so the chip applies its own.
 
-The committed views are now those of the release 1.1 candidate (tile_route_3,
-top_route_10), which is not signed off yet until its recorded whole sign-off
-and its release run pass. A chip that needs signed-off views takes those of
-release 1.0 from commit 5214812; 1.1's LEF views equal 1.0's (section Pins).
+The committed views are now those of release 1.1 (tile_route_3,
+top_route_10). Its recorded whole sign-off, record_1_1, passed at both levels
+from a clean clone of commit 92f22e8 and rebuilt these views unchanged (6 of 6
+view checks within 0.9 ps); at the top setup is +21.3 ps at SS and hold
++1.1 ps at FF, the port registers lie within 33.9 ps of the mean, and clock
+slew at registers is 54.3 ps at TT (60 ps allowed). The release run of 1.1 is
+still to be made, so 1.0 (commit 5214812) stays the released version. 1.1's
+LEF views equal 1.0's (section Pins).
 
 The pins of the committed LEF moved last with top_route_7, before release
 1.0, when the channels between groups 0 and 1 and between groups 2 and 3 were

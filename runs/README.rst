@@ -384,6 +384,17 @@ the command's own. Area is the die.
      - 284 edges left to detailed route
      - 0 markers
      - 0.228
+   * - record_1_1
+     - both
+     - recorded whole sign-off of 1.1 from a clean clone (commit 92f22e8),
+       SIGNOFF PASS at both levels, 20 of 20 steps, ``runs/signoff.csv``
+       written
+     - 0 (+21.3 slack; tile +41.3)
+     - 0
+     - +1.1 (tile +3.7)
+     - 0
+     - 0 judged
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
@@ -460,3 +471,8 @@ from a committed table, in two passes from the floorplan. The first kept the
 extracted about 25 ps later than the routes' estimate; with the trunk's nets
 at double spacing the ECO is 55 cells, with 8,771 hold buffers and
 11,885.5 um2 of cells.
+
+``record_1_1`` is the recorded whole sign-off of release 1.1 (tile_route_3 and
+top_route_10) from a clean clone: SIGNOFF PASS at both levels, every step of
+``make signoff`` passed, and ``runs/signoff.csv`` holds its figures. The release
+run of 1.1 is still to be made.

@@ -26,37 +26,32 @@ reproduced the layouts of tile_signoff_3 and top_route_8 exactly, and the
 views step found the committed views unchanged. The release note is
 `doc/release.rst`, the integration notes `doc/integration.rst`.
 
-What is still open: `runs/signoff.csv` holds the figures of the recorded runs
-tile_signoff_3 and top_signoff_5 (top_route_7), not the released top's own.
-The release run's record check found every figure within the command's 2%
-(setup +15.4 ps against +3.7 ps recorded, within 18.9 ps), but the file is
-renewed only by a recorded run of its own, which was not made
-(`runs/release_1.rst`, section The record). `signoff/pending` is empty. The
-known limits of the release (memories with typical-only timing, the ECO's
-size, hold buffers at the top, the coverage exclusion) are listed in the
-release note.
+At 1.0's commit, `runs/signoff.csv` held the figures of the recorded runs
+tile_signoff_3 and top_signoff_5 (top_route_7), not the released top's own;
+the release run's record check found every figure within the command's 2%
+(`runs/release_1.rst`, section The record). The file now holds release 1.1's
+figures (record_1_1). `signoff/pending` is empty. The known limits of 1.0
+(memories with typical-only timing, the ECO's size, hold buffers at the top,
+the coverage exclusion) are listed in the release note.
 
-**Release 1.1 is in progress and not signed off.** It recovers the area and
-power that hold repair spent in 1.0, with the function, the RTL, the outline and
-every 1.0 target unchanged. Each hub's registers now hang below the clock tap of
-its four tiles, the scan chains run in order by clock leaf, hold is repaired on
-the global routes and trimmed and mended to what each path needs, and the ECO
-is a last-violation fix (runs tile_route_3 and top_route_9, commits 479fc22 to
-64ff293). On the candidate layouts the hold buffers fell from 4,994 to 490 a
-tile and from 27,955 to 7,696 at the top, and the committed views are theirs
-(pins on the same edges and layers, 1,886 of them on other tracks, listed in
-`doc/integration.rst`). The tile's whole sign-off under the 1.1 limits failed
-only on its record and the views then uncommitted, with its goals met. The top
-has passed a partial sign-off (top_check_2 and top_check_3: timing, clocks,
-electrical, power, area) and the project's own steps; DRC, LVS, equivalence,
-IR drop and the bench were not run on its layout.
-Still to come: a recorded whole sign-off of both levels, so that
-`runs/signoff.csv` holds the 1.1 layouts' figures (the file still holds 1.0's,
-and the record check fails on the new cell areas until then), and the release
-run from a clean checkout. Until both pass, 1.0 (commit 5214812) is the
-signed-off release.
+**Release 1.1 has passed its recorded whole sign-off and awaits its release
+run.** It recovers the area and power that hold repair spent in 1.0, with the
+function, the RTL, the outline, every pin and every 1.0 target unchanged. Each
+hub's registers hang below the clock tap of its four tiles, the scan chains run
+in order by clock leaf, hold is repaired on the global routes and trimmed and
+mended to what each path needs, the trunk's nets keep double spacing, and the
+ECO is a last-violation fix (runs tile_route_3, top_route_9 and top_route_10).
+Every signal pin stands where 1.0's abstract has it, placed from committed pin
+tables and checked against them, so both LEF views equal 1.0's byte for byte
+(`doc/integration.rst`). The hold buffers fell from 4,994 to 490 a tile and
+from 27,955 to 8,771 at the top. One `make signoff SIGNOFF_FLAGS=--record` from
+a clean clone of commit 92f22e8 gave SIGNOFF PASS at both levels, with all 20
+steps passed, and wrote the 1.1 layouts' figures to `runs/signoff.csv` (run
+record_1_1, `runs/record_1_1.rst`). Still to come: the release run of 1.1
+from a clean checkout in release mode. Until it passes, 1.0 (commit 5214812)
+is the released version.
 
-![Final GDS of the top, run release_1](doc/tva_top_gds.png)
+![Final GDS of the top, run top_route_10 (release 1.1 candidate)](doc/tva_top_gds.png)
 
 **RTL freeze.** The RTL is frozen at commit 3b566c0. From here on an RTL change needs a
 reason from a report, a review or a failing test. At that commit the tile's
@@ -87,22 +82,32 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | coverage, lines and branches | 90% each level | tile 99.1% and 98.9%, top 98.6% and 98.9% | release_1 (5214812) |
 | cells | planned 29,000 a tile and 66,000 top (at most 1.5 times that) | 28,931 a tile and 60,376 top synthesized; 105,725 top standard cells placed (taps, fill and decap left out), 523,053 over both levels | release_1 (5214812) |
 | bit-exact results | model | every egress and path bit of the 12 top runs (16 bench items), on RTL and on both netlists (gatesim 24 of 24) | release_1 (5214812), bench and gatesim |
-| recorded figures | `runs/signoff.csv` holds the signed-off layouts' figures | **open**: it holds tile_signoff_3's tile figures (the released tile) and top_signoff_5's top figures (top_route_7, not the released top); the release run's record check passed against it, 14 of 14 and 22 of 22 within 2% (top setup +15.4 ps against +3.7 ps recorded); a recorded run of the released top is still to be made | release_1 (5214812), top_signoff_5 (048b700) |
+| recorded figures | `runs/signoff.csv` holds the signed-off layouts' figures | not renewed for 1.0: at 5214812 it held tile_signoff_3's tile figures (the released tile) and top_signoff_5's top figures (top_route_7, not the released top); the release run's record check passed against it, 14 of 14 and 22 of 22 within 2% (top setup +15.4 ps against +3.7 ps recorded); the file now holds 1.1's figures | release_1 (5214812), top_signoff_5 (048b700), record_1_1 (92f22e8) |
 
-Release 1.1's goals on its candidate layouts (not signed off until the
-recorded and release runs pass):
+Release 1.1's goals and targets on its layouts (tile_route_3, top_route_10),
+from the recorded whole sign-off record_1_1 (commit 92f22e8); the release run
+of 1.1 is still to come:
 
-| goal (locked limits, from 1.1) | limit | candidate | run (commit) |
+| goal or target | limit | 1.1 | run (commit) |
 |---|---|---|---|
-| tile cell area | at most 5,620 um2 | 5,455.2 um2 (1.0: 5,807.6) | tile_route_3, tile sign-off goals (f17f6cf) |
-| tile power at TT | at most 5.11 mW | 5.072 mW (1.0: 5.122) | tile_route_3, tile sign-off goals (f17f6cf) |
-| top cell area | at most 12,600 um2 | 11,842.5 um2 (1.0: 13,795.0) | top_route_9, top_check_2 (f17f6cf) |
-| macro power at TT | at most 192.5 mW | 191.62 mW (1.0: 194.22) | top_route_9, top_check_3 (f17f6cf) |
-| hold buffers (own aim, a third of 1.0) | tile 1,665, top 9,318 | tile 490, top 7,696 | `make check-targets` on tile_route_3 and top_route_9 (f17f6cf) |
-| top timing | as 1.0 | setup +14.2 ps at SS, hold +1.0 ps at FF (sign-off, 42 of 42); flat timing 4 of 4 | top_check_2, flat steps (f17f6cf) |
-| whole sign-off of the 1.1 top | SIGNOFF PASS | **open**: not run; DRC, LVS, equivalence, IR drop and the bench not run on this layout | none yet |
-| recorded figures | `runs/signoff.csv` holds the 1.1 layouts' figures | **open**: it holds 1.0's; the record check fails on both levels' cell area (rows in `signoff/pending`) | tile_route_3, top_route_9 |
-| release 1.1 | clean-checkout `make signoff` in release mode, SIGNOFF PASS | **open**: not run; release mode cannot pass while `signoff/pending` holds rows | none yet |
+| tile cell area | at most 5,620 um2 | 5,455.2 um2 (1.0: 5,807.6) | record_1_1 (92f22e8), tile goals |
+| tile power at TT | at most 5.11 mW | 5.072 mW (1.0: 5.122) | record_1_1 (92f22e8), tile goals |
+| top cell area | at most 12,600 um2 | 11,885.5 um2 (1.0: 13,795.0) | record_1_1 (92f22e8), top goals |
+| macro power at TT | at most 192.5 mW | 192.04 mW (1.0: 194.22) | record_1_1 (92f22e8), top goals |
+| hold buffers (own aim, a third of 1.0) | tile 1,665, top 9,318 | tile 490, top 8,771 | record_1_1 (92f22e8), check-targets steps |
+| whole sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, 20 of 20 steps of `make signoff` | record_1_1 (92f22e8) |
+| timing, top and tile | 943 ps at SS with 5% OCV | top setup +21.3 ps at SS, hold +1.1 ps at FF (42 of 42); tile +41.3 ps and +3.7 ps; flat timing 4 of 4 (func SS +23.0 ps, FF hold +1.1 ps) | record_1_1 (92f22e8) |
+| pins | release 1.0's LEF | equal at both levels: final DEF, built LEF and committed LEF against the pin tables | record_1_1 (92f22e8), check-targets steps |
+| clock slew at registers | 60 ps at TT | top 54.3 ps at `ing_tready`'s register (1.0: 36.7 ps), tile 24.3 ps | record_1_1 (92f22e8) |
+| port-register clock skew | 47.15 ps | top 33.9, 27.9 and 25.2 ps at SS, TT and FF; tile 13.1 ps at SS | record_1_1 (92f22e8) |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.169% VDD; top 1.62% VDD and 2.19% VSS | record_1_1 (92f22e8) |
+| recorded figures | `runs/signoff.csv` holds the 1.1 layouts' figures | met: written by record_1_1 | record_1_1 (92f22e8) |
+| release 1.1 | clean-checkout `make signoff` in release mode, SIGNOFF PASS | **open**: not run yet | none yet |
+
+The ECO's port-register step took `ing_tready`'s register onto a clock leaf
+62 um away (it allows 80 um, the clock-tree stage 40), which gives the 54.3 ps
+of clock slew; it is within the limit and left for a later release
+(`runs/record_1_1.rst`).
 
 The design is about 530,000 cells (29,000 a tile, 66,000 for the top), 31% over the statement of work's estimate of 404,000, mostly in the tiles' two merge units, the center core's store queues and log-sum-exp unit, and the top's kept prefix adders (see the Sizes section of `doc/plan.rst`).
 
