@@ -53,6 +53,14 @@ class Pin:
         return f"{head}{self.layer} ({rect})"
 
 
+def read_text(path, what):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise PinError(f"cannot read the {what} {path}: {error.strerror}")
+
+
 # LEF
 
 MACRO_STATEMENTS = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE"}
@@ -62,11 +70,7 @@ HEADER_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIV
 def read_lef(path):
     """Signal pins of the one macro in an abstract LEF. Every line outside a
     supply pin's ports and the obstructions must be understood."""
-    try:
-        with open(path) as handle:
-            lines = handle.read().split("\n")
-    except OSError as error:
-        raise PinError(f"cannot read the LEF {path}: {error.strerror}")
+    lines = read_text(path, "LEF").split("\n")
     pins = {}
     macros = []
     state = "top"
@@ -171,11 +175,7 @@ ORIENTS = {
 
 def read_def(path):
     """Signal pins of a DEF's PINS section, shapes moved to where they stand."""
-    try:
-        with open(path) as handle:
-            text = handle.read()
-    except OSError as error:
-        raise PinError(f"cannot read the DEF {path}: {error.strerror}")
+    text = read_text(path, "DEF")
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     if not units:
         raise PinError(f"{path}: no UNITS DISTANCE MICRONS")
@@ -269,11 +269,7 @@ def parse_def_pin(path, name, tokens, scale):
 # Tables
 
 def read_table(path):
-    try:
-        with open(path) as handle:
-            text = handle.read()
-    except OSError as error:
-        raise PinError(f"cannot read the table {path}: {error.strerror}")
+    text = read_text(path, "table")
     rows = [line for line in text.split("\n") if line and not line.startswith("#")]
     reader = csv.reader(rows)
     header = next(reader, None)
