@@ -7,8 +7,80 @@ netlists and parasitics, and the run records under ``runs/``. It is released
 when one ``make signoff`` from a clean checkout, with the sign-off command in
 release mode at both levels, ends with every step passed.
 
-Status
-------
+Release 1.1 (not released yet)
+------------------------------
+
+1.1 recovers the area and power that hold repair spent in 1.0. Its function,
+RTL, outline and pins are 1.0's: both LEF views equal 1.0's byte for byte, so
+a chip that routed to 1.0's abstract takes 1.1 as a drop-in. What changed is
+the layout under the pins and the timing views:
+
+- each hub's registers and memories hang on subtrees below the clock tap of
+  its four tiles, and the trees are balanced again on the global routes;
+- the scan chains run in order by clock leaf;
+- hold is repaired on the global routes only, trimmed to what each path needs
+  and mended end by end, and the ECO is a last-violation fix (55 cells);
+- the trunk's nets keep double spacing;
+- every signal pin is placed from a committed table of 1.0's pins and checked
+  against it (Lacombe-TVA integration notes, section Pins).
+
+Its recorded whole sign-off, record_1_1 (commit 92f22e8, clean clone,
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``), gave SIGNOFF PASS at
+both levels, passed all 20 steps and wrote ``runs/signoff.csv``. Its release
+run is still to be made; until it passes, 1.0 is the released version.
+
+.. list-table:: 1.0 against 1.1 (release_1 and record_1_1)
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - top cell area (goal at most 12,600 um2)
+     - 13,795.0 um2
+     - 11,885.5 um2
+   * - tile cell area (goal at most 5,620 um2)
+     - 5,807.6 um2
+     - 5,455.2 um2
+   * - macro power at TT (goal at most 192.5 mW)
+     - 194.22 mW
+     - 192.04 mW
+   * - tile power at TT (goal at most 5.11 mW)
+     - 5.122 mW
+     - 5.072 mW
+   * - hold buffers, top and tile
+     - 27,955 and 4,994
+     - 8,771 and 490
+   * - ECO at the top
+     - 3,506 cells, 5,041 nets
+     - 55 cells, 100 nets
+   * - top setup at SS, hold at FF
+     - +15.4 ps, +5.8 ps
+     - +21.3 ps, +1.1 ps
+   * - tile setup at SS, hold at FF
+     - +31.1 ps, +7.1 ps
+     - +41.3 ps, +3.7 ps
+   * - clock slew at registers, top at TT (at most 60 ps)
+     - 36.7 ps
+     - 54.3 ps
+   * - port-register skew, top at SS (at most 47.15 ps)
+     - 31.3 ps
+     - 33.9 ps
+   * - IR drop, top VDD and VSS (at most 2.5%)
+     - 1.43%, 2.19%
+     - 1.62%, 2.19%
+   * - pins
+     - (1.0's LEF)
+     - equal to 1.0's LEF at both levels
+
+Known limits added by 1.1: hold at FF is +1.1 ps at the top, within the
+margins derived from measured differences and with the 8 ps hold
+uncertainty on top; the macro's power is 0.46 mW inside its goal; and the
+ECO's port-register step put ``ing_tready``'s register on a clock leaf 62 um
+away, which gives the 54.3 ps of clock slew (``runs/record_1_1.rst``). 1.0's
+known limits below stay.
+
+Release 1.0
+-----------
 
 1.0 is **released**. It is commit 5214812 (flow of 5ae693e, views of
 02aaf8f): the tile of tile_signoff_3 and the top of top_route_8. Its release
