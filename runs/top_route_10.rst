@@ -175,11 +175,12 @@ The region check seen to fail
 
 The floorplan was run once in a scratch copy with ``ing_tdata[0]`` moved in
 the top's table to x = 600.024 um, over the center column. It stopped before
-writing the database::
+writing the database, on the error that ``pins.tcl`` raises ("2 pins or
+groups of flow/tva_top/pins.csv break the regions and groups of the design")
+after these lines::
 
     pins: ing_tdata[0] at 600.036 um on 'top', outside its region top 136.242-181.575
     pins: the group ing_tdata[0] .. ing_tdata[255] is out of its order
-    Error: floorplan.tcl, 154 pins: 2 pins or groups of flow/tva_top/pins.csv break the regions and groups of the design
 
 ``make check-pins-moved`` moves ``part_data[20]`` in a tile DEF by one database
 unit and ``ing_tready`` in the top's LEF by 0.001 um, and passes only if the
