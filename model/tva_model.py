@@ -339,17 +339,16 @@ class Unit:
             if count > 0 and first:
                 in_order = False
                 break
-            # The packet ends after its eighth beat, and the parser takes its
-            # later beats as stray beats
-            if count == 8:
-                in_order = False
-                break
             if kind != KIND_TREE or node != (8 * count) & 0x3F:
                 in_order = False
             descriptors += [(beat.data >> (256 + 32 * slot)) & 0xFFFFFFFF for slot in range(8)]
             count += 1
             index += 1
             if beat.last:
+                break
+            # an eighth beat without tlast ends the packet
+            if count == 8:
+                in_order = False
                 break
         tree = build_tree(descriptors, in_order)
         if not tree.valid:
