@@ -166,10 +166,12 @@ Ordering between packets
 One tree is stored at a time, so the next tree packet waits at the ingress.
 Its first beat is accepted into the ingress register and then ``ing_tready``
 stays low until every head accepted on the open step has left the egress and
-the step's path has been returned on the accepted-path port, or the step has
-been closed by the ``close_step`` command. The command replaces only the
-wait for the path: heads in flight always finish first. After reset no tree
-is loaded and the first tree packet is taken at once.
+the step's path has been formed (its words may still wait at the
+accepted-path port). A step closed by the ``close_step`` command before it
+has taken a target word needs no path, so the next tree is let in once the
+step's heads have left. A close after the step's first target word does not
+shorten the wait (see Sampler ports). After reset no tree is loaded and the
+first tree packet is taken at once.
 
 The next head may be sent at any time. Its beats are held (``ing_tready``
 low) while the previous head still reads the row buffer, which holds one head.
@@ -325,14 +327,22 @@ The path is returned as three words:
    * - 2
      - path bitmap, nodes 32 to 63
 
-Targets are accepted only while a tree is loaded and its path has not been
-returned. Before that ``smp_tgt_ready`` is low, so targets that come before
-their tree wait for it. If the tree is invalid, or the targets do not come
-as N words with node indices 0..N-1 and ``last`` on the N-th, all words up to
-the one with ``last`` are consumed and the answer is an empty path (node 0,
-length 0, bitmap 0) with the error bit, and the sticky status bit
-``target_error`` is set. The path may be returned while heads of the step are
-still in flight.
+Targets are accepted only from the time a tree has been stored until its step
+has taken the word with ``last``. Outside that time ``smp_tgt_ready`` is low,
+so targets that come before their tree wait for it. If the tree is invalid, or
+the targets do not come as N words with node indices 0..N-1 and ``last`` on
+the N-th, all words up to the one with ``last`` are consumed and the answer is
+an empty path (node 0, length 0, bitmap 0) with the error bit, and the sticky
+status bit ``target_error`` is set. The path may be returned while heads of
+the step are still in flight.
+
+A step closed by ``close_step`` before it has taken a target word takes
+none, and words offered meanwhile wait for the next tree. A close that comes
+after the step's first target word leaves the step as it is. The step takes
+its words up to the one with ``last`` and returns its path, and the next tree
+waits for that path. A word counts as taken at its handshake, and a close
+that takes effect in the ``clk_core`` cycle of that handshake comes after
+the word.
 
 AXI4-Lite
 ---------
@@ -409,7 +419,8 @@ and writes of unmapped addresses answer SLVERR, reads with zero data.
    * - 2
      - ``path_returned``
      - state
-     - the open step's path has been returned
+     - the open step's path has been formed (its words may still wait at
+       the accepted-path port)
    * - 3
      - ``heads_busy``
      - state
@@ -456,8 +467,11 @@ Where requests meet
   cycle in which the core enters reset is answered one cycle later as usual.
   If it is a command, it meets the reset, which leaves the state that the
   command would (no open step, sticky bits clear).
-- ``close_step`` while no step is open has no effect. ``close_step`` with
-  heads in flight lets the next tree in only after they have left.
+- A step is open from the time its tree has been stored (``tree_loaded``
+  reads 1), so ``close_step`` has no effect after reset and while the next
+  tree packet is being stored. A close while the next tree waits at the
+  ingress closes the stored tree's step. Its outcome against the step's
+  target words is given under Sampler ports.
 
 Arithmetic
 ----------
