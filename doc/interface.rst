@@ -88,7 +88,8 @@ The ingress is an AXI4-Stream slave with a 1,024-bit ``ing_tdata``.
    * - ``ing_tuser``
      - 17
      - ``[1:0]`` kind (0 tree, 1 Q, 2 K, 3 V), ``[2]`` first beat of a
-       packet, ``[10:3]`` head number, ``[16:11]`` node index
+       packet, ``[10:3]`` head number (ignored on tree beats), ``[16:11]``
+       node index
    * - ``ing_tlast``
      - 1
      - last beat of a packet
@@ -277,11 +278,14 @@ modulo 256 read as a signed 8-bit value:
 
 A missing node's output is its tree attention alone, with the node error
 flag. A partial may arrive before, during or after its head. The ``empty``
-bit, or an LSE of -inf, gives the tree attention alone without an error. Note
-that a lost partial of the last node of a head is found only when a later
-partial arrives, because no rule ends that wait. When the configuration bit
-``use_prefix`` is 0 no partials are paired, ``pfx_ready`` stays low and every
-output is the tree attention alone.
+bit, or an LSE of -inf, gives the tree attention alone without an error. An
+LSE of +inf or NaN gives it with the node error flag, even with the ``empty``
+bit set. Note that a lost partial of the last node of a head is found only
+when a later partial arrives, because no rule ends that wait.
+
+Heads that copied ``use_prefix`` 0 (see ``CONFIG``) are left out of the
+pairing. They take no partials, and their outputs are the tree attention
+alone. ``pfx_ready`` is low while one of them is the expected head.
 
 Sampler ports
 -------------
@@ -297,7 +301,8 @@ Sampler ports
      - target handshake
    * - ``smp_tgt_data``
      - 32
-     - ``[17:0]`` target token, ``[29:24]`` node index, ``[31]`` last
+     - ``[17:0]`` target token, ``[29:24]`` node index, ``[31]`` last. The
+       other bits are ignored.
    * - ``smp_acc_valid``, ``smp_acc_ready``
      - 1 each
      - path handshake
@@ -348,8 +353,12 @@ AXI4-Lite
 ---------
 
 The configuration port is an AXI4-Lite slave on ``clk_cfg`` with a 12-bit
-address and 32-bit data. ``cfg_awprot`` and ``cfg_arprot`` are ignored. Reads
-and writes of unmapped addresses answer SLVERR, reads with zero data.
+address and 32-bit data. ``cfg_awprot``, ``cfg_arprot`` and address bits
+``[1:0]`` are ignored. Reads and writes of unmapped addresses answer SLVERR,
+reads with zero data. Writes to read-only registers are answered OKAY and
+change nothing. Bits that the tables do not list read 0 and are ignored on
+writes. Only byte 0 of a write is used, so a write with ``cfg_wstrb[0]`` low
+changes nothing and issues no command.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -368,7 +377,9 @@ and writes of unmapped addresses answer SLVERR, reads with zero data.
      - ``CONFIG``
      - RW
      - 0x00000001
-     - ``[0]`` use_prefix. Copied by the core at the start of each head.
+     - ``[0]`` use_prefix. A head copies it at the ``clk_core`` edge that
+       takes its first beat, so a write applies to the heads whose first beat
+       is taken after the edge that takes the write's later beat (AW or W).
    * - 0x008
      - ``COMMAND``
      - WO
@@ -384,22 +395,27 @@ and writes of unmapped addresses answer SLVERR, reads with zero data.
      - ``HEADS``
      - RO
      - 0
-     - heads whose last egress beat has left
+     - heads whose last egress beat has left, from the second edge after
+       that beat
    * - 0x014
      - ``NODES``
      - RO
      - 0
-     - nodes whose four egress beats have left
+     - nodes whose four egress beats have left, from the second edge after
+       the fourth beat
    * - 0x018
      - ``PFX_DROPPED``
      - RO
      - 0
-     - prefix partials dropped (one count a node)
+     - prefix partials dropped (one count a node), from the third edge
+       after the first beat of the dropped partial
    * - 0x01C
      - ``TREES``
      - RO
      - 0
-     - tree packets accepted, valid or not
+     - tree packets accepted, valid or not, from the first edge after the
+       packet's first beat at which ``ing_tready`` is high again (the fourth
+       edge when the tree is let in at once)
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -411,11 +427,15 @@ and writes of unmapped addresses answer SLVERR, reads with zero data.
    * - 0
      - ``tree_loaded``
      - state
-     - a tree is stored
+     - a tree is stored. Reads 0 while the next tree packet is being
+       stored, from the edge at which ``TREES`` counts it. Rises when the
+       tree has been stored, which for a packet of b beats let in at once
+       and sent without gaps is from the (8b + 7)th edge after its first beat
    * - 1
      - ``tree_valid``
      - state
-     - the stored tree passed its checks
+     - the stored tree passed its checks. Reads 0 while the next tree packet
+       is being stored, and changes with ``tree_loaded``
    * - 2
      - ``path_returned``
      - state
@@ -428,28 +448,43 @@ and writes of unmapped addresses answer SLVERR, reads with zero data.
    * - 8
      - ``tree_error``
      - sticky
-     - a tree packet failed its checks
+     - a tree packet failed its checks. Set with ``tree_loaded`` when the
+       tree has been stored
    * - 9
      - ``head_error``
      - sticky
-     - a head was malformed
+     - a head was malformed, from the fifth edge after the beat that ends
+       the head
    * - 10
      - ``pfx_drop``
      - sticky
-     - a prefix partial was dropped or found missing
+     - a prefix partial was dropped or found missing, from the third edge
+       after the first beat of the partial that is dropped or that finds the
+       node missing
    * - 11
      - ``target_error``
      - sticky
-     - the targets did not match the tree
+     - the targets did not match the tree, from the fourth edge after the
+       word with ``last`` (the tree unit takes one word every three cycles,
+       and faster words wait)
    * - 12
      - ``stray_beat``
      - sticky
-     - an ingress beat was dropped
+     - an ingress beat was dropped, from the third edge after that beat
 
 Sticky bits are cleared by ``clear_status``. The counters wrap at 2^32 and are
 cleared only by ``rst_core_n``. Status and counters live on ``clk_core`` and
 are read over a timed path. A read returns the value of the clk_core register
 at the clk_cfg edge that ends the read's address phase.
+
+The tables give the ``clk_core`` edge from which a read sees each count and
+sticky bit, counted from the edge that takes the handshake of the beat or
+word named (edge 0). A read whose address is taken at that edge or later
+returns the change, and one taken earlier does not. For example, a head
+whose last egress beat is taken at edge 100 is counted in ``HEADS`` by a read
+taken at edge 102. The figures hold when nothing waits. An ingress or prefix
+beat that is held longer than one cycle with its port's ready low (a partial
+whose head has not arrived, for example) is seen that much later.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -459,14 +494,15 @@ Where requests meet
   follows one cycle after the later of the two.
 - A read and a write to the same register in the same cycle: the read returns
   the old value.
-- Configuration written in mid-head takes effect at the start of the next
-  head. A head never sees a mixture of old and new settings.
-- A command is taken exactly once. It is held (``cfg_awready`` and
-  ``cfg_wready`` low) while the core is in reset, and a reset of either
-  domain never issues one. A write whose last beat is taken in the clk_cfg
-  cycle in which the core enters reset is answered one cycle later as usual.
-  If it is a command, it meets the reset, which leaves the state that the
-  command would (no open step, sticky bits clear).
+- Configuration written in mid-head applies from the next head on (see
+  ``CONFIG``), so a head never sees a mixture of old and new settings.
+- While the core is in reset every write is held (``cfg_awready`` and
+  ``cfg_wready`` low), and reads are answered. A command is taken exactly
+  once, and a reset of either domain never issues one. A write whose last
+  beat is taken in the clk_cfg cycle in which the core enters reset is
+  answered one cycle later as usual. If it is a command, it meets the reset,
+  which leaves the state that the command would (no open step, sticky bits
+  clear).
 - A step is open from the time its tree has been stored (``tree_loaded``
   reads 1), so ``close_step`` has no effect after reset and while the next
   tree packet is being stored. A close while the next tree waits at the
