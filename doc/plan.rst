@@ -139,11 +139,20 @@ produced by the group's own last key and read by its own PV slot. For the
 worst 64-node depth-8 tree (a chain of seven, then 57 leaves at depth 8) the
 store then carries 420 of the 484 scores, so each macro does about 420
 accesses a head. With about 17 cycles of lead-in and the bubbles between
-groups, a head was expected to take about 480 to 520 cycles against the target of 600. The top bench measures 525 on that tree and 481 on a random depth-8 tree. The
-multipliers (at most 352 slots) and the K and V macro ports (at most 240
-accesses) are not binding. The row buffer holds one head, so the next head's
-beats wait until the last PV slot of the current head has read its V row.
-The merge and egress of the last groups overlap the next head's load.
+groups, a head was expected to take about 480 to 520 cycles against the
+target of 600. The top bench measures 525 on that tree and 481 on a random
+depth-8 tree. The multipliers (at most 352 slots) and the K and V macro ports
+(at most 240 accesses) are not binding. The row buffer holds one head, so the
+next head's beats wait until the last PV slot of the current head has read its
+V row. The merge and egress of the last groups overlap the next head's load.
+
+The 600 cycles are counted a head, over the heads of a step that share one
+depth-first tree, with the loads of their Q, K and V rows included. A step of
+a single head takes about 620 cycles on the worst tree, because the next tree
+waits for the step's heads to leave. Nothing then overlaps the last groups'
+merge and egress (about 130 cycles after the head's last row), and the eight
+beats of the next tree take about 60 cycles before its head's first row is
+taken.
 
 Score store addressing
 ~~~~~~~~~~~~~~~~~~~~~~

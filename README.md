@@ -65,7 +65,7 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | clk_core at SS with 5% OCV, tile | 943 ps | met: setup +31.1 ps at SS, hold +7.1 ps at FF (sign-off) | release_1 (5214812) |
 | clk_core at SS with 5% OCV, top | 943 ps | met: setup +15.4 ps at SS, hold +5.8 ps at FF (sign-off, 42 of 42 items) | release_1 (5214812) |
 | flat timing across both levels | no negative slack, SS and FF, both modes | func SS setup +12.4 ps, hold +22.1 ps; func FF hold +5.8 ps; shift SS and FF met (setup +438.3 and +2,238.3 ps) | release_1 (5214812), flat steps |
-| throughput, worst 64-node depth-8 tree | at most 600 cycles a head | 525 in the sign-off bench; 526 with egress ready low once at every beat, 534 with ready in every other cycle and 560 with ready low half the time | release_1 (5214812), bench |
+| throughput, worst 64-node depth-8 tree | at most 600 cycles a head, counted over the heads of a step that share one depth-first tree, their row loads included | 525 in the sign-off bench; 526 with egress ready low once at every beat, 534 with ready in every other cycle and 560 with ready low half the time. A step of a single head takes about 620, because the next tree waits for the step's heads to leave (design specification, section Throughput) | release_1 (5214812), bench |
 | throughput, random depth-8 tree | (second run) | 481 | release_1 (5214812), bench |
 | score latency, tile partial to score | at most 5 cycles | 5 on the final netlists of both levels, and the sixth register fails | release_1 (5214812), latency-netlist step |
 | outline | 7:1 strip | 1,262.604 x 180.372 um, exactly 7:1; die-area goal 227,738.4 um2 | release_1 (5214812), check-targets-top step and goals |
