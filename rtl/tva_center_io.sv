@@ -51,11 +51,14 @@ module tva_center_io
   output logic                          tb_valid,
   output logic                          tb_last,
   output logic                          tb_bad,
+  output logic                          tb_void,
   input  logic                          tb_ready,
   input  logic                          tree_loaded,
   input  logic                          tree_valid,
   input  logic [DEPTH_W-1:0]            tree_nodes,
   input  logic                          path_done,
+  input  logic                          step_closed,
+  output logic                          close_step,
 
   // configuration
   // Only use_prefix is defined in CONFIG, and tree_status has no bits above 4.
@@ -121,7 +124,6 @@ module tva_center_io
   logic                   heads_idle;
 
   // events
-  logic                   close_step;
   logic                   stray_beat;
   logic                   drop_event;
   logic                   missing_event;
@@ -152,6 +154,7 @@ module tva_center_io
     .tb_valid       (tb_valid),
     .tb_last        (tb_last),
     .tb_bad         (tb_bad),
+    .tb_void        (tb_void),
     .tb_ready       (tb_ready),
     .tree_loaded    (tree_loaded),
     .tree_valid     (tree_valid),
@@ -170,7 +173,7 @@ module tva_center_io
     .use_prefix     (cfg_config[0]),
     .heads_full     (heads_full),
     .heads_idle     (heads_idle),
-    .close_step     (close_step),
+    .step_closed    (step_closed),
     .stray_beat     (stray_beat)
   );
 

@@ -6,7 +6,8 @@
 // there with ing_tready low and decided in the next cycle, so the port reaches our registers
 // through a gate or two. A beat that fails the check has only written a row of a node that
 // can no longer complete. Beats that break the head rules end the head and are dropped up to
-// the next first beat.
+// the next first beat. A first beat inside a tree packet ends it with an empty last beat to the
+// tree unit and then opens its own packet.
 module tva_io_ingress
   import tva_pkg::*;
 (
@@ -34,6 +35,7 @@ module tva_io_ingress
   output logic                    tb_valid,
   output logic                    tb_last,
   output logic                    tb_bad,
+  output logic                    tb_void,
   input  logic                    tb_ready,
   input  logic                    tree_loaded,
   input  logic                    tree_valid,
@@ -56,7 +58,7 @@ module tva_io_ingress
   input  logic                    use_prefix,
   input  logic                    heads_full,
   input  logic                    heads_idle,
-  input  logic                    close_step,
+  input  logic                    step_closed,
   output logic                    stray_beat
 );
 
@@ -116,9 +118,7 @@ module tva_io_ingress
   // tree packet state
   logic                   tree_packet;
   logic [2:0]             tree_index;
-  logic                   tree_consume;
   logic                   tree_busy;
-  logic                   step_closed;
 
   // checks
   logic                   beat_match;
@@ -130,6 +130,7 @@ module tva_io_ingress
   logic                   tree_node_ok;
   logic                   tree_final;
   logic                   tree_bad;
+  logic                   tree_cut;
 
   assign beat_match = cand_kind == expect_kind && cand_node == expect_node && cand_head == hd_head;
 
@@ -156,10 +157,10 @@ module tva_io_ingress
   assign head_allowed = tree_loaded && !tree_busy && rb_free && !head_live && !heads_full;
   assign tree_release = !tree_busy && !head_live
                         && (!tree_loaded || (heads_idle && (path_done || step_closed)));
-  assign tree_node_ok = cand_kind == KIND_TREE && cand_node == {tree_index, 3'd0}
-                        && cand_first == (tree_index == 3'd0);
-  assign tree_final = cand_last || !tree_node_ok || tree_index == 3'd7;
-  assign tree_bad = !tree_node_ok || (tree_index == 3'd7 && !cand_last);
+  assign tree_node_ok = cand_kind == KIND_TREE && cand_node == {tree_index, 3'd0};
+  assign tree_cut = cand_first && tree_index != 3'd0;
+  assign tree_final = cand_last || tree_cut || tree_index == 3'd7;
+  assign tree_bad = !tree_node_ok || tree_cut || (tree_index == 3'd7 && !cand_last);
 
   // beat decision
   logic                   consume;
@@ -189,12 +190,9 @@ module tva_io_ingress
     open_tree = 1'b0;
     present = 1'b0;
     if (tb_valid) begin
-      consume = tb_ready;
+      consume = tb_ready && !tb_void;
     end else if (cand_valid) begin
-      if (tree_consume) begin
-        consume = 1'b1;
-        stray = 1'b1;
-      end else if (tree_packet) begin
+      if (tree_packet) begin
         present = 1'b1;
       end else if (head_open) begin
         if (cand_first) begin
@@ -424,16 +422,16 @@ module tva_io_ingress
       tb_valid <= 1'b0;
       tb_last <= 1'b0;
       tb_bad <= 1'b0;
+      tb_void <= 1'b0;
       tree_packet <= 1'b0;
-      tree_consume <= 1'b0;
       tree_busy <= 1'b0;
-      step_closed <= 1'b0;
     end else begin
       tree_start <= open_tree;
       if (present) begin
         tb_valid <= 1'b1;
         tb_last <= tree_final;
         tb_bad <= tree_bad;
+        tb_void <= tree_cut;
       end else if (tb_ready) begin
         tb_valid <= 1'b0;
       end
@@ -442,20 +440,10 @@ module tva_io_ingress
       end else if (tb_valid && tb_ready && tb_last) begin
         tree_packet <= 1'b0;
       end
-      if (tb_valid && tb_ready && tb_last) begin
-        tree_consume <= !beat_last;
-      end else if (tree_consume && cand_valid && cand_last) begin
-        tree_consume <= 1'b0;
-      end
       if (open_tree) begin
         tree_busy <= 1'b1;
       end else if (!tree_packet && tree_loaded) begin
         tree_busy <= 1'b0;
-      end
-      if (open_tree) begin
-        step_closed <= 1'b0;
-      end else if (close_step && tree_loaded && !tree_busy) begin
-        step_closed <= 1'b1;
       end
     end
   end

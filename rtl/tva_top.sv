@@ -150,6 +150,7 @@ module tva_top
   logic                          tb_valid;
   logic                          tb_last;
   logic                          tb_bad;
+  logic                          tb_void;
   logic                          tb_ready;
   logic                          tree_loaded;
   logic                          tree_valid;
@@ -158,6 +159,8 @@ module tva_top
   logic [NODE_W-1:0]             bm_addr;
   logic [NODES-1:0]              bm_data;
   logic                          path_done;
+  logic                          step_closed;
+  logic                          close_step;
   logic [7:0]                    tree_status;
 
   // sampler links
@@ -261,6 +264,7 @@ module tva_top
     .tb_valid        (tb_valid),
     .tb_last         (tb_last),
     .tb_bad          (tb_bad),
+    .tb_void         (tb_void),
     .tb_ready        (tb_ready),
     .tree_loaded     (tree_loaded),
     .tree_valid      (tree_valid),
@@ -269,6 +273,8 @@ module tva_top
     .bm_addr         (bm_addr),
     .bm_data         (bm_data),
     .path_done       (path_done),
+    .step_closed     (step_closed),
+    .close_step      (close_step),
     .cfg_config      (cfg_config),
     .cmd_close_tgl   (cmd_close_tgl),
     .cmd_clear_tgl   (cmd_clear_tgl),
@@ -1006,6 +1012,7 @@ module tva_top
     .tb_valid     (tb_valid),
     .tb_last      (tb_last),
     .tb_bad       (tb_bad),
+    .tb_void      (tb_void),
     .tb_data      (ing_lane[1]),
     .tb_ready     (tb_ready),
     .tree_loaded  (tree_loaded),
@@ -1027,25 +1034,44 @@ module tva_top
   // target port gate
   // The skids would take targets before their tree, so the west pins open only
   // while a loaded tree still waits for its targets, up to the one with last.
+  // close_step is decided here against the words taken at the pins, because a
+  // word in the skids already belongs to the stored tree's step. A close before
+  // the step's first word closes the step, and one in the cycle of a word or
+  // later has no effect.
   logic targets_open;
   logic targets_last;
+  logic targets_begun;
   logic target_taken;
+  logic close_taken;
   logic tgt_west_ready;
 
   assign target_taken = smp_tgt_valid && smp_tgt_ready;
+  assign close_taken = close_step && tree_loaded && !tree_start && !targets_begun && !target_taken;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n_q) begin
       targets_open <= 1'b0;
       targets_last <= 1'b0;
+      targets_begun <= 1'b0;
+      step_closed <= 1'b0;
     end else begin
       if (tree_start) begin
         targets_last <= 1'b0;
       end else if (target_taken && smp_tgt_data[31]) begin
         targets_last <= 1'b1;
       end
-      targets_open <= tree_loaded && !path_done && !tree_start && !targets_last
-                      && !(target_taken && smp_tgt_data[31]);
+      if (tree_start) begin
+        targets_begun <= 1'b0;
+      end else if (target_taken) begin
+        targets_begun <= 1'b1;
+      end
+      if (tree_start) begin
+        step_closed <= 1'b0;
+      end else if (close_taken) begin
+        step_closed <= 1'b1;
+      end
+      targets_open <= tree_loaded && !path_done && !tree_start && !targets_last && !step_closed
+                      && !close_taken && !(target_taken && smp_tgt_data[31]);
     end
   end
 

@@ -19,6 +19,7 @@ module tva_tree
   input  logic                  tb_valid,
   input  logic                  tb_last,
   input  logic                  tb_bad,
+  input  logic                  tb_void,
   input  logic [255:0]          tb_data,
   output logic                  tb_ready,
   output logic                  tree_loaded,
@@ -69,6 +70,7 @@ module tva_tree
   logic                  beat_last_q;
   logic                  beat_bad_q;
   logic                  beat_over_q;
+  logic                  beat_void_q;
 
   // selected descriptor
   logic [31:0]           desc;
@@ -206,6 +208,7 @@ module tva_tree
     beat_over_q <= start_beats[3];
     beat_last_q <= tb_last;
     beat_bad_q <= tb_bad;
+    beat_void_q <= tb_void;
   end
 
   assign tb_ready = ready_q;
@@ -215,7 +218,8 @@ module tva_tree
   assign desc_parent = desc[5:0];
   assign desc_depth = desc[12:6];
   assign desc_token = desc[30:13];
-  assign desc_valid = desc[31] && !beat_over_q;
+  // An empty beat ends a packet that a first beat has cut, and holds no descriptor
+  assign desc_valid = desc[31] && !beat_over_q && !beat_void_q;
   assign desc_node = {beat_index_q, slot_q};
 
   always_ff @(posedge clk_core) begin
@@ -595,5 +599,11 @@ module tva_tree
   // the acceptance take turns on the descriptor macro
   assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed) !(bm_rd && busy_q));
   assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed) !(store_write && acc_state_q != ACC_IDLE));
+
+  // a stored tree is replaced only after its path, or before its step has taken a target
+  assert property (@(posedge clk_core) disable iff (!rst_n || !checks_armed)
+                   tree_start && tree_loaded_q |-> acc_state_q == ACC_DONE
+                                                   || (target_count_q == '0 && acc_state_q != ACC_MAP
+                                                       && acc_state_q != ACC_READ && acc_state_q != ACC_SEND));
 
 endmodule
