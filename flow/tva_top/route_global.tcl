@@ -125,6 +125,57 @@ foreach box $memories {
   set_global_routing_region_adjustment $region -layer M6 -adjustment $memory_m6_adjustment
 }
 
+# Nets that the placement's repairs left with more than twice their usual 64
+# loads are split by location into parts of at most 64, each behind a buffer.
+# One scan enable net of 273 loads in the center missed the slew limit by
+# 142 ps on the routed wires, and the later repairs only put a stronger
+# buffer ahead of it.
+source flow/lib/hold_fix.tcl
+set split_loads 64
+set split_buffer BUFx4_ASAP7_75t_L
+proc split_parts {terms limit} {
+  if {[llength $terms] <= $limit} {
+    return [list $terms]
+  }
+  set xs {}
+  set ys {}
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ranked [lmap term $terms { list [lindex [[$term getInst] getLocation] $axis] [[$term getInst] getName] $term }]
+  set ranked [lsort -integer -index 0 [lsort -index 1 $ranked]]
+  set half [expr {[llength $ranked] / 2}]
+  set low [lmap entry [lrange $ranked 0 [expr {$half - 1}]] { lindex $entry 2 }]
+  set high [lmap entry [lrange $ranked $half end] { lindex $entry 2 }]
+  return [concat [split_parts $low $limit] [split_parts $high $limit]]
+}
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 2 * $split_loads + 1} {
+    lappend wide_nets $net
+  }
+}
+foreach net $wide_nets {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  set parts [split_parts $loads $split_loads]
+  foreach part $parts {
+    set pins [lmap term $part { get_pins [timer_name [[$term getInst] getName]]/[[$term getMTerm] getName] }]
+    insert_buffer -buffer_cell $split_buffer -load_pins $pins -buffer_name split -net_name split
+  }
+  puts "route: [$net getName] split into [llength $parts] parts of at most $split_loads loads"
+}
+detailed_placement
+check_placement
+
 set reports $build/reports
 file mkdir $reports
 global_route -verbose -allow_congestion
@@ -164,7 +215,6 @@ proc route_afresh {} {
   report_worst_slack -min
 }
 route_afresh
-source flow/lib/hold_fix.tcl
 trim_hold_buffers $route_trim_margin
 detailed_placement
 check_placement
