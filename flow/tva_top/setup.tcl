@@ -142,8 +142,10 @@ set route_setup_margin 10
 # 192 ps there (40% in hand) took in 105 of the 111 nets that the extraction
 # put over 288 ps, with 1,200 nets in all (run top_estimates_1).
 set route_design_margins {-slew_margin 40 -cap_margin 5}
-# Hold is repaired to 5 ps at global route: with none, a scan stitch in u_hub_0
-# missed hold at FF by 0.3 ps on the extracted wires
+# Hold is repaired at global route to no margin, and the trim keeps 2 ps on each
+# end. The few ends that the extracted wires then read short are mended by the
+# ECO with just the delay each needs, which costs fewer buffers than a margin
+# given to every end here.
 set route_hold_margin 0
 set route_trim_margin 2
 
