@@ -496,6 +496,8 @@ and ``scan_en`` timed as an input on the 500 ps budget of the scan pins, so
 that its tree is timed where it switches). The layout reads the func mode with
 ``scan_en`` set free and only its hold timed, so that its nets are buffered and
 its hold repaired. Uncertainty is 28 ps for setup and 8 ps for hold in both.
+The chip may deliver clk_cfg up to 20 ps before or after clk_core, so the
+paths from one clock to the other carry 20 ps more (48 ps and 28 ps).
 
 Each reset pin is synchronized in its own domain by two flip-flops with
 asynchronous clear, then delayed by two flip-flops without, and the result is

@@ -6,6 +6,12 @@ create_clock -name clk_core -period 5000 [get_ports clk_core]
 create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# The chip may deliver clk_cfg up to 20 ps before or after clk_core at the pins,
+# so the paths between the two clocks carry that on top of the uncertainty
+set_clock_uncertainty -setup 48 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_clock_uncertainty -setup 48 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -hold 28 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 28 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # The tester holds the test mode for the whole test
 set_case_analysis 1 [get_ports scan_mode]
