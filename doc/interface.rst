@@ -345,9 +345,9 @@ A step closed by ``close_step`` before it has taken a target word takes
 none, and words offered meanwhile wait for the next tree. A close that comes
 after the step's first target word leaves the step as it is. The step takes
 its words up to the one with ``last`` and returns its path, and the next tree
-waits for that path. A word counts as taken at its handshake, and a close
-that takes effect in the ``clk_core`` cycle of that handshake comes after
-the word.
+waits for that path. The close takes effect at the second ``clk_core`` edge
+after the edge that takes the write's later beat (AW or W), and a word whose
+handshake is at that edge or before it comes before the close.
 
 AXI4-Lite
 ---------
