@@ -390,6 +390,188 @@ def case_close_step():
     return case
 
 
+def case_close_no_targets():
+    case = Case("close_no_targets", 1414)
+    case.add_tree(finish_tree([0, 0, 1, 0], [21, 22, 23, 24]))
+    case.add_heads([0])
+    case.close_steps = [0]
+    case.add_tree(finish_tree([0, 0, 1], [31, 32, 33]))
+    case.add_heads([1])
+    case.add_targets(2)
+    result = case.run()
+    assert result.paths == model.path_words(2, 3, 0b111, 0)
+    case.text = ("Step 1 is tree A (4 nodes) with head 0 and no targets, closed by close_step once the head has "
+                 "left. Step 2 is tree B (3 nodes) with head 1. Its 3 targets accept the path 0-1-2, and the "
+                 "bench offers them before tree B is sent, so they must wait for tree B.")
+    return case
+
+
+def case_close_in_targets():
+    case = Case("close_in_targets", 1515)
+    tree_b = random_tree(case.rng, 11, 4)
+    case.add_tree(tree_b)
+    case.add_heads([0])
+    tree_c = random_tree(case.rng, 7, 3)
+    case.add_tree(tree_c)
+    case.add_heads([1])
+    case.add_targets(max(range(11), key=lambda n: (tree_b["depths"][n], -n)), tree_b)
+    case.add_targets(max(range(7), key=lambda n: (tree_c["depths"][n], -n)), tree_c)
+    case.text = ("Step 1 is tree B (11 nodes, depth 4) with head 0, step 2 tree C (7 nodes, depth 3, one beat) "
+                 "with head 1, each with targets. The bench writes close_step after step 1's first target "
+                 "word, which must leave step 1 as it is, so the results are those without the command.")
+    return case
+
+
+def case_close_in_store():
+    case = Case("close_in_store", 1616)
+    tree_a = random_tree(case.rng, 6, 3)
+    case.add_tree(tree_a)
+    case.add_heads([0])
+    tree_b = random_tree(case.rng, 40, 6)
+    case.add_tree(tree_b)
+    case.add_heads([1])
+    case.add_targets(max(range(6), key=lambda n: (tree_a["depths"][n], -n)), tree_a)
+    case.add_targets(max(range(40), key=lambda n: (tree_b["depths"][n], -n)), tree_b)
+    case.text = ("Step 1 is tree A (6 nodes, depth 3) with head 0, step 2 tree B (40 nodes, depth 6, five "
+                 "beats) with head 1, each with targets. The bench writes close_step while tree B is being "
+                 "stored, which must not close step 2.")
+    return case
+
+
+# Tree packets that end early, late or at a wrong beat
+
+
+def padded_tree_beats(tree, beats, last):
+    """The tree's packet, padded with beats without valid descriptors to the given length."""
+    packet = model.tree_beats(tree["parents"], tree["depths"], tree["tokens"])
+    packet += [model.Beat(0, model.ing_user(model.KIND_TREE, 0, 0, 8 * i), 0) for i in range(len(packet), beats)]
+    packet = packet[:beats]
+    return [model.Beat(b.data, b.user, int(last and i == beats - 1)) for i, b in enumerate(packet)]
+
+
+def with_user(beat, kind=None, node=None):
+    old_kind, first, head, old_node = model.ing_user_fields(beat.user)
+    kind = old_kind if kind is None else kind
+    node = old_node if node is None else node
+    return model.Beat(beat.data, model.ing_user(kind, first, head, node), beat.last)
+
+
+def prefix_tree(tree, nodes):
+    """The first nodes of a depth-first tree, a tree of its own."""
+    return {key: values[:nodes] for key, values in tree.items()}
+
+
+def invalid_tree_case(case, tree, packet, nodes, text):
+    """The tree packet, then one head of the valid node count with its partials and targets."""
+    case.ingress += packet
+    case.trees.append(prefix_tree(tree, nodes))
+    case.add_heads([0])
+    case.add_targets(0)
+    result = case.run()
+    assert result.trees == 1 and result.heads == 1 and result.nodes == nodes
+    assert len(result.egress) == 4 * nodes
+    for beat in result.egress:
+        lse, _, _, node_error, _ = model.egr_user_fields(beat.user)
+        assert beat.data == 0 and lse == model.LSE_NEG_INF and node_error
+    assert model.egr_user_fields(result.egress[-1].user)[4]
+    assert result.paths == model.path_words(0, 0, 0, 1)
+    assert result.status & model.STATUS_TREE_ERROR and not result.status & model.STATUS_STRAY_BEAT
+    case.text = text
+    return case
+
+
+def case_tree_eight():
+    case = Case("tree_eight", 1717)
+    tree = random_tree(case.rng, 12, 4)
+    return invalid_tree_case(
+        case, tree, padded_tree_beats(tree, 8, last=False), 12,
+        "A tree packet of eight beats, none with tlast. Beats 0 and 1 carry a tree of 12 nodes, beats 2 to 7 "
+        "no valid descriptor. The packet ends after beat 7, the tree is invalid with 12 nodes, and the next "
+        "beat opens head 0 of 12 nodes: 48 beats of zero data with LSE -inf and the node error flag, the "
+        "head error flag on the last. Its 12 partials are consumed and the 12 targets get the error path.")
+
+
+def tree_eight_next(name, seed, close):
+    """The packet of tree_eight, then a valid tree with a head, as two steps."""
+    case = Case(name, seed)
+    first = random_tree(case.rng, 12, 4)
+    case.ingress += padded_tree_beats(first, 8, last=False)
+    case.trees.append(first)
+    if close:
+        case.close_steps = [0]
+    else:
+        case.add_targets(0)
+    second = random_tree(case.rng, 6, 3)
+    case.add_tree(second)
+    case.add_heads([0])
+    case.add_targets(max(range(6), key=lambda n: (second["depths"][n], -n)))
+    result = case.run()
+    assert result.trees == 2 and result.heads == 1 and result.nodes == 6
+    assert not any(model.egr_user_fields(b.user)[3] for b in result.egress)
+    assert result.status & model.STATUS_TREE_VALID and not result.status & model.STATUS_STRAY_BEAT
+    assert result.paths[-3] & (1 << 31) == 0
+    return case
+
+
+def case_tree_eight_next():
+    case = tree_eight_next("tree_eight_next", 1818, close=False)
+    case.text = ("The tree packet of eight beats without tlast (12 nodes in beats 0 and 1, invalid), whose "
+                 "12 targets get the error path, then a valid tree of 6 nodes in one beat with head 0 and "
+                 "its targets. The second packet must be taken as a tree and the head must run on it.")
+    return case
+
+
+def case_tree_eight_close():
+    case = tree_eight_next("tree_eight_close", 1919, close=True)
+    case.text = "As tree_eight_next, but the first step gets no targets and is closed by close_step."
+    return case
+
+
+def case_tree_first_ends():
+    case = Case("tree_first_ends", 2020)
+    tree = random_tree(case.rng, 40, 6)
+    return invalid_tree_case(
+        case, tree, padded_tree_beats(tree, 4, last=False), 32,
+        "The first four beats of a 40-node tree packet, the fourth without tlast, then head 0. The head's "
+        "first beat ends the tree packet, which is invalid with 32 nodes, and opens the head, which has "
+        "96 beats and gives 128 error beats.")
+
+
+def case_tree_node_index():
+    case = Case("tree_node_index", 2121)
+    tree = random_tree(case.rng, 30, 5)
+    packet = padded_tree_beats(tree, 4, last=True)
+    packet[1] = with_user(packet[1], node=11)
+    return invalid_tree_case(
+        case, tree, packet, 30,
+        "A 30-node tree in four beats whose beat 1 carries node index 11 instead of 8. The beat stays in "
+        "the packet, which ends at tlast on beat 3: the tree is invalid with 30 nodes, and head 0 of 30 "
+        "nodes gives 120 error beats.")
+
+
+def case_tree_kind():
+    case = Case("tree_kind", 2222)
+    tree = random_tree(case.rng, 30, 5)
+    packet = padded_tree_beats(tree, 4, last=True)
+    packet[2] = with_user(packet[2], kind=model.KIND_K)
+    return invalid_tree_case(
+        case, tree, packet, 30,
+        "A 30-node tree in four beats whose beat 2 has kind K. The beat stays in the packet: the tree is "
+        "invalid with 30 nodes, and head 0 of 30 nodes gives 120 error beats.")
+
+
+def case_tree_first_index():
+    case = Case("tree_first_index", 2323)
+    tree = random_tree(case.rng, 20, 4)
+    packet = padded_tree_beats(tree, 3, last=True)
+    packet[0] = with_user(packet[0], node=8)
+    return invalid_tree_case(
+        case, tree, packet, 20,
+        "A 20-node tree in three beats whose first beat carries node index 8 instead of 0. The packet "
+        "ends at tlast on beat 2: the tree is invalid with 20 nodes, and head 0 of 20 nodes gives 80 "
+        "error beats.")
+
+
 # Extreme magnitudes
 
 EXTREME_LSES = [0x4E000000, 0xCE000000, 0x4DFFFFFF, 0xCDFFFFFF, fp32_bits(1e9), fp32_bits(-1e9),
@@ -538,7 +720,9 @@ def case_extremes():
 
 STREAM_CASES = [case_small, case_worst_d8, case_random_d8, case_deep, case_dup_siblings, case_malformed,
                 case_invalid_tree, case_early_tree, case_no_prefix, case_empty_prefix, case_close_step,
-                case_extremes]
+                case_extremes, case_close_no_targets, case_close_in_targets, case_close_in_store, case_tree_eight,
+                case_tree_eight_next, case_tree_eight_close, case_tree_first_ends, case_tree_node_index,
+                case_tree_kind, case_tree_first_index]
 
 
 # Files
