@@ -401,3 +401,60 @@ records. R11-6 came later, from the candidate's own integration notes.
        its regions and groups against the pins (run top_route_10).
      - ``make check-targets`` (final DEF, built and committed LEF against the
        table, exact); ``make test`` steps pins-placed and pins-moved.
+
+Faults found after the 1.1 record
+---------------------------------
+
+These came from checking the RTL against the interface specification and the
+reference model after record_1_1. Each is mended in 1.2, and each has runs of
+the top testbench that fail on the old RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12-1
+     - A step closed by ``close_step`` before its targets kept
+       ``smp_tgt_ready`` high, took the next step's words and returned an
+       error path for them. The next step never got its path, and the tree
+       after it waited for ever.
+     - serious
+     - The target gate in ``tva_top`` decides the close against the words
+       taken at the pins and shuts the pins until the next tree is stored.
+     - ``close_early`` (reached through ``order``).
+   * - R12-2
+     - A close among a step's target words let the next tree in, and its
+       ``tree_start`` reset the acceptance half-way. The next tree took the
+       rest of the words, and the step's path was lost or cut after one word.
+     - serious
+     - A close after the step's first word has no effect, so the next tree
+       waits for the step's path. The tree unit asserts that a stored tree is
+       replaced only after its path or before its step has taken a word.
+     - ``close_late`` (71 close positions, reached through ``order``).
+   * - R12-3
+     - A tree packet ended at a beat of wrong kind or node index (N too
+       small), took a first beat inside it as its last beat, and after an
+       eighth beat without tlast the parser dropped every beat up to the next
+       tlast, first beats included. The ports hung.
+     - serious
+     - The packet ends at tlast, at its eighth beat, or before a first beat
+       (an empty last beat to the tree unit), and a bad beat only makes the
+       tree invalid. Beats after an eighth beat are strays up to the next
+       first beat.
+     - ``tree_end`` (seven cases, reached through ``malformed``).
+   * - R12-4
+     - The integration notes asked for ``clk_cfg`` in phase with
+       ``clk_core`` without a tolerance, and the paths between the two
+       clocks, which the Liberty views cannot show, were signed off with no
+       allowance. The worst hold at SS in record_1_1 was such a path
+       (+2.31 ps).
+     - serious
+     - ``clk_cfg`` may come 20 ps before or after ``clk_core``. Both modes'
+       constraints add 20 ps to the uncertainty between the clocks, and the
+       integration notes give the slack left at SS and FF.
+     - Sign-off's slack check in both modes, with the new constraints.
