@@ -503,11 +503,13 @@ Where requests meet
   answered one cycle later as usual. If it is a command, it meets the reset,
   which leaves the state that the command would (no open step, sticky bits
   clear).
-- A step is open from the time its tree has been stored (``tree_loaded``
-  reads 1), so ``close_step`` has no effect after reset and while the next
-  tree packet is being stored. A close while the next tree waits at the
-  ingress closes the stored tree's step. Its outcome against the step's
-  target words is given under Sampler ports.
+- A step is open from the time its tree has been stored, so ``close_step``
+  has no effect after reset and while the next tree packet is being stored.
+  A close that takes effect at the edge before the one from which a read of
+  ``STATUS`` shows ``tree_loaded`` already finds the step open. A close while
+  the next tree waits at the ingress closes the stored tree's step, and once
+  the next tree is stored a close applies to the new step. Its outcome
+  against the step's target words is given under Sampler ports.
 
 Arithmetic
 ----------
