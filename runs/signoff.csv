@@ -18,16 +18,16 @@ tva_top,bench_cycles_per_tree_ready_comb,526
 tva_top,bench_cycles_per_tree_ready_random,560
 tva_top,bench_cycles_per_tree_slots_0,1331
 tva_top,bench_cycles_per_tree_slots_8,1331
-tva_top,cell_area_um2,11885.5
+tva_top,cell_area_um2,11848.2
 tva_top,core_area_um2,221503
 tva_top,die_area_um2,227738
 tva_top,excepted_endpoints,52
 tva_top,exceptions,7
-tva_top,hold_slack_ns,0.00111
+tva_top,hold_slack_ns,0.000945
 tva_top,max_delays_ns,5.943
 tva_top,period_ns,0.943
-tva_top,power_mw,192.038
-tva_top,setup_slack_ns,0.021318
-tva_top,synth_cells,60391
-tva_top,timed_endpoints,91335
-tva_top,wire_length_um,1.92731e+06
+tva_top,power_mw,191.396
+tva_top,setup_slack_ns,0.006554
+tva_top,synth_cells,60621
+tva_top,timed_endpoints,91345
+tva_top,wire_length_um,1.95265e+06
