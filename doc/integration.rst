@@ -69,16 +69,16 @@ pin placer against its edge, and its table is only checked against.
 rectangles exact to the database unit, so a pin that moves fails the
 project's steps. The LEF view (``views/tva_top.lef``) and the tables agree.
 
-The views of release 1.1 (layouts tile_route_3 and top_route_10) have both LEF
-views byte for byte equal to 1.0's: the same pins, outline, obstructions and
-supply pins. A chip that placed and routed to 1.0's abstract takes 1.1 as a
-drop-in. What differs from 1.0's views is the timing and the layout behind the
-pins: the Liberty views of both levels (new arcs and values at each corner,
-from the new layouts, within 0.9 ps of the sign-off timer, run top_route_10),
-and the GDS, netlists and SPEF of the build. Release 1.1's candidate top of
-top_route_9 had moved 1,886 of the pins, because the pin placer read the
-synthesized netlist; that layout was replaced by top_route_10 and its views
-were never released.
+The committed views are those of the release 1.2 candidate (layouts
+tile_route_3 and top_route_11). Both LEF views are byte for byte equal to
+1.0's: the same pins, outline, obstructions and supply pins. A chip that
+placed and routed to 1.0's abstract takes 1.2 as a drop-in. What differs from
+1.0's views is the timing and the layout behind the pins: the Liberty views of
+both levels (new arcs and values at each corner, from the new layouts, within
+1.0 ps of the sign-off timer, run record_1_2), and the GDS, netlists and SPEF
+of the build. Release 1.1's candidate top of top_route_9 had moved 1,886 of
+the pins, because the pin placer read the synthesized netlist; that layout was
+replaced and its views were never released.
 
 Note that egress and prefix beats are not in row order. Beat b of lane m carries
 dims 32m+8b to 32m+8b+7, so dim 45 travels in beat 1, lane 1, bits [223:208]. A
@@ -114,6 +114,43 @@ in phase with it, with its rising edges on every second rising edge of
 ``clk_core`` at the block's pins. Paths between the two clocks are timed, not
 synchronized. In scan shift both clocks run at 5 ns in phase. The uncertainty
 is 28 ps for setup and 8 ps for hold in both modes.
+
+``clk_cfg`` may reach its pin up to 20 ps before or after ``clk_core`` reaches
+its own, at every corner and in both modes. The paths between the two clocks
+start and end inside the macro, so the Liberty views cannot show them to the
+chip's timer, and the block's own sign-off holds them to this tolerance
+instead. Each mode's constraints add 20 ps to the uncertainty of every path
+from one clock to the other (48 ps for setup and 28 ps for hold). With the
+whole 20 ps used, these paths keep the slack below on the final layout (run
+record_1_2, timed flat with the sign-off constraints, registers to registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - ``clk_cfg`` to ``clk_core``
+     - +130.3 ps
+     - +146.3 ps
+     - +488.5 ps
+     - +31.7 ps
+   * - ``clk_core`` to ``clk_cfg``
+     - +348.3 ps
+     - +2.3 ps
+     - +522.4 ps
+     - +11.5 ps
+
+A late ``clk_cfg`` takes from the hold of the paths into ``clk_cfg`` and the
+setup of the paths out of it, and an early one from the other two. Counting
+the 20 ps, this layout's paths would first miss with ``clk_cfg`` 22.3 ps late
+at SS or 31.5 ps late at FF (hold of the status and counter registers into
+the read data register), or 166.3 ps early at SS or 51.7 ps early at FF (hold
+of ``in_reset_q`` into the command detection). The scan shift mode has the
+same hold figures and far more setup slack. Only the 20 ps is a requirement
+that sign-off holds.
 
 Resets
 ------
@@ -388,14 +425,24 @@ limits, chiefly the memories' typical-only timing, so that paths through
 them are estimates. The views' clock-to-output arcs carry no derate (section
 Views), so the chip applies its own.
 
-The committed views are now those of release 1.1 (tile_route_3,
-top_route_10). Its recorded whole sign-off, record_1_1, passed at both levels
-from a clean clone of commit 92f22e8 and rebuilt these views unchanged (6 of 6
-view checks within 0.9 ps); at the top setup is +21.3 ps at SS and hold
-+1.1 ps at FF, the port registers lie within 33.9 ps of the mean, and clock
-slew at registers is 54.3 ps at TT (60 ps allowed). The release run of 1.1 is
-still to be made, so 1.0 (commit 5214812) stays the released version. 1.1's
-LEF views equal 1.0's (section Pins).
+The committed views are now those of the release 1.2 candidate
+(tile_route_3, top_route_11), which mends three RTL faults of 1.0 and 1.1
+(Lacombe-TVA release notes, section Release 1.2). Its recorded whole
+sign-off, record_1_2, passed at both levels from a clean clone of commit
+1bba57a and rebuilt these views unchanged (6 of 6 view checks within
+1.0 ps). At the top setup is +6.6 ps at SS and hold +0.9 ps at FF, the port
+registers lie within 31.1 ps of the mean, and clock slew at registers is
+34.6 ps at TT. One step of that run failed: flat timing of the functional
+mode at FF misses hold by 2.7 ps on two paths inside the top. 1.2 is
+therefore not signed off, and 1.0 (commit 5214812) stays the released
+version. 1.1 was never released.
+
+``close_step`` applies to the step whose tree is stored when the command
+takes effect (Lacombe-TVA interface specification, sections Sampler ports and
+Where requests meet). Once the next tree has been stored, a close closes the
+new step. A host that writes the command only for a step whose targets it
+will not send never meets that case, because without targets the step forms
+no path and the next tree waits for the close.
 
 The pins of the committed LEF moved last with top_route_7, before release
 1.0, when the channels between groups 0 and 1 and between groups 2 and 3 were

@@ -7,13 +7,118 @@ netlists and parasitics, and the run records under ``runs/``. It is released
 when one ``make signoff`` from a clean checkout, with the sign-off command in
 release mode at both levels, ends with every step passed.
 
-Release 1.1 (not released yet)
+Release 1.2 (not released yet)
 ------------------------------
 
-1.1 recovers the area and power that hold repair spent in 1.0. Its function,
-RTL, outline and pins are 1.0's: both LEF views equal 1.0's byte for byte, so
-a chip that routed to 1.0's abstract takes 1.1 as a drop-in. What changed is
-the layout under the pins and the timing views:
+1.2 mends three faults of the RTL that 1.0 and 1.1 share, and states and
+signs off the phase that the chip may leave between ``clk_cfg`` and
+``clk_core``. Its outline and pins are 1.0's: both LEF views equal 1.0's byte
+for byte. The tile is 1.1's (tile_route_3), and the top is laid out again
+with 1.1's flow (top_route_11), so the top's Liberty views are new.
+
+- ``close_step`` is decided against the target words taken at the pins. A
+  step closed before its first word takes none, and words offered meanwhile
+  wait for the next tree. A close after the step's first word changes
+  nothing: the step returns its path and the next tree waits for it. Before,
+  a closed step took the next step's words and answered them with an error
+  path, and a close among a step's words let the next tree in, which took
+  the rest of the words, so a path was lost or cut after one word.
+- A tree packet ends at tlast, after its eighth beat, or before a first
+  beat, which then opens its own packet. A bad beat makes the tree invalid
+  without ending the packet. Before, a bad beat ended the packet (so N came
+  out too small), a first beat inside a packet was taken into it, and after
+  an eighth beat without tlast the parser dropped every beat up to the next
+  tlast, first beats included. The ports hung in each case.
+- ``clk_cfg`` may reach its pin up to 20 ps before or after ``clk_core``, and
+  every path between the two clocks is signed off with that (Lacombe-TVA
+  integration notes, section Clocks).
+
+Each fault has runs of the top testbench that fail on the old RTL and pass
+on the new one (``close_early``, ``close_late`` and ``tree_end``, reached in
+sign-off through ``order`` and ``malformed``).
+
+Its recorded whole sign-off, record_1_2 (commit 1bba57a, clean clone,
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``, 2 h 17 min), gave
+SIGNOFF PASS at both levels and wrote ``runs/signoff.csv``, but 19 of its 20
+steps passed. Flat timing of the functional mode at FF misses hold by 2.7 ps
+on two paths from ``u_hub_1.sum_valid`` into ``u_center.u_core.key_used``,
+which sign-off's own timing of the top passes. The flat session's timer gives
+one OR4x1 on them half the delay that the open timer gives
+(``runs/record_1_2.rst``). 1.2 is therefore not signed off: the miss needs a
+fix, a whole run with every step passed, and then the release run. Until
+then, 1.0 is the released version.
+
+.. list-table:: 1.0, 1.1 and 1.2 (release_1, record_1_1 and record_1_2)
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+     - 1.2
+   * - top cell area (goal at most 12,600 um2)
+     - 13,795.0 um2
+     - 11,885.5 um2
+     - 11,848.2 um2
+   * - tile cell area (goal at most 5,620 um2)
+     - 5,807.6 um2
+     - 5,455.2 um2
+     - 5,455.2 um2
+   * - macro power at TT (goal at most 192.5 mW)
+     - 194.22 mW
+     - 192.04 mW
+     - 191.40 mW
+   * - tile power at TT (goal at most 5.11 mW)
+     - 5.122 mW
+     - 5.072 mW
+     - 5.072 mW
+   * - hold buffers, top and tile
+     - 27,955 and 4,994
+     - 8,771 and 490
+     - 8,549 and 490
+   * - ECO at the top
+     - 3,506 cells, 5,041 nets
+     - 55 cells, 100 nets
+     - 523 cells, 837 nets
+   * - top setup at SS, hold at FF
+     - +15.4 ps, +5.8 ps
+     - +21.3 ps, +1.1 ps
+     - +6.6 ps, +0.9 ps (flat timing: -2.7 ps at FF, a miss)
+   * - tile setup at SS, hold at FF
+     - +31.1 ps, +7.1 ps
+     - +41.3 ps, +3.7 ps
+     - +41.3 ps, +3.7 ps
+   * - clock slew at registers, top at TT (at most 60 ps)
+     - 36.7 ps
+     - 54.3 ps
+     - 34.6 ps
+   * - port-register skew, top at SS (at most 47.15 ps)
+     - 31.3 ps
+     - 33.9 ps
+     - 31.1 ps
+   * - IR drop, top VDD and VSS (at most 2.5%)
+     - 1.43%, 2.19%
+     - 1.62%, 2.19%
+     - 1.69%, 2.18%
+   * - pins
+     - (1.0's LEF)
+     - equal to 1.0's LEF at both levels
+     - equal to 1.0's LEF at both levels
+
+Known limits added by 1.2: the flat timing miss above; the top's ECO grew from 55 to 523 cells, most of
+them hold buffers on hub 1's ingress lanes into the tree unit, whose clock
+came 62 ps later than the lanes' once extracted (``runs/top_route_11.rst``);
+setup at SS is +6.5 ps in the flow, on the center's log-sum-exp unit and the
+tiles' partials into hub 2. 1.1's limits below stay, except where the table
+gives new figures.
+
+Release 1.1 (not released)
+--------------------------
+
+1.1 passed its recorded whole sign-off but was not released, because the
+faults that 1.2 mends were found before its release run. Its changes carry
+over into 1.2. It recovered the area and power that hold repair spent in 1.0,
+with 1.0's function, RTL, outline and pins. What changed was the layout under
+the pins and the timing views:
 
 - each hub's registers and memories hang on subtrees below the clock tap of
   its four tiles, and the trees are balanced again on the global routes;
@@ -26,58 +131,11 @@ the layout under the pins and the timing views:
 
 Its recorded whole sign-off, record_1_1 (commit 92f22e8, clean clone,
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``), gave SIGNOFF PASS at
-both levels, passed all 20 steps and wrote ``runs/signoff.csv``. Its release
-run is still to be made; until it passes, 1.0 is the released version.
-
-.. list-table:: 1.0 against 1.1 (release_1 and record_1_1)
-   :header-rows: 1
-
-   * - figure
-     - 1.0
-     - 1.1
-   * - top cell area (goal at most 12,600 um2)
-     - 13,795.0 um2
-     - 11,885.5 um2
-   * - tile cell area (goal at most 5,620 um2)
-     - 5,807.6 um2
-     - 5,455.2 um2
-   * - macro power at TT (goal at most 192.5 mW)
-     - 194.22 mW
-     - 192.04 mW
-   * - tile power at TT (goal at most 5.11 mW)
-     - 5.122 mW
-     - 5.072 mW
-   * - hold buffers, top and tile
-     - 27,955 and 4,994
-     - 8,771 and 490
-   * - ECO at the top
-     - 3,506 cells, 5,041 nets
-     - 55 cells, 100 nets
-   * - top setup at SS, hold at FF
-     - +15.4 ps, +5.8 ps
-     - +21.3 ps, +1.1 ps
-   * - tile setup at SS, hold at FF
-     - +31.1 ps, +7.1 ps
-     - +41.3 ps, +3.7 ps
-   * - clock slew at registers, top at TT (at most 60 ps)
-     - 36.7 ps
-     - 54.3 ps
-   * - port-register skew, top at SS (at most 47.15 ps)
-     - 31.3 ps
-     - 33.9 ps
-   * - IR drop, top VDD and VSS (at most 2.5%)
-     - 1.43%, 2.19%
-     - 1.62%, 2.19%
-   * - pins
-     - (1.0's LEF)
-     - equal to 1.0's LEF at both levels
-
-Known limits added by 1.1: hold at FF is +1.1 ps at the top, within the
-margins derived from measured differences and with the 8 ps hold
-uncertainty on top; the macro's power is 0.46 mW inside its goal; and the
-ECO's port-register step put ``ing_tready``'s register on a clock leaf 62 um
-away, which gives the 54.3 ps of clock slew (``runs/record_1_1.rst``). 1.0's
-known limits below stay.
+both levels and passed all 20 steps. Its known limits: hold at FF was +1.1 ps
+at the top, within the margins derived from measured differences and with the
+8 ps hold uncertainty on top; the macro's power was 0.46 mW inside its goal;
+and the ECO's port-register step put ``ing_tready``'s register on a clock leaf
+62 um away, which gave 54.3 ps of clock slew (``runs/record_1_1.rst``).
 
 Release 1.0
 -----------
@@ -111,6 +169,14 @@ limits nowhere beside it; ``signoff lock`` in the working checkout passed on
 the same files. Antennas (the kit has none), frozen (nothing frozen), faults
 (no project fault listed), and at the tile macros and levels, have nothing to
 judge.
+
+1.0 carries the three RTL faults that 1.2 mends (section Release 1.2). A chip
+on 1.0 avoids them in two ways. It writes ``close_step`` only for a step whose
+targets it will not send, and offers the next step's targets only once
+``STATUS`` shows the next tree stored (``TREES`` has counted it and
+``tree_loaded`` reads 1). And it sends every tree packet with tlast on its
+last beat, in at most eight beats, with every beat of kind tree and its node
+index in order, and with no first beat inside it.
 
 Rebuilding it
 -------------

@@ -395,6 +395,27 @@ the command's own. Area is the die.
      - 0
      - 0 judged
      - 0.228
+   * - top_route_11
+     - top
+     - mended RTL, ``clk_cfg`` bound of 20 ps, nets over 128 loads split
+       before global route, from synthesis to GDS, views
+     - 0 (+6.5 slack after the ECO)
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0 markers
+     - 0.228
+   * - record_1_2
+     - both
+     - recorded whole sign-off of 1.2 from a clean clone (commit 1bba57a),
+       SIGNOFF PASS at both levels, 19 of 20 steps (flat timing at FF misses
+       hold by 2.7 ps), ``runs/signoff.csv`` written
+     - 0 (+6.6 slack; tile +41.3)
+     - 0
+     - +0.9 (tile +3.7); flat -2.7 at FF
+     - 0
+     - 0 judged
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
@@ -474,5 +495,17 @@ at double spacing the ECO is 55 cells, with 8,771 hold buffers and
 
 ``record_1_1`` is the recorded whole sign-off of release 1.1 (tile_route_3 and
 top_route_10) from a clean clone: SIGNOFF PASS at both levels, every step of
-``make signoff`` passed, and ``runs/signoff.csv`` holds its figures. The release
-run of 1.1 is still to be made.
+``make signoff`` passed, and ``runs/signoff.csv`` held its figures. 1.1 was
+not released, because the RTL faults that 1.2 mends were found before its
+release run.
+
+``top_route_11`` records the top of the mended RTL (``close_step`` against the
+target pins, tree packet ends) with the paths between ``clk_cfg`` and
+``clk_core`` held to 20 ps of phase. The first pass stopped on one scan enable
+net of 273 loads over the slew limit, and the second, with such nets split
+before global route, closed with an ECO of 523 cells and 8,549 hold buffers.
+
+``record_1_2`` is the recorded whole sign-off of the 1.2 layouts (tile_route_3
+and top_route_11) from a clean clone: SIGNOFF PASS at both levels and
+``runs/signoff.csv`` holds its figures, but flat timing at FF misses hold by
+2.7 ps on two top paths, so 19 of the 20 steps passed.

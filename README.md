@@ -29,29 +29,41 @@ views step found the committed views unchanged. The release note is
 At 1.0's commit, `runs/signoff.csv` held the figures of the recorded runs
 tile_signoff_3 and top_signoff_5 (top_route_7), not the released top's own;
 the release run's record check found every figure within the command's 2%
-(`runs/release_1.rst`, section The record). The file now holds release 1.1's
-figures (record_1_1). `signoff/pending` is empty. The known limits of 1.0
+(`runs/release_1.rst`, section The record). The file now holds release 1.2's
+figures (record_1_2). `signoff/pending` is empty. The known limits of 1.0
 (memories with typical-only timing, the ECO's size, hold buffers at the top,
 the coverage exclusion) are listed in the release note.
 
-**Release 1.1 has passed its recorded whole sign-off and awaits its release
-run.** It recovers the area and power that hold repair spent in 1.0, with the
-function, the RTL, the outline, every pin and every 1.0 target unchanged. Each
-hub's registers hang below the clock tap of its four tiles, the scan chains run
-in order by clock leaf, hold is repaired on the global routes and trimmed and
-mended to what each path needs, the trunk's nets keep double spacing, and the
-ECO is a last-violation fix (runs tile_route_3, top_route_9 and top_route_10).
-Every signal pin stands where 1.0's abstract has it, placed from committed pin
-tables and checked against them, so both LEF views equal 1.0's byte for byte
-(`doc/integration.rst`). The hold buffers fell from 4,994 to 490 a tile and
-from 27,955 to 8,771 at the top. One `make signoff SIGNOFF_FLAGS=--record` from
-a clean clone of commit 92f22e8 gave SIGNOFF PASS at both levels, with all 20
-steps passed, and wrote the 1.1 layouts' figures to `runs/signoff.csv` (run
-record_1_1, `runs/record_1_1.rst`). Still to come: the release run of 1.1
-from a clean checkout in release mode. Until it passes, 1.0 (commit 5214812)
-is the released version.
+**Release 1.2 is not signed off yet: its recorded whole sign-off gave
+SIGNOFF PASS at both levels, with one step of the whole sign-off failing.**
+It mends three faults of the RTL that 1.0 and 1.1 share: a step closed
+by `close_step` took the next step's target words, a close among a step's
+words let the next tree in and lost or cut the step's path, and tree packets
+ended at the wrong beat, so that the ports hung. It also states how far
+`clk_cfg` may lie from `clk_core` at the pins (20 ps either way) and signs off
+every path between the two clocks with it. Each fault has runs of the top
+testbench that fail on the old RTL. The tile is 1.1's, the top was laid out
+again with 1.1's flow (run top_route_11), and every pin is still 1.0's, so
+both LEF views equal 1.0's byte for byte. One `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 1bba57a gave SIGNOFF PASS
+at both levels and wrote the 1.2 layouts' figures to `runs/signoff.csv`, but
+one of its 20 steps failed: flat timing at FF misses hold by 2.7 ps on two
+top paths, which sign-off's own timing of the top passes (run record_1_2,
+`runs/record_1_2.rst`, 2 h 17 min). Still to come: the fix of that miss, a
+whole run with every step passed, and the release run of 1.2 from a clean
+checkout in release mode. Until then, 1.0 (commit 5214812) is the released version, and its
+faults and how a chip avoids them are in the release note.
 
-![Final GDS of the top, run top_route_10 (release 1.1 candidate)](doc/tva_top_gds.png)
+Release 1.1 (record_1_1, commit 92f22e8) passed its recorded whole sign-off
+but was never released, because these faults were found before its release
+run. 1.2 keeps all that 1.1 changed: each hub's registers hang below the clock
+tap of its four tiles, the scan chains run in order by clock leaf, hold is
+repaired on the global routes and trimmed and mended to what each path needs,
+the trunk's nets keep double spacing, and every signal pin is placed from
+committed tables of 1.0's pins (runs tile_route_3, top_route_9 and
+top_route_10).
+
+![Final GDS of the top, run top_route_11 (release 1.2 candidate)](doc/tva_top_gds.png)
 
 **RTL freeze.** The RTL is frozen at commit 3b566c0. From here on an RTL change needs a
 reason from a report, a review or a failing test. At that commit the tile's
@@ -84,30 +96,29 @@ synthesized cells take 5,016 um2, 58.0% of its 8,650.8 um2 core, and the tile's 
 | bit-exact results | model | every egress and path bit of the 12 top runs (16 bench items), on RTL and on both netlists (gatesim 24 of 24) | release_1 (5214812), bench and gatesim |
 | recorded figures | `runs/signoff.csv` holds the signed-off layouts' figures | not renewed for 1.0: at 5214812 it held tile_signoff_3's tile figures (the released tile) and top_signoff_5's top figures (top_route_7, not the released top); the release run's record check passed against it, 14 of 14 and 22 of 22 within 2% (top setup +15.4 ps against +3.7 ps recorded); the file now holds 1.1's figures | release_1 (5214812), top_signoff_5 (048b700), record_1_1 (92f22e8) |
 
-Release 1.1's goals and targets on its layouts (tile_route_3, top_route_10),
-from the recorded whole sign-off record_1_1 (commit 92f22e8); the release run
-of 1.1 is still to come:
+Release 1.2's goals and targets on its layouts (tile_route_3, top_route_11),
+from the recorded whole sign-off record_1_2 (commit 1bba57a); the release run
+of 1.2 is still to come:
 
-| goal or target | limit | 1.1 | run (commit) |
+| goal or target | limit | 1.2 | run (commit) |
 |---|---|---|---|
-| tile cell area | at most 5,620 um2 | 5,455.2 um2 (1.0: 5,807.6) | record_1_1 (92f22e8), tile goals |
-| tile power at TT | at most 5.11 mW | 5.072 mW (1.0: 5.122) | record_1_1 (92f22e8), tile goals |
-| top cell area | at most 12,600 um2 | 11,885.5 um2 (1.0: 13,795.0) | record_1_1 (92f22e8), top goals |
-| macro power at TT | at most 192.5 mW | 192.04 mW (1.0: 194.22) | record_1_1 (92f22e8), top goals |
-| hold buffers (own aim, a third of 1.0) | tile 1,665, top 9,318 | tile 490, top 8,771 | record_1_1 (92f22e8), check-targets steps |
-| whole sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, 20 of 20 steps of `make signoff` | record_1_1 (92f22e8) |
-| timing, top and tile | 943 ps at SS with 5% OCV | top setup +21.3 ps at SS, hold +1.1 ps at FF (42 of 42); tile +41.3 ps and +3.7 ps; flat timing 4 of 4 (func SS +23.0 ps, FF hold +1.1 ps) | record_1_1 (92f22e8) |
-| pins | release 1.0's LEF | equal at both levels: final DEF, built LEF and committed LEF against the pin tables | record_1_1 (92f22e8), check-targets steps |
-| clock slew at registers | 60 ps at TT | top 54.3 ps at `ing_tready`'s register (1.0: 36.7 ps), tile 24.3 ps | record_1_1 (92f22e8) |
-| port-register clock skew | 47.15 ps | top 33.9, 27.9 and 25.2 ps at SS, TT and FF; tile 13.1 ps at SS | record_1_1 (92f22e8) |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.169% VDD; top 1.62% VDD and 2.19% VSS | record_1_1 (92f22e8) |
-| recorded figures | `runs/signoff.csv` holds the 1.1 layouts' figures | met: written by record_1_1 | record_1_1 (92f22e8) |
-| release 1.1 | clean-checkout `make signoff` in release mode, SIGNOFF PASS | **open**: not run yet | none yet |
+| tile cell area | at most 5,620 um2 | 5,455.2 um2 (1.0: 5,807.6) | record_1_2 (1bba57a), tile goals |
+| tile power at TT | at most 5.11 mW | 5.072 mW (1.0: 5.122) | record_1_2 (1bba57a), tile goals |
+| top cell area | at most 12,600 um2 | 11,848.2 um2 (1.0: 13,795.0; 1.1: 11,885.5) | record_1_2 (1bba57a), top goals |
+| macro power at TT | at most 192.5 mW | 191.40 mW (1.0: 194.22; 1.1: 192.04) | record_1_2 (1bba57a), top goals |
+| hold buffers (own aim, a third of 1.0) | tile 1,665, top 9,318 | tile 490, top 8,549 | record_1_2 (1bba57a), check-targets steps |
+| tile cells (statement of work) | planned 29,000, at most 1.5 times that | 28,931 synthesized | record_1_2 (1bba57a), tile size check |
+| whole sign-off | SIGNOFF PASS at both levels, every step of `make signoff` | SIGNOFF PASS at both levels; **19 of 20 steps**, flat-func_ff failed on hold by 2.7 ps | record_1_2 (1bba57a) |
+| timing, top and tile | 943 ps at SS with 5% OCV | sign-off: top setup +6.6 ps at SS, hold +0.9 ps at FF and +2.3 ps at SS (42 of 42); tile +41.3 ps and +3.7 ps. Flat timing **3 of 4**: func FF hold **-2.7 ps, a miss** (two paths from `u_hub_1.sum_valid` into `u_center.u_core.key_used`); func SS setup +6.5 ps, hold +2.1 ps; shift met | record_1_2 (1bba57a) |
+| `clk_cfg` against `clk_core` at the pins | stated tolerance held by sign-off | 20 ps either way in both modes; worst crossing hold +2.3 ps at SS and +11.5 ps at FF with it (`doc/integration.rst`, Clocks) | record_1_2 (1bba57a), top_route_11 |
+| pins | release 1.0's LEF | equal at both levels: final DEF, built LEF and committed LEF against the pin tables | record_1_2 (1bba57a), check-targets steps |
+| clock slew at registers | 60 ps at TT | top 34.6 ps (1.1: 54.3 ps), tile 24.3 ps | record_1_2 (1bba57a) |
+| port-register clock skew | 47.15 ps | top 31.1, 22.7 and 17.8 ps at SS, TT and FF; tile 13.1 ps at SS | record_1_2 (1bba57a) |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.169% VDD; top 1.69% VDD and 2.18% VSS | record_1_2 (1bba57a) |
+| recorded figures | `runs/signoff.csv` holds the 1.2 layouts' figures | met: written by record_1_2 | record_1_2 (1bba57a) |
+| release 1.2 | clean-checkout `make signoff` in release mode, SIGNOFF PASS | **open**: not run yet | none yet |
 
-The ECO's port-register step took `ing_tready`'s register onto a clock leaf
-62 um away (it allows 80 um, the clock-tree stage 40), which gives the 54.3 ps
-of clock slew; it is within the limit and left for a later release
-(`runs/record_1_1.rst`).
+The flat timing miss is listed in `runs/record_1_2.rst`: the flat session's timer gives the OR4x1 on those paths 12.6 ps where the open timer, on the top alone, gives 24.0 ps and a slack of +8.8 ps, and the cause was not found. The ECO grew from 55 to 523 cells, most of them hold buffers on hub 1's ingress lanes into the tree unit (`runs/top_route_11.rst`).
 
 The design is about 530,000 cells (29,000 a tile, 66,000 for the top), 31% over the statement of work's estimate of 404,000, mostly in the tiles' two merge units, the center core's store queues and log-sum-exp unit, and the top's kept prefix adders (see the Sizes section of `doc/plan.rst`).
 
