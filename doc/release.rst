@@ -33,9 +33,10 @@ with 1.1's flow (top_route_11), so the top's Liberty views are new.
   every path between the two clocks is signed off with that (Lacombe-TVA
   integration notes, section Clocks).
 
-Each fault has runs of the top testbench that fail on the old RTL and pass
-on the new one (``close_early``, ``close_late`` and ``tree_end``, reached in
-sign-off through ``order`` and ``malformed``).
+Each fault has runs that fail on the old RTL and pass on the new one
+(``close_early``, ``close_late`` and ``tree_end`` in ``tb/faults/run.sh``, a
+patched copy of the top testbench, which ``make test`` runs). The sign-off
+bench itself is unchanged.
 
 Its recorded whole sign-off, record_1_2 (commit 1bba57a, clean clone,
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``, 2 h 17 min), gave

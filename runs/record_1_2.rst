@@ -56,6 +56,21 @@ in a clean clone, since nothing lies beside it to compare with. The tile was
 signed off under the locked cell bar of 29,000 planned cells (28,931
 synthesized).
 
+The bench of this run
+---------------------
+
+At commit 1bba57a the new runs for the three faults stood inside the top
+bench, ``tb/tva_top_tb.sv``, whose ``order`` and ``malformed`` runs ended with
+them, and its README and ``tb/run.sh`` listed them. That bench is one of the
+project's locked files, and the commits after the run put it, its README,
+``tb/run.sh`` and the case list's README back as they are locked (LOCK PASS
+in the working checkout). The new runs moved to ``tb/faults/run.sh``, which
+builds a patched copy of the bench, and ``make test`` runs them. So this
+run's bench, coverage, mutants and gatesim checks ran the bench with the new
+runs, and the committed sign-off bench is the locked one without them. The
+locked bench passed all 13 of its runs on the mended RTL (``tb/run.sh top``,
+working checkout), and CI runs its sign-off checks on the final commit.
+
 The flat timing miss
 --------------------
 

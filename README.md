@@ -41,8 +41,8 @@ by `close_step` took the next step's target words, a close among a step's
 words let the next tree in and lost or cut the step's path, and tree packets
 ended at the wrong beat, so that the ports hung. It also states how far
 `clk_cfg` may lie from `clk_core` at the pins (20 ps either way) and signs off
-every path between the two clocks with it. Each fault has runs of the top
-testbench that fail on the old RTL. The tile is 1.1's, the top was laid out
+every path between the two clocks with it. Each fault has runs that fail on the old RTL
+(`tb/faults/run.sh`, a patched copy of the top testbench). The tile is 1.1's, the top was laid out
 again with 1.1's flow (run top_route_11), and every pin is still 1.0's, so
 both LEF views equal 1.0's byte for byte. One `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of commit 1bba57a gave SIGNOFF PASS
@@ -142,7 +142,8 @@ cannot read), compares the committed LEF views and the placed tile's pins with t
 pin tables of release 1.0 (`scripts/pins.py`, and sees the check fail on one pin
 moved by one database unit and on a LEF line that it does not read), and runs the
 four-state reset and score latency simulations on the
-synthesized netlists. It ends with a line `N passed, M failed`. CI calls it through
+synthesized netlists. It also runs the fault runs of `tb/faults/run.sh` (close_step
+against the target port and tree packet ends) on a patched copy of the top bench. It ends with a line `N passed, M failed`. CI calls it through
 `.ci/run`, which installs what it needs first.
 
 The whole sign-off is
