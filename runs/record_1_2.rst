@@ -91,8 +91,9 @@ the OR4x1 24.0 ps for the same load of 7.6 fF and an input slew of 16.6 ps,
 and a slack of +8.8 ps. Sign-off's top hold at FF is +0.9 ps on another path.
 So the flat session's timer computes this gate's delay at about half of the
 open timer's figure, and the cause of that difference was not found in this
-run. The step's check stands as it is: it is a listed miss, and 1.2's whole
-sign-off is 19 of 20 steps. The fix, a hold margin in the ECO for these ends
+run. The step's check stands as it is: it is a listed miss (the row
+``make-signoff:flat-func_ff`` in ``signoff/pending``, added after the run),
+and 1.2's whole sign-off is 19 of 20 steps. The fix, a hold margin in the ECO for these ends
 or a finding that the flat session's delay is wrong, needs another layout or
 analysis run and then another whole run.
 

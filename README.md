@@ -30,7 +30,8 @@ At 1.0's commit, `runs/signoff.csv` held the figures of the recorded runs
 tile_signoff_3 and top_signoff_5 (top_route_7), not the released top's own;
 the release run's record check found every figure within the command's 2%
 (`runs/release_1.rst`, section The record). The file now holds release 1.2's
-figures (record_1_2). `signoff/pending` is empty. The known limits of 1.0
+figures (record_1_2). `signoff/pending` holds one row of the project's own, the flat
+timing miss of record_1_2 with its figure and what is known of its cause. The known limits of 1.0
 (memories with typical-only timing, the ECO's size, hold buffers at the top,
 the coverage exclusion) are listed in the release note.
 
