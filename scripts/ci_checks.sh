@@ -29,9 +29,6 @@ step top-function pass signoff run signoff/tva_top.toml --only lock,design,bench
 step tile-mutants pass signoff run signoff/tva_tile.toml --only mutants -j 8 --out $out/tile-mutants
 step top-mutants pass signoff run signoff/tva_top.toml --only mutants -j 8 --out $out/top-mutants
 
-# The runs for the close_step and tree packet faults, on the top bench with its patch
-step faults pass tb/faults/run.sh
-
 # Tile through global placement, its equivalence and its layout targets
 step tile-place pass make tile-place
 step tile-layout pass python3 scripts/check_layout.py tva_tile build/tva_tile/3_3_place.def
