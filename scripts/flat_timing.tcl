@@ -89,6 +89,19 @@ if {[catch {link_design -hier tva_top} message]} {
   finish ""
 }
 
+# The timer's settings that make it read each gate as sign-off's timer reads a
+# level are kept with the tool's hooks. A session that names the hooks and
+# lacks this one would time the hierarchy otherwise, so it fails.
+if {[info exists ::env(PNR_HOOKS)]} {
+  set hook $::env(PNR_HOOKS)/flat_timing.tcl
+  if {![file exists $hook]} {
+    lappend failures "missing $hook"
+    finish ""
+  }
+  source $hook
+  puts $report "settings: $hook"
+}
+
 # Linking with the hierarchy gives each tile a module name of its own
 set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name =~ tva_tile*" *] {get_full_name $cell}]]
 puts $report "tiles [llength $tiles]: $tiles"
