@@ -426,7 +426,8 @@ a patched copy of the top testbench that fail on the old RTL.
      - serious
      - The target gate in ``tva_top`` decides the close against the words
        taken at the pins and shuts the pins until the next tree is stored.
-     - ``close_early`` in ``tb/faults/run.sh`` (``make test`` step faults).
+     - ``close_early`` in the top testbench (``tb/run.sh top``, and the
+       sign-off bench through the ``order`` run).
    * - R12-2
      - A close among a step's target words let the next tree in, and its
        ``tree_start`` reset the acceptance half-way. The next tree took the
@@ -435,7 +436,9 @@ a patched copy of the top testbench that fail on the old RTL.
      - A close after the step's first word has no effect, so the next tree
        waits for the step's path. The tree unit asserts that a stored tree is
        replaced only after its path or before its step has taken a word.
-     - ``close_late`` (71 close positions) in ``tb/faults/run.sh``.
+     - ``close_late`` (71 close positions) in the top testbench (also
+       through the ``order`` run), with three planted faults of its checks
+       (``tb/run.sh faults``).
    * - R12-3
      - A tree packet ended at a beat of wrong kind or node index (N too
        small), took a first beat inside it as its last beat, and after an
@@ -446,7 +449,8 @@ a patched copy of the top testbench that fail on the old RTL.
        (an empty last beat to the tree unit), and a bad beat only makes the
        tree invalid. Beats after an eighth beat are strays up to the next
        first beat.
-     - ``tree_end`` (seven cases) in ``tb/faults/run.sh``.
+     - ``tree_end`` (seven cases) in the top testbench (also through the
+       ``malformed`` run).
    * - R12-4
      - The integration notes asked for ``clk_cfg`` in phase with
        ``clk_core`` without a tolerance, and the paths between the two

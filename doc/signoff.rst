@@ -82,7 +82,11 @@ crosses a tile's edge then carries the top's wire and the tile's wire in one
 network. Each session loads one corner of the kit's LVT and SLVT cells with the
 memories' Liberty (the tile's views are never read), and reads the mode's
 constraints of the top (``constraints/tva_top/func.sdc`` or ``shift.sdc``) on
-the built tree with propagated clocks. The script is
+the built tree with propagated clocks. The inputs of a gate are timed one
+by one, as sign-off's timer times each level and as the views are written.
+The router can instead time inputs that carry one signal as switching
+together, and its setting for that lies with its other hooks in ``tools/``.
+A session that names those hooks and lacks this one fails. The script is
 ``scripts/flat_timing.tcl``, run by the router.
 
 A session fails on any of these:
@@ -241,6 +245,9 @@ fault with ``--fault`` in the design as read.
    * - flat timing
      - constraints with a ``set_load`` on a port that does not exist
      - one warning (STA-0366) while reading the constraints, exit 1
+   * - flat timing
+     - a hooks folder without the flat-timing hook (``PNR_HOOKS``)
+     - ``flat func ss FAIL (missing .../flat_timing.tcl)``, exit 1
    * - flat timing
      - the placed top before its clock tree, with placement estimates
      - setup and hold slack below -19 ns on one unbuffered clock net, exit 1
