@@ -69,13 +69,13 @@ pin placer against its edge, and its table is only checked against.
 rectangles exact to the database unit, so a pin that moves fails the
 project's steps. The LEF view (``views/tva_top.lef``) and the tables agree.
 
-The committed views are those of the release 1.2 candidate (layouts
+The committed views are those of release 1.2 (layouts
 tile_route_3 and top_route_11). Both LEF views are byte for byte equal to
 1.0's: the same pins, outline, obstructions and supply pins. A chip that
 placed and routed to 1.0's abstract takes 1.2 as a drop-in. What differs from
 1.0's views is the timing and the layout behind the pins: the Liberty views of
 both levels (new arcs and values at each corner, from the new layouts, within
-1.0 ps of the sign-off timer, run record_1_2), and the GDS, netlists and SPEF
+1.0 ps of the sign-off timer, run record_1_3), and the GDS, netlists and SPEF
 of the build. Release 1.1's candidate top of top_route_9 had moved 1,886 of
 the pins, because the pin placer read the synthesized netlist; that layout was
 replaced and its views were never released.
@@ -425,17 +425,15 @@ limits, chiefly the memories' typical-only timing, so that paths through
 them are estimates. The views' clock-to-output arcs carry no derate (section
 Views), so the chip applies its own.
 
-The committed views are now those of the release 1.2 candidate
+The committed views are now those of release 1.2
 (tile_route_3, top_route_11), which mends three RTL faults of 1.0 and 1.1
 (Lacombe-TVA release notes, section Release 1.2). Its recorded whole
-sign-off, record_1_2, passed at both levels from a clean clone of commit
-1bba57a and rebuilt these views unchanged (6 of 6 view checks within
-1.0 ps). At the top setup is +6.6 ps at SS and hold +0.9 ps at FF, the port
-registers lie within 31.1 ps of the mean, and clock slew at registers is
-34.6 ps at TT. One step of that run failed: flat timing of the functional
-mode at FF misses hold by 2.7 ps on two paths inside the top. 1.2 is
-therefore not signed off, and 1.0 (commit 5214812) stays the released
-version. 1.1 was never released.
+sign-off, record_1_3, passed at both levels with every step from a clean
+clone of commit c0c5b18 and rebuilt these views unchanged (6 of 6 view checks within 1.0 ps). At the
+top setup is +6.6 ps at SS and hold +0.9 ps at FF, the port registers lie
+within 31.1 ps of the mean, and clock slew at registers is 34.6 ps at TT.
+1.2 is signed off but not yet released in release mode, so 1.0 (commit
+5214812) stays the released version. 1.1 was never released.
 
 ``close_step`` applies to the step whose tree is stored when the command
 takes effect (Lacombe-TVA interface specification, sections Sampler ports and

@@ -7,8 +7,8 @@ netlists and parasitics, and the run records under ``runs/``. It is released
 when one ``make signoff`` from a clean checkout, with the sign-off command in
 release mode at both levels, ends with every step passed.
 
-Release 1.2 (not released yet)
-------------------------------
+Release 1.2 (signed off, not released yet)
+------------------------------------------
 
 1.2 mends three faults of the RTL that 1.0 and 1.1 share, and states and
 signs off the phase that the chip may leave between ``clk_cfg`` and
@@ -34,22 +34,21 @@ with 1.1's flow (top_route_11), so the top's Liberty views are new.
   integration notes, section Clocks).
 
 Each fault has runs that fail on the old RTL and pass on the new one
-(``close_early``, ``close_late`` and ``tree_end`` in ``tb/faults/run.sh``, a
-patched copy of the top testbench, which ``make test`` runs). The sign-off
-bench itself is unchanged.
+(``close_early``, ``close_late`` and ``tree_end`` in the top testbench, which
+the sign-off bench reaches through its ``order`` and ``malformed`` runs).
 
-Its recorded whole sign-off, record_1_2 (commit 1bba57a, clean clone,
-``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``, 2 h 17 min), gave
-SIGNOFF PASS at both levels and wrote ``runs/signoff.csv``, but 19 of its 20
-steps passed. Flat timing of the functional mode at FF misses hold by 2.7 ps
-on two paths from ``u_hub_1.sum_valid`` into ``u_center.u_core.key_used``,
-which sign-off's own timing of the top passes. The flat session's timer gives
-one OR4x1 on them half the delay that the open timer gives
-(``runs/record_1_2.rst``). 1.2 is therefore not signed off: the miss needs a
-fix, a whole run with every step passed, and then the release run. Until
-then, 1.0 is the released version.
+Its recorded whole sign-off, record_1_3 (commit c0c5b18, clean clone,
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``, 2 h 10 min), gave
+SIGNOFF PASS at both levels, passed all 20 steps and wrote
+``runs/signoff.csv``. The first such run, record_1_2, had failed flat timing
+at FF by 2.7 ps, because the flat session timed the four inputs of one gate
+as switching together, where sign-off's timer takes them one by one and
+where the inputs come 28 ps apart. Flat timing now takes them one by one as
+well, and the layouts are those of record_1_2 (``runs/record_1_3.rst``). The
+release run in release mode has not been made, so 1.0 stays the released
+version.
 
-.. list-table:: 1.0, 1.1 and 1.2 (release_1, record_1_1 and record_1_2)
+.. list-table:: 1.0, 1.1 and 1.2 (release_1, record_1_1 and record_1_3)
    :header-rows: 1
 
    * - figure
@@ -83,7 +82,7 @@ then, 1.0 is the released version.
    * - top setup at SS, hold at FF
      - +15.4 ps, +5.8 ps
      - +21.3 ps, +1.1 ps
-     - +6.6 ps, +0.9 ps (flat timing: -2.7 ps at FF, a miss)
+     - +6.6 ps, +0.9 ps (flat timing: +1.0 ps at FF)
    * - tile setup at SS, hold at FF
      - +31.1 ps, +7.1 ps
      - +41.3 ps, +3.7 ps
@@ -105,12 +104,19 @@ then, 1.0 is the released version.
      - equal to 1.0's LEF at both levels
      - equal to 1.0's LEF at both levels
 
-Known limits added by 1.2: the flat timing miss above; the top's ECO grew from 55 to 523 cells, most of
+Known limits added by 1.2: the top's ECO grew from 55 to 523 cells, most of
 them hold buffers on hub 1's ingress lanes into the tree unit, whose clock
 came 62 ps later than the lanes' once extracted (``runs/top_route_11.rst``);
 setup at SS is +6.5 ps in the flow, on the center's log-sum-exp unit and the
-tiles' partials into hub 2. 1.1's limits below stay, except where the table
-gives new figures.
+tiles' partials into hub 2. Sign-off's timer and flat timing take the inputs
+of a gate one by one, so neither credits the speed-up of a gate whose inputs
+do switch within a few picoseconds of each other. For the OR4x1 behind
+record_1_2's flat miss, a transistor-level simulation gives up to 5.5 ps at FF
+with all four edges together and none at a spread of 10 ps
+(``scripts/spice/or4x1_joint.sh``). Timed with joint inputs, every end of the
+four flat sessions meets hold but the two ``key_used`` ends of that miss,
+whose inputs cannot meet. 1.1's limits below stay, except
+where the table gives new figures.
 
 Release 1.1 (not released)
 --------------------------

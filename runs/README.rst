@@ -416,6 +416,17 @@ the command's own. Area is the die.
      - 0
      - 0 judged
      - 0.228
+   * - record_1_3
+     - both
+     - recorded whole sign-off of 1.2 from a clean clone (commit c0c5b18),
+       flat timing with a gate's inputs one by one, SIGNOFF PASS at both
+       levels, 20 of 20 steps
+     - 0 (+6.6 slack; tile +41.3)
+     - 0
+     - +0.9 (tile +3.7); flat +1.0 at FF
+     - 0
+     - 0 judged
+     - 0.228
 
 The function checks of the sign-off command are recorded in ``mutants_1``,
 because they have no layout figures: the bench, which gives 525 cycles a head
@@ -507,5 +518,14 @@ before global route, closed with an ECO of 523 cells and 8,549 hold buffers.
 
 ``record_1_2`` is the recorded whole sign-off of the 1.2 layouts (tile_route_3
 and top_route_11) from a clean clone: SIGNOFF PASS at both levels and
-``runs/signoff.csv`` holds its figures, but flat timing at FF misses hold by
-2.7 ps on two top paths, so 19 of the 20 steps passed.
+``runs/signoff.csv`` holds its figures, but flat timing at FF read hold
+2.7 ps short on two top paths, so 19 of the 20 steps passed.
+
+``record_1_3`` is the recorded whole sign-off of the same layouts after the
+flat timing script was mended: the flat session had timed the four inputs of
+one OR4x1 as switching together, which sign-off's timer does not and which
+cannot occur on that path, where the inputs come 28 ps apart. SIGNOFF PASS at
+both levels, all 20 steps passed, and ``runs/signoff.csv`` holds the same
+figures. The top testbench now holds the runs for the three RTL faults of
+1.2 (``close_early``, ``close_late`` and ``tree_end``), which the sign-off
+bench reaches through its ``order`` and ``malformed`` runs.

@@ -95,7 +95,8 @@ run. The step's check stands as it is: it is a listed miss (the row
 ``make-signoff:flat-func_ff`` in ``signoff/pending``, added after the run),
 and 1.2's whole sign-off is 19 of 20 steps. The fix, a hold margin in the ECO for these ends
 or a finding that the flat session's delay is wrong, needs another layout or
-analysis run and then another whole run.
+analysis run and then another whole run. The cause, a joint-input reading of
+that gate in the flat session only, and its fix are in ``runs/record_1_3.rst``.
 
 Excerpts of the reports
 -----------------------
