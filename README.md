@@ -179,4 +179,6 @@ the hand-off views of both levels and refreshes the committed LEF and Liberty in
 The project needs the `signoff` command, which is the project's sign-off: only its
 SIGNOFF PASS at every level signs the design off. Synthesis, the router, the simulator
 and the equivalence checker are named, with their versions and the step each one runs,
-in `tools/README.rst`. OpenROAD, Verilator, Yosys and KLayout do the rest.
+in `tools/README.rst`. OpenROAD, Verilator, Yosys and KLayout do the rest, and
+ngspice runs the cell simulation of `scripts/spice/or4x1_joint.sh`, which no
+check depends on.
